@@ -1,0 +1,443 @@
+Redstart-CORR specification
+===========================
+
+Redstart-CORR is the PMCW range correlator bank of a four-receiver automotive
+radar SoC. Each receiver delivers 16 one-bit samples (eight I, eight Q) per
+cycle of the 133 MHz correlator clock, and each of four identical correlator
+tiles forms 64 range lags of its receiver every cycle, accumulated over a
+code period of 2,048 chips (256 cycles). The top feeds the transmit code to
+all tiles, keeps each receiver's range profiles in SRAM and streams them to
+the radar DSP over a 64-bit valid/ready port. Software sets it up over
+AHB-Lite on the 50 MHz fabric clock. The block is a hard macro in IHP SG13G2,
+built hierarchically with the tile hardened once and placed four times.
+
+What is seen at the ports and registers is given in the Redstart-CORR
+interface document. This document gives the design behind it, with its sizes,
+budgets and floorplan. It follows the Redstart-CORR architecture plan and
+keeps its names. Where it differs, the reason is given in place.
+
+Function
+--------
+
+A sample bit and a code chip read +1 when set and -1 when clear. For lag L
+and sample n the product is +1 when the sample bit equals the chip sent at
+n - L, so one cycle of eight samples contributes 2 * popcount(XNOR) - 8, a
+value from -8 to +8. A 13-bit two's-complement accumulator per lag for I and
+another for Q holds the sum over a period, which lies between -2,048 and
++2,048.
+
+The correlator needs, for word t of a period, the chips from 8t - 63 to
+8t + 7, which is a window of LAGS + 7 = 71 chips. The window slides by eight
+chips a cycle over the transmitted chip sequence, without a break at period
+boundaries. So lag L at chip n < L of period p uses chip 2048 + n - L of the
+code of period p - 1, which is what the echo carries. The first window of a
+frame is loaded in parallel with the last 63 chips of period 0's code and the
+first eight of it, because the transmitter leads every frame with that tail.
+
+Example. With LAGS = 64, window bit i of word t is the chip at index
+8t - 63 + i. For word 0 of a frame, bits 0 to 62 are chips 1,985 to 2,047 of
+period 0's code (bits 1 to 31 of code word 62 and all of word 63), and bits
+63 to 70 are chips 0 to 7 (bits 0 to 7 of word 0).
+
+Frames and periods
+~~~~~~~~~~~~~~~~~~
+
+A frame starts on ``frame_sync``, which the front end asserts exactly 16
+cycles before the first sample word. Within that lead we commit a pending
+bank swap, read the first code words, build window 0 and open the clock
+gates. ``frame_ctrl`` latches RX_EN, CODE_SEQ, PERIODS and the bank at an
+accepted ``frame_sync``, so a register written during a frame applies to the
+next one. Period p uses code CODE_SEQ[p mod 4] of the active bank.
+
+A ``frame_sync`` is accepted only when no frame is running, that is, after
+the last sample word of the previous frame has been registered. Earlier ones
+are ignored and set a sticky status bit. Restarting or queuing would either
+lose the running frame or need a second set of frame state, and a front end
+that keeps the 16-cycle gap between frames never meets the case. A frame with
+no receiver enabled, or with PERIODS = 0, runs no period and takes no result
+slot, but still commits a pending swap. Otherwise the slot of each of its
+periods would hold a mask of 0000, which the stream can never release.
+
+At the end of each period the accumulators are copied into shadow registers,
+and the next period starts by loading its first count instead of adding it,
+so periods follow with no gap. The shadows are unloaded while the next period
+runs. After a frame's last word, ``frame_ctrl`` sends one closing slot that
+makes the last copy.
+
+A cycle in which a receiver's ``valid`` is low inside a frame contributes zero
+to every lag of that receiver and sets the receiver's GAP bit. The code keeps
+moving.
+
+Pipeline
+--------
+
+Every receiver sees the same five register stages from its sample pins to its
+accumulators, within the requirement's limit of six, so lag alignment never
+depends on the receiver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - where
+     - registers
+   * - S1
+     - top, west edge (``smp_ingress``), and ``code_feeder``
+     - sample and ``frame_sync`` input registers, tile control from
+       ``frame_ctrl``, and one window register per tile
+   * - S2
+     - tile, south edge
+     - tile input registers for samples, window and control
+   * - S3
+     - tile, each group of eight lags
+     - local copies of the sample word and of the 15 window bits the group
+       uses
+   * - S4
+     - tile, each lag
+     - popcount of I and of Q as a signed count
+   * - S5
+     - tile, each lag
+     - accumulators
+
+The window and the tile control are registered at S1 together with the
+samples, so the three meet at every later stage in the same cycle. Take
+``frame_sync`` at the pins in cycle c. It is in its S1 register in cycle
+c + 1, the first sample word is in S1 in cycle c + 17, and the window and
+control for word t must be in their S1 registers in cycle c + 17 + t.
+
+The accumulate loop adds a 5-bit count into 13 bits in one cycle. The count
+is registered at S4, so the loop is one adder and a load multiplexer.
+
+Code feeder
+~~~~~~~~~~~
+
+The active code bank is read one 32-bit word every four cycles into a small
+prefetch buffer, which runs from the end of one period's code into the start
+of the next. The window shifts down by eight chips each cycle and takes the
+next byte of the chip sequence at its top, and it is loaded in parallel only
+for window 0. The SRAM's clock-to-output is about 5.3 ns at the slow corner,
+so every SRAM output is captured by flops placed at its pins with no logic in
+between, and a read takes two cycles from address to captured data. Within
+the 16-cycle lead we read words 62, 63, 0 and 1 of period 0's code, which
+leaves about ten cycles of margin.
+
+The feeder keeps one window register per tile, all loaded from the same next
+value, each clocked by that tile's root clock gate. A tile that is not in the
+frame then gets a window bus that holds still, which the two-receiver power
+target needs, since the window bus is the longest wire of the design.
+
+Tiles
+~~~~~
+
+A tile holds S2 to S5 for its receiver. Its 64 lag slices form eight groups
+of eight lags, placed from south to north. Each group has its own clock gate
+and its own S3 copies of the sample word, the control bits and the 15 window
+bits it uses (window bits 56 - 8g to 70 - 8g for group g), so no input of the
+tile drives more than eight groups. The shadow registers form a chain of
+LAGS / 2 words of 64 bits that shifts one word per cycle out of the tile's
+profile port, so the unload takes 32 of the 256 cycles of a period.
+
+Results
+~~~~~~~
+
+A profile is LAGS bins of 26 bits. We store two bins per 64-bit word, each
+bin as I and Q sign-extended to 16 bits, so a profile is LAGS / 2 words. Eight
+profiles of 32 words fill one 256x64 SRAM exactly, so the design supports
+LAGS from 48 to 64 in steps of 8, although the requirements accept up to 72.
+
+``result_collector`` writes each word of a tile's profile into its
+receiver's SRAM at address 32 * slot + word. It keeps a free-running write
+slot pointer and ``result_stream`` a read pointer, each three bits with a wrap
+bit, across frames. A slot is taken at the copy that ends a period, and it
+records the period's receiver mask, its period index and its frame number.
+The write pointer moves on once the slot's profiles are all written. The
+stream starts a slot only when the write pointer has passed it, sends the
+profiles of the receivers in its mask in ascending order, and releases the
+slot after it has read the last word of the last receiver from SRAM. When a
+period ends while all eight slots are held, the period is dropped for every
+receiver, and OVERFLOW and the interrupt are set. Because each slot carries
+its period index and frame number to ``res_period`` and ``res_frame``, the
+DSP can see which period is missing.
+
+The result SRAMs are single-port. A profile write has priority over a stream
+read, and the read is retried in the next cycle. With ``res_ready`` high the
+stream needs 128 read cycles per period, and the writes take 32 cycles of each
+SRAM, so a period's results leave within the next period.
+
+Throughput is 4 x LAGS bins every 256 cycles, which is 256 bins with LAGS =
+64, with no gap between periods.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+   * - ``u_code_bank0``, ``u_code_bank1``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - code banks A and B, four codes of 64 words each
+   * - ``u_result_mem0`` to ``u_result_mem3``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - one per receiver, eight profiles deep
+
+Every SRAM sits behind its wrapper (``sram_256x32``, ``sram_256x64``), which
+ties the BIST ports off and A_DLY to 1, as the macro's datasheet asks.
+
+Software writes the inactive code bank over AHB and requests a swap, which is
+committed at the next accepted ``frame_sync``. The feeder reads only the
+active bank and AHB is allowed only on the inactive one, so the two never
+meet on one SRAM. The check is made in the correlator domain in the cycle in
+which the access would use the memory, against the same active-bank register
+that selects the feeder's bank. The outcome of each case is listed in the
+interface document (Code memory).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - ``clk``
+     - ``clk``
+     - 7.52 ns (func), 40 ns (shift)
+     - correlator: ingress, frame control, feeder, tiles, results, stream
+   * - ``hclk``
+     - ``hclk``
+     - 20 ns (func), 40 ns (shift)
+     - fabric: AHB slave and registers
+
+The two clocks are asynchronous. The chip idles between frames most of the
+time, so the idle power target (15% of full load) is met by gating near the
+clock root. A few ``clk`` flops stay on the free-running clock: the
+``frame_sync`` input register, ``frame_ctrl``, the reset synchronizer and the
+``clk`` side of every crossing. One root gate feeds the rest of the top's
+correlator logic and the SRAM clocks. It is enabled during a frame and its
+lead and unload, while the stream holds a word or a written slot, and while a
+crossing request is pending. One root gate for each tile feeds that tile's
+``clk`` pin and its window register, enabled from the lead of a frame in
+which the receiver takes part until that receiver's last profile is
+unloaded.
+
+The sample input registers are behind their own gate, opened from an
+accepted ``frame_sync`` to the end of the frame. The architecture plan left
+them on the free-running clock. We gate them because the top's own netlist
+must have 90% of its flops behind a gate, and the samples are read only
+inside a frame.
+
+Inside the tile each group of eight lags has its own gate, enabled by the
+registered tile-active control and its two delays, and the shadow chain has
+another, enabled by a copy or an unload. So at least 90% of the flops of each
+level are behind a gate in that level's own netlist. In the ``hclk`` domain
+the registers and the held data of the crossings are behind gates enabled by
+their writes. Every gate is ``sg13g2_slgcp_1`` behind the ``clock_gate``
+wrapper, with SCE driven by ``scan_en`` or ``test_mode``.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously and deasserts through the two-flop
+``reset_sync`` in the ``clk`` domain, bypassed in test mode. The tiles get the
+synchronized reset as a timed input. ``hresetn`` resets the ``hclk`` domain
+directly, because AHB requires its release to be synchronous to ``hclk`` and
+a synchronizer would let the slave stay in reset for two cycles in which the
+master can already start a transfer. The architecture plan had a
+``reset_sync`` on ``hresetn`` too. We dropped it for that reason, and time
+``hresetn`` as an ``hclk`` input instead.
+
+What each reset alone does, and its minimum length, is given in the interface
+document (Resets). The 100 ns minimum of ``rst_n`` covers the ``hclk`` side
+seeing READY fall through its two-flop synchronizer (at most three ``hclk``
+cycles, 60 ns) and dropping a waiting request before the correlator side
+leaves reset, with margin for the asynchronous phase. The 60 ns minimum of
+``hresetn`` covers the ``clk`` side seeing a request fall and dropping its
+acknowledge (three ``clk`` cycles, 22.6 ns), so that no stale acknowledge
+meets a new request.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - direction
+     - scheme
+   * - control snapshot (RX_EN, CODE_SEQ, PERIODS, swap request)
+     - hclk to clk
+     - four-phase handshake, data held until acknowledged
+   * - code memory access (bank, address, write, data) and its response
+       (read data, error)
+     - hclk to clk and back
+     - four-phase handshake, request held until acknowledged, response held
+       until the request falls
+   * - status events (GAP, OVERFLOW, SYNC_IGNORED, FRAME_DONE, swap
+       committed) and levels (ACTIVE, BUSY)
+     - clk to hclk
+     - four-phase handshake, events gathered until sent
+   * - READY
+     - clk to hclk
+     - two-flop synchronizer
+   * - ``rst_n``
+     - outside to clk
+     - ``reset_sync``
+
+The handshakes are built from ``cdc_handshake``, whose request and
+acknowledge cross through ``sync_2ff``, and whose data are held stable while
+the request is high, so the data cross as a qualified group. The control
+snapshot is sent after every write to RX_EN, CODE_SEQ, PERIODS or BANK, after
+``hresetn`` and when READY rises. A register written while a snapshot is on
+its way is sent in the next one.
+
+Status events are gathered in the ``clk`` domain until a snapshot leaves, and
+set the STATUS bits on arrival. BANK.PENDING is set in the ``hclk`` domain by
+the swap request and cleared by the "swap committed" event or by READY
+falling. While it is set, the ``hclk`` side refuses every code write, so no
+write can slip into the pending bank before the request has crossed.
+
+Scan and modes
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - scan_en
+     - test_mode
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 7.52 ns, ``hclk`` 20 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 40 ns
+
+Full scan in both domains, with no chain mixing clocks. Each tile has two
+chains, stitched by location after placement, and the top has one chain on
+``clk`` and one on ``hclk``, ten in all. The tile's scan ports are declared in
+its RTL with outputs tied low, so its LEF and RTL agree. No chain ends on the
+first stage of a synchronizer. In test mode the clock gates are open and the
+correlator reset bypasses its synchronizer.
+
+Floorplan
+---------
+
+The first figures of the architecture plan assumed about 22 um2 per cell and
+63.5 um2 per scan flop. The flow derives every outline from the measured
+cell area after scan replacement, and the measured values are recorded in
+Sizes below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+   * - tile
+     - core utilization 50%, about twice as tall as wide, every signal pin on
+       the south edge
+   * - top
+     - die 1.5:1, starting utilization 52%
+   * - tile row
+     - four tiles west to east (tile0 to tile3) along the north, channels of
+       at most 25 um with no logic
+   * - spine
+     - along the south, holding all top logic and the SRAMs
+
+We measure the top's utilization as its own standard-cell and SRAM area over
+the core area outside the tile outlines, at global placement with scan flops
+in. Counting the tiles' outlines as full would make 52% meaningless.
+
+The spine follows the data flow from west to east:
+
+1. sample ingress and ``frame_ctrl`` at the west end, beside the sample pins;
+2. result block A, holding ``u_result_mem0`` and ``u_result_mem1``, under
+   tiles 0 and 1;
+3. the code feeder with both code banks at the centre, so the window reaches
+   every tile within about 1.3 mm;
+4. result block B, holding ``u_result_mem2`` and ``u_result_mem3``, under
+   tiles 2 and 3;
+5. the result stream, the AHB registers and the crossings at the east end,
+   beside their pins.
+
+Each SRAM pair is stacked with the lower macro mirrored (MX), so both face a
+shared channel of about 90 um that holds their capture flops and write logic.
+The gaps between stacks are at least 80 um, for two 40 um halos, and are the
+ways into those channels. ``clk`` enters on the south edge in the gap east of
+the code banks, and the root gates are placed in the band directly above it.
+Pins on the south edge (``clk``, ``rst_n``, scan and test) use only the
+stretches not backed by an SRAM stack. A band of about 150 um between the tile
+row and the SRAM blocks carries the sample buses, the window bus and the
+profile ports. The top routes signals on Metal1 to Metal5, which may cross
+the SRAMs on Metal5 only.
+
+Sample ports are on the west edge in receiver order, and the result stream,
+AHB and ``hclk`` pins on the east edge.
+
+Power grid
+----------
+
+The tile grid is Metal1 rails with Metal4 and Metal5 straps, and its supply
+pins are the Metal5 straps. The top has a TopMetal1 and TopMetal2 grid and
+ring, reaches the tile pins from TopMetal1, and crosses each SRAM's Metal4
+supply pins with Metal5 straps. TopMetal2 lines wider than 5 um keep 5 um
+apart where they run side by side for over 50 um (the kit's TM2.bR). The
+static IR-drop limit of 3% is shared as 1.0% inside the tile and 2.0% in the
+top, since the drops of the two levels add. Electromigration is held to the
+technology LEF's DC current limits.
+
+Clock tree
+----------
+
+The budget across the hierarchy is 4.6 ns of insertion and 0.6 ns of skew at
+the slow corner. We plan 1.8 ns inside the tile from its clock pin, including
+the group gates, and at most 2.6 ns from ``clk`` to each tile pin, 4.4 ns in
+all, which leaves 0.2 ns of margin. The tile's Liberty carries its internal
+insertion, and the top's tree is built to that latency so that top flops,
+SRAM clock pins and tile flops are balanced. The path from ``frame_ctrl`` to the root gates is budgeted, because its
+flops' clock arrives late against the gates' own clock pins, which sit near
+the root. The path loses most of the insertion delay, so the gate enables
+come straight from flops with no logic after them.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile's inputs all come from S1 registers in the top and its outputs go to
+registers at the result SRAMs. With a balanced tree, a top register launches
+at the same clock arrival as the tile's registers, so the tile's budgets
+count from its mean clock arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile ports
+     - budget
+     - reason
+   * - ``smp_*``, ``win``, ``ctl_*``
+     - input 50% (3.76 ns)
+     - the top's register and the wire from the feeder at the die centre to
+       the farthest tile, up to about 1.3 mm with buffers
+   * - ``rst_n``
+     - input 30% (2.26 ns)
+     - the reset tree inside the tile reaches 4,300 flops
+   * - ``prof_*``
+     - output 50% (3.76 ns)
+     - the wire to the collector's registers below the tile row
+   * - ``scan_*``
+     - input 50%, output 45%
+     - the top's default
+
+Sizes
+-----
+
+The requirements estimate 18,000 cells per tile and 12,000 in the top's own
+logic. The locked cell limits are 24,000 for the tile and 16,000 for the top,
+so that with the size check's factor of 1.5 synthesis may reach twice the
+estimates. The first synthesis counts are recorded here once they are run.
