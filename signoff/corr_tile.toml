@@ -1,0 +1,51 @@
+# Redstart-CORR correlator tile
+include = "signoff/corr_tile.limits.toml"
+design = "designs/corr_tile.json"
+
+[files]
+synth = "build/corr_tile/1_synth.v"
+odb = "build/corr_tile/6_final.odb"
+gds = "build/corr_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/corr_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/corr_tile.shift.sdc"]
+
+# port budgets, derived from the top's timing in the specification (Tile port budgets)
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_pct = [0, 30]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after placement, and the RTL ties scan_out low"
