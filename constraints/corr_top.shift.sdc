@@ -1,0 +1,61 @@
+# Correlator top, scan shift at 25 MHz on both clocks
+
+# clk
+set clk_period 40.0
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup [expr {0.03 * $clk_period}] [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# hclk
+set hclk_period 40.0
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+set_clock_uncertainty -setup [expr {0.03 * $hclk_period}] [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [get_clocks hclk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Shift mode selects the scan data inputs and opens the clock gates
+set_case_analysis 1 [get_ports scan_en]
+# Test mode bypasses the reset synchronizer, so rst_n drives the resets
+set_case_analysis 1 [get_ports test_mode]
+
+# Drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set hclk_outside [at_mean_arrival hclk]
+
+# Bus ports and the bus reset, on hclk
+set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn}]
+set_input_delay {*}$hclk_outside -max [expr {0.50 * $hclk_period}] $bus_inputs
+set_input_delay {*}$hclk_outside -min 0 $bus_inputs
+set bus_outputs [get_ports {hreadyout hrdata* hresp irq}]
+set_output_delay {*}$hclk_outside -max [expr {0.45 * $hclk_period}] $bus_outputs
+set_output_delay {*}$hclk_outside -min 0 $bus_outputs
+
+# Every other port, on clk. The tester drives rst_n in step with clk.
+set inputs [get_ports {rst_n rx0_* rx1_* rx2_* rx3_* frame_sync res_ready scan_in* scan_en test_mode}]
+set_input_delay {*}$clk_outside -max [expr {0.50 * $clk_period}] $inputs
+set_input_delay {*}$clk_outside -min 0 $inputs
+set outputs [get_ports {res_data* res_valid res_last res_rx* res_period* res_frame* scan_out*}]
+set_output_delay {*}$clk_outside -max [expr {0.45 * $clk_period}] $outputs
+set_output_delay {*}$clk_outside -min 0 $outputs
+
+# Crossings between clk and hclk
+# Functional crossings pass handshakes or synchronizers and the chains stay
+# within one clock, so clk to hclk is bounded as in functional mode
+set_max_delay 7.52 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# The clk to hclk synchronizers take any arrival, so hold is not checked
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# Functional crossings pass handshakes or synchronizers and the chains stay
+# within one clock, so hclk to clk is bounded as in functional mode
+set_max_delay 7.52 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# The hclk to clk synchronizers take any arrival, so hold is not checked
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

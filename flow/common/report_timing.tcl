@@ -1,0 +1,75 @@
+# Placed timing: setup at the slow corner, hold at the fast one
+source $::env(FLOW_DIR)/common/platform.tcl
+read_db $::env(BUILD)/4_place.odb
+read_sdc $::env(FUNC_SDC)
+source $::env(SET_RC)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+set report $::env(BUILD)/4_place.timing.rpt
+set details $::env(BUILD)/4_place.paths.rpt
+
+# Logic depth, and the path's delay split into cells and wires
+proc path_figures {path} {
+  set cells 0
+  set cell_delay 0.0
+  set wire_delay 0.0
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne ""} {
+      if {[get_property $pin direction] eq "output"} {
+        set cell_delay [expr {$cell_delay + $arrival - $previous}]
+        incr cells
+      } else {
+        set wire_delay [expr {$wire_delay + $arrival - $previous}]
+      }
+    }
+    set previous $arrival
+  }
+  # The launching register's clock-to-output counts as a cell, not a level
+  return [list [expr {max($cells - 1, 0)}] $cell_delay $wire_delay]
+}
+
+set out [open $report w]
+puts $out "Summary"
+puts $out [format "setup WNS (slow)  %8.3f ns" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
+puts $out [format "setup TNS (slow)  %8.3f ns" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]]
+puts $out [format "hold WNS (fast)   %8.3f ns" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+puts $out [format "hold TNS (fast)   %8.3f ns" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene fast] min]]]
+set block [ord::get_db_block]
+set area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+puts $out [format "cell area         %8.0f um2" [expr {$area / $dbu / $dbu}]]
+puts $out [format "utilization       %8.3f" [expr {double($area) / [$core dx] / [$core dy]}]]
+puts $out ""
+puts $out "Worst setup paths (slow corner)"
+puts $out [format "%-56s %-56s %8s %6s %8s %8s" startpoint endpoint slack depth cells wires]
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 10 -sort_by_slack] {
+  lassign [path_figures $path] depth cell_delay wire_delay
+  puts $out [format "%-56s %-56s %8.3f %6d %8.3f %8.3f" \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+    [get_property $path slack] $depth $cell_delay $wire_delay]
+}
+puts $out ""
+puts $out "Worst hold paths (fast corner)"
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 10 -sort_by_slack] {
+  puts $out [format "%-56s %-56s %8.3f" \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+    [get_property $path slack]]
+}
+puts $out ""
+close $out
+
+# Full paths for reading
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  -fields {fanout cap slew input_pins} -digits 3 > $details
+report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded \
+  -fields {fanout cap slew input_pins} -digits 3 >> $details
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $details
