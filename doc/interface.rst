@@ -13,7 +13,7 @@ Conventions
 
 Every rising edge of ``clk`` is a cycle. A signal "at the pins in cycle c" is
 sampled by the rising edge that ends cycle c. ``LAGS`` is the number of range
-lags of each tile (64 in this design). A bin is one lag of one receiver. A
+lags of each tile (56 in this design). A bin is one lag of one receiver. A
 profile is the ``LAGS`` bins of one receiver for one code period.
 
 A sample bit and a code chip read +1 when set and -1 when clear.

@@ -4,7 +4,7 @@ Redstart-CORR specification
 Redstart-CORR is the PMCW range correlator bank of a four-receiver automotive
 radar SoC. Each receiver delivers 16 one-bit samples (eight I, eight Q) per
 cycle of the 133 MHz correlator clock, and each of four identical correlator
-tiles forms 64 range lags of its receiver every cycle, accumulated over a
+tiles forms 56 range lags of its receiver every cycle, accumulated over a
 code period of 2,048 chips (256 cycles). The top feeds the transmit code to
 all tiles, keeps each receiver's range profiles in SRAM and streams them to
 the radar DSP over a 64-bit valid/ready port. Software sets it up over
@@ -26,18 +26,19 @@ value from -8 to +8. A 13-bit two's-complement accumulator per lag for I and
 another for Q holds the sum over a period, which lies between -2,048 and
 +2,048.
 
-The correlator needs, for word t of a period, the chips from 8t - 63 to
-8t + 7, which is a window of LAGS + 7 = 71 chips. The window slides by eight
+The correlator needs, for word t of a period, the chips from
+8t - (LAGS - 1) to 8t + 7, which is a window of LAGS + 7 = 63 chips with the
+design's 56 lags. The window slides by eight
 chips a cycle over the transmitted chip sequence, without a break at period
 boundaries. So lag L at chip n < L of period p uses chip 2048 + n - L of the
 code of period p - 1, which is what the echo carries. The first window of a
-frame is loaded in parallel with the last 63 chips of period 0's code and the
-first eight of it, because the transmitter leads every frame with that tail.
+frame is loaded in parallel with the last LAGS - 1 chips of period 0's code
+and the first eight of it, because the transmitter leads every frame with that tail.
 
-Example. With LAGS = 64, window bit i of word t is the chip at index
-8t - 63 + i. For word 0 of a frame, bits 0 to 62 are chips 1,985 to 2,047 of
-period 0's code (bits 1 to 31 of code word 62 and all of word 63), and bits
-63 to 70 are chips 0 to 7 (bits 0 to 7 of word 0).
+Example. With LAGS = 56, window bit i of word t is the chip at index
+8t - 55 + i. For word 0 of a frame, bits 0 to 54 are chips 1,993 to 2,047 of
+period 0's code (bits 9 to 31 of code word 62 and all of word 63), and bits
+55 to 62 are chips 0 to 7 (bits 0 to 7 of word 0).
 
 Frames and periods
 ~~~~~~~~~~~~~~~~~~
@@ -129,13 +130,13 @@ target needs, since the window bus is the longest wire of the design.
 Tiles
 ~~~~~
 
-A tile holds S2 to S5 for its receiver. Its 64 lag slices form eight groups
+A tile holds S2 to S5 for its receiver. Its 56 lag slices form seven groups
 of eight lags, placed from south to north. Each group has its own clock gate
 and its own S3 copies of the sample word, the control bits and the 15 window
-bits it uses (window bits 56 - 8g to 70 - 8g for group g), so no input of the
-tile drives more than eight groups. The shadow registers form a chain of
+bits it uses (window bits LAGS - 8 - 8g to LAGS + 6 - 8g for group g), so no
+input of the tile drives more than seven groups. The shadow registers form a chain of
 LAGS / 2 words of 64 bits that shifts one word per cycle out of the tile's
-profile port, so the unload takes 32 of the 256 cycles of a period.
+profile port, so the unload takes 28 of the 256 cycles of a period.
 
 Results
 ~~~~~~~
@@ -161,11 +162,11 @@ DSP can see which period is missing.
 
 The result SRAMs are single-port. A profile write has priority over a stream
 read, and the read is retried in the next cycle. With ``res_ready`` high the
-stream needs 128 read cycles per period, and the writes take 32 cycles of each
+stream needs 112 read cycles per period, and the writes take 28 cycles of each
 SRAM, so a period's results leave within the next period.
 
-Throughput is 4 x LAGS bins every 256 cycles, which is 256 bins with LAGS =
-64, with no gap between periods.
+Throughput is 4 x LAGS bins every 256 cycles, which is 224 bins with LAGS =
+56, with no gap between periods.
 
 Memories
 --------
@@ -426,7 +427,7 @@ count from its mean clock arrival:
        the farthest tile, up to about 1.3 mm with buffers
    * - ``rst_n``
      - input 30% (2.26 ns)
-     - the reset tree inside the tile reaches 4,300 flops
+     - the reset tree inside the tile reaches about 3,500 flops
    * - ``prof_*``
      - output 50% (3.76 ns)
      - the wire to the collector's registers below the tile row
@@ -440,4 +441,29 @@ Sizes
 The requirements estimate 18,000 cells per tile and 12,000 in the top's own
 logic. The locked cell limits are 24,000 for the tile and 16,000 for the top,
 so that with the size check's factor of 1.5 synthesis may reach twice the
-estimates. The first synthesis counts are recorded here once they are run.
+estimates.
+
+The first synthesis of the tile (the flow's synthesis stage, slow corner
+cells, before scan and placement buffers) gave these counts. The tile size
+follows LAGS almost linearly, at about 320 cells a lag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LAGS
+     - cells
+     - cell area (um2)
+   * - 48
+     - 15,581
+     - 284,072
+   * - 56
+     - 18,116
+     - 330,267
+   * - 64
+     - 20,671
+     - 377,718
+
+LAGS = 56 comes nearest the estimate of 18,000 cells, so the design uses 56
+lags, and throughput is 224 bins every 256 cycles. The plan's 64 lags would
+have been 15% over the estimate. The first synthesis of the top's own logic is
+recorded below once the top is complete.

@@ -3,6 +3,7 @@
 
 import argparse
 import pathlib
+import re
 import sys
 from dataclasses import dataclass, field
 
@@ -14,6 +15,18 @@ SLOTS = 8
 LEAD = 16
 RECEIVERS = 4
 SUPPORTED_LAGS = (48, 56, 64)
+
+
+def design_lags():
+    """LAGS as the RTL package sets it, so that model and design agree."""
+    package = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "corr_pkg.sv"
+    match = re.search(r"localparam\s+int\s+LAGS\s*=\s*(\d+)\s*;", package.read_text())
+    if match is None:
+        raise RuntimeError(f"no LAGS in {package}")
+    return int(match.group(1))
+
+
+LAGS = design_lags()
 
 OKAY = 0
 ERROR = 1
@@ -59,7 +72,7 @@ def code_of_period(code_seq, period):
 class Correlator:
     """Range correlation of one receiver over one code period."""
 
-    def __init__(self, lags=64):
+    def __init__(self, lags=LAGS):
         if lags not in SUPPORTED_LAGS:
             raise ValueError(f"LAGS must be one of {SUPPORTED_LAGS}, not {lags}")
         self.lags = lags
@@ -168,7 +181,7 @@ class Frame:
 class FrameEngine:
     """Correlator domain: frames, code banks, result slots and the stream."""
 
-    def __init__(self, lags=64, auto_drain=True):
+    def __init__(self, lags=LAGS, auto_drain=True):
         self.correlator = Correlator(lags)
         self.lags = lags
         self.auto_drain = auto_drain
@@ -449,7 +462,7 @@ class Registers:
         return OKAY
 
 
-def corr_block(lags=64, auto_drain=True):
+def corr_block(lags=LAGS, auto_drain=True):
     return Registers(FrameEngine(lags, auto_drain))
 
 

@@ -8,11 +8,12 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from corr_model import (BANK_WORDS, CHIPS, CODE_WORDS, PERIOD_WORDS, RECEIVERS, Correlator,
+from corr_model import (BANK_WORDS, CHIPS, CODE_WORDS, LAGS, PERIOD_WORDS, RECEIVERS, Correlator,
                         FrameSetting, code_of_period, encode_sample, format_hex, play_case,
                         stream_lines)
 
 HISTORY = 64
+TAIL = LAGS - 1
 CHIP_MASK = (1 << CHIPS) - 1
 
 
@@ -25,14 +26,15 @@ def random_bank(rng):
 
 
 def tailed_bank(rng):
-    # Tail chips 1985..2047 are the complement of chips 0..62, so a first
-    # window built from the head of the code instead of its tail flips them.
-    head_mask = (1 << 63) - 1
+    # The tail chips (1985..2047 with 64 lags) are the complement of the head
+    # chips, so a first window built from the head of the code instead of its
+    # tail flips them.
+    head_mask = (1 << TAIL) - 1
     words = []
     for _ in range(4):
         chips = rng.getrandbits(CHIPS)
         tail = ~chips & head_mask
-        chips = (chips & ((1 << (CHIPS - 63)) - 1)) | tail << (CHIPS - 63)
+        chips = (chips & ((1 << (CHIPS - TAIL)) - 1)) | tail << (CHIPS - TAIL)
         words.extend(code_words(chips))
     return words
 
@@ -83,7 +85,7 @@ def swap_frames(rng):
     empty = FrameSetting(rx_en=0x0, code_seq=0xE4, periods=0, bank=1, idle=16)
     first = FrameSetting(rx_en=0xF, code_seq=0xE4, periods=5, bank=0, idle=10000)
     second = FrameSetting(rx_en=0x5, code_seq=0x1B, periods=3, bank=1, idle=16)
-    rows = frame_rows(rng, codes[:BANK_WORDS], first, {(4, 1): 63, (3, 2): 17})
+    rows = frame_rows(rng, codes[:BANK_WORDS], first, {(4, 1): TAIL, (3, 2): 17})
     rows += frame_rows(rng, codes[BANK_WORDS:], second, {(2, 0): 50, (0, 2): 5})
     return codes, [empty, first, second], rows
 
@@ -98,8 +100,8 @@ def gaps(rng):
 def tail(rng):
     codes = [0] * BANK_WORDS + tailed_bank(rng)
     frame = FrameSetting(rx_en=0xF, code_seq=0x36, periods=2, bank=1, idle=16)
-    echoes = {(0, 0): 63, (0, 1): 1, (0, 2): 33, (0, 3): 8,
-              (1, 0): 57, (1, 1): 2, (1, 2): 48, (1, 3): 15}
+    echoes = {(0, 0): TAIL, (0, 1): 1, (0, 2): 33, (0, 3): 8,
+              (1, 0): TAIL - 6, (1, 1): 2, (1, 2): 48, (1, 3): 15}
     rows = frame_rows(rng, codes[BANK_WORDS:], frame, echoes)
     return codes, [frame], rows
 
@@ -108,7 +110,7 @@ CASES = {"alt_codes": (alt_codes, 1), "swap_frames": (swap_frames, 2), "gaps": (
          "tail": (tail, 4)}
 
 
-def build_case(name, lags=64):
+def build_case(name, lags=LAGS):
     """File texts of one case, and a summary line."""
     maker, seed = CASES[name]
     codes, frames, rows = maker(random.Random(seed))
@@ -130,7 +132,7 @@ def build_case(name, lags=64):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the shared Redstart-CORR test cases.")
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("tests/cases"))
-    parser.add_argument("--lags", type=int, default=64)
+    parser.add_argument("--lags", type=int, default=LAGS)
     args = parser.parse_args(argv)
 
     for name in CASES:

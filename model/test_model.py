@@ -9,12 +9,15 @@ HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE))
 
 import corr_model as cm
+from corr_model import LAGS
+
+TAIL = LAGS - 1
 import make_cases
 
 ALL = (1, 1, 1, 1)
 
 
-def block(lags=64, auto_drain=True):
+def block(lags=LAGS, auto_drain=True):
     registers = cm.corr_block(lags, auto_drain)
     return registers, registers.engine
 
@@ -60,7 +63,7 @@ def rows_of(per_rx_words, valid=None):
     return rows
 
 
-def bins_of(words, lags=64):
+def bins_of(words, lags=LAGS):
     """Bins of one receiver's profile from its stream words."""
     def signed(value):
         return value - 0x10000 if value & 0x8000 else value
@@ -72,7 +75,7 @@ def bins_of(words, lags=64):
     return bins
 
 
-def profiles(words, lags=64):
+def profiles(words, lags=LAGS):
     per = lags // 2
     return {(chunk[0].frame, chunk[0].period, chunk[0].rx): bins_of(chunk)
             for chunk in (words[n:n + per] for n in range(0, len(words), per))}
@@ -118,25 +121,25 @@ class Arithmetic(unittest.TestCase):
     def test_first_window_from_tail_of_period_0(self):
         rng = random.Random(8)
         bank = [rng.getrandbits(32) for _ in range(256)]
-        correlator = cm.Correlator(64)
+        correlator = cm.Correlator(LAGS)
         code = cm.Correlator.code_chips(bank, 2)
         run = correlator.chip_run(code, code)
 
-        # Window 0: bits 0..62 are chips 1985..2047, bits 63..70 chips 0..7.
+        # Window 0: the last LAGS - 1 chips of the code, then chips 0..7.
         window = correlator.window(run, 0)
-        expected = [chip(bank, 2, 1985 + i) for i in range(63)] + [chip(bank, 2, i) for i in range(8)]
-        self.assertEqual([window >> i & 1 for i in range(71)], expected)
+        expected = [chip(bank, 2, 2048 - TAIL + i) for i in range(TAIL)] + [chip(bank, 2, i) for i in range(8)]
+        self.assertEqual([window >> i & 1 for i in range(LAGS + 7)], expected)
 
         registers, engine = block()
         write_bank(registers, 1, bank)
         registers.write(cm.ADDR_BANK, 1)
         settle(registers, rx_en=0x3, code_seq=0x02, periods=1)
-        lag63 = [chip(bank, 2, 2048 + n - 63) if n < 63 else chip(bank, 2, n - 63) for n in range(2048)]
+        lag_tail = [chip(bank, 2, 2048 + n - TAIL) if n < TAIL else chip(bank, 2, n - TAIL) for n in range(2048)]
         lag1 = [chip(bank, 2, 2047) if n < 1 else chip(bank, 2, n - 1) for n in range(2048)]
-        run_frame(engine, rows_of([[w | w << 8 for w in words_of(lag63)],
+        run_frame(engine, rows_of([[w | w << 8 for w in words_of(lag_tail)],
                                    [w | w << 8 for w in words_of(lag1)], [0] * 256, [0] * 256]))
         result = profiles(engine.sent)
-        self.assertEqual(result[(0, 0, 0)][63], (2048, 2048))
+        self.assertEqual(result[(0, 0, 0)][TAIL], (2048, 2048))
         self.assertEqual(result[(0, 0, 1)][1], (2048, 2048))
 
     def test_window_form_matches_definition(self):
@@ -189,9 +192,10 @@ class Frames(unittest.TestCase):
         self.assertEqual(self.engine.held_slots(), [0, 1])
         words = self.engine.slot_taken(0) + self.engine.slot_taken(1)
 
-        order = [(w.frame, w.period, w.rx) for w in words[::32]]
+        order = [(w.frame, w.period, w.rx) for w in words[::LAGS // 2]]
         self.assertEqual(order, [(0, 0, 0), (0, 0, 2), (0, 1, 0), (0, 1, 2)])
-        self.assertEqual([n for n, w in enumerate(words) if w.last], [31, 63, 95, 127])
+        self.assertEqual([n for n, w in enumerate(words) if w.last],
+                         [(k + 1) * (LAGS // 2) - 1 for k in range(4)])
 
     def test_overflow_drops_ninth_period(self):
         settle(self.registers, rx_en=0x3, periods=10)
@@ -390,14 +394,14 @@ class SharedCases(unittest.TestCase):
 
     def test_case_peaks(self):
         cases = {"alt_codes": [(0, 1, 0, 40, 2048)],
-                 "swap_frames": [(1, 4, 1, 63, 2048), (1, 3, 2, 17, 2048),
+                 "swap_frames": [(1, 4, 1, TAIL, 2048), (1, 3, 2, 17, 2048),
                                  (2, 2, 0, 50, 2048), (2, 0, 2, 5, 2048)],
-                 "tail": [(0, 0, 0, 63, 2048), (0, 0, 1, 1, 2048), (0, 0, 2, 33, 2048),
+                 "tail": [(0, 0, 0, TAIL, 2048), (0, 0, 1, 1, 2048), (0, 0, 2, 33, 2048),
                           (0, 0, 3, 8, 2048)]}
         for name, peaks in cases.items():
             maker, seed = make_cases.CASES[name]
             codes, frames, rows = maker(random.Random(seed))
-            words, _ = cm.play_case(64, codes, frames, rows)
+            words, _ = cm.play_case(LAGS, codes, frames, rows)
             result = profiles(words)
             for frame, period, rx, lag, value in peaks:
                 self.assertEqual(result[(frame, period, rx)][lag], (value, value), name)

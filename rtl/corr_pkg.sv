@@ -2,7 +2,7 @@
 package corr_pkg;
 
   // Lag count, a multiple of 8 (48, 56 or 64)
-  localparam int LAGS = 64;
+  localparam int LAGS = 56;
 
   localparam int WIN_BITS = LAGS + 7;
   localparam int PROF_WORDS = LAGS / 2;
