@@ -40,7 +40,11 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON = openroad -python -no_splash -threads $(THREADS)
 
 COMMON = $(FLOW_DIR)/common
-STAGE_COMMON = $(COMMON)/platform.tcl
+STAGE_COMMON = $(COMMON)/platform.tcl $(wildcard $(FLOW_DIR)/$(LEVEL)/platform.tcl)
+
+# A level's own copy of a stage script takes the common one's place. The top
+# has its own, which read the tile and SRAM views.
+stage = $(firstword $(wildcard $(FLOW_DIR)/$(LEVEL)/$(1)) $(COMMON)/$(1))
 
 # Each stage's settings land in a file that changes only with them, so make
 # restarts from the stage whose settings moved.
@@ -80,43 +84,66 @@ ci-flow:
 	$(MAKE) LEVEL=corr_tile global_place
 	$(MAKE) LEVEL=corr_tile check-floorplan CHECK_DB=build/corr_tile/4_1_global_place.odb
 
-$(BUILD)/1_synth.v: $(COMMON)/synth.tcl $(COMMON)/abc_delay.script $(COMMON)/remove_buffers.v \
+$(BUILD)/1_synth.v: $(call stage,synth.tcl) $(COMMON)/abc_delay.script $(COMMON)/remove_buffers.v \
     $(RTL_FILES) $(wildcard $(DESIGN_JSON)) $(BUILD)/vars/synth.txt
 	@mkdir -p $(@D)
-	yosys -c $(COMMON)/synth.tcl > $(BUILD)/1_synth.log 2>&1 || (tail -20 $(BUILD)/1_synth.log; exit 1)
+	yosys -c $(call stage,synth.tcl) > $(BUILD)/1_synth.log 2>&1 || (tail -20 $(BUILD)/1_synth.log; exit 1)
 	@grep -E "^ +[0-9]+ +[0-9.E+-]* *cells$$|Chip area" $(BUILD)/1_synth.stat.rpt || true
 
-$(BUILD)/2_1_scan.odb: $(BUILD)/1_synth.v $(COMMON)/scan.tcl $(STAGE_COMMON)
-	$(OPENROAD) $(COMMON)/scan.tcl > $(BUILD)/2_1_scan.log 2>&1 || (tail -20 $(BUILD)/2_1_scan.log; exit 1)
+$(BUILD)/2_1_scan.odb: $(BUILD)/1_synth.v $(call stage,scan.tcl) $(STAGE_COMMON)
+	$(OPENROAD) $(call stage,scan.tcl) > $(BUILD)/2_1_scan.log 2>&1 || (tail -20 $(BUILD)/2_1_scan.log; exit 1)
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/2_1_scan.odb $(COMMON)/floorplan.py $(FLOW_DIR)/$(LEVEL)/pins.py \
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_1_scan.odb $(call stage,floorplan.py) $(FLOW_DIR)/$(LEVEL)/pins.py \
     $(BUILD)/vars/floorplan.txt
-	$(OPENROAD_PYTHON) $(COMMON)/floorplan.py > $(BUILD)/2_floorplan.log 2>&1 || (tail -20 $(BUILD)/2_floorplan.log; exit 1)
+	$(OPENROAD_PYTHON) $(call stage,floorplan.py) > $(BUILD)/2_floorplan.log 2>&1 || (tail -20 $(BUILD)/2_floorplan.log; exit 1)
 
 $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb $(COMMON)/pdn.tcl $(FLOW_DIR)/$(LEVEL)/pdn.tcl \
     $(STAGE_COMMON) $(BUILD)/vars/pdn.txt
 	$(OPENROAD) $(COMMON)/pdn.tcl > $(BUILD)/3_pdn.log 2>&1 || (tail -20 $(BUILD)/3_pdn.log; exit 1)
 
-$(BUILD)/4_1_global_place.odb: $(BUILD)/3_pdn.odb $(COMMON)/global_place.tcl $(FUNC_SDC) \
+$(BUILD)/4_1_global_place.odb: $(BUILD)/3_pdn.odb $(call stage,global_place.tcl) $(FUNC_SDC) \
     $(STAGE_COMMON) $(BUILD)/vars/place.txt
-	$(OPENROAD) $(COMMON)/global_place.tcl > $(BUILD)/4_1_global_place.log 2>&1 || (tail -20 $(BUILD)/4_1_global_place.log; exit 1)
+	$(OPENROAD) $(call stage,global_place.tcl) > $(BUILD)/4_1_global_place.log 2>&1 || (tail -20 $(BUILD)/4_1_global_place.log; exit 1)
 
-$(BUILD)/4_place.odb: $(BUILD)/4_1_global_place.odb $(COMMON)/detail_place.tcl $(FUNC_SDC) $(STAGE_COMMON)
-	$(OPENROAD) $(COMMON)/detail_place.tcl > $(BUILD)/4_place.log 2>&1 || (tail -20 $(BUILD)/4_place.log; exit 1)
+$(BUILD)/4_place.odb: $(BUILD)/4_1_global_place.odb $(call stage,detail_place.tcl) $(FUNC_SDC) $(STAGE_COMMON)
+	$(OPENROAD) $(call stage,detail_place.tcl) > $(BUILD)/4_place.log 2>&1 || (tail -20 $(BUILD)/4_place.log; exit 1)
 
-$(BUILD)/4_place.timing.rpt: $(BUILD)/4_place.odb $(COMMON)/report_timing.tcl $(FUNC_SDC) $(STAGE_COMMON)
-	$(OPENROAD) $(COMMON)/report_timing.tcl > $(BUILD)/4_place.report.log 2>&1 || (tail -20 $(BUILD)/4_place.report.log; exit 1)
+$(BUILD)/4_place.timing.rpt: $(BUILD)/4_place.odb $(call stage,report_timing.tcl) $(FUNC_SDC) $(STAGE_COMMON)
+	$(OPENROAD) $(call stage,report_timing.tcl) > $(BUILD)/4_place.report.log 2>&1 || (tail -20 $(BUILD)/4_place.report.log; exit 1)
 	@sed -n '/^Summary/,/^$$/p' $@
 
 # The picture is drawn by KLayout, which needs no display
 PYTHON_EXE ?= python3
-runs/$(LEVEL)_place.png: $(BUILD)/4_place.odb $(COMMON)/picture_cells.py $(COMMON)/picture.py
+runs/$(LEVEL)_place.png: $(BUILD)/4_place.odb $(call stage,picture_cells.py) $(call stage,picture.py)
 	@mkdir -p $(@D)
-	$(OPENROAD_PYTHON) $(COMMON)/picture_cells.py $< $(BUILD)/4_place.cells.tsv > $(BUILD)/picture.log 2>&1 \
+	$(OPENROAD_PYTHON) $(call stage,picture_cells.py) $< $(BUILD)/4_place.cells.tsv > $(BUILD)/picture.log 2>&1 \
 	  || (tail -20 $(BUILD)/picture.log; exit 1)
-	$(PYTHON_EXE) $(COMMON)/picture.py $(BUILD)/4_place.cells.tsv $@ >> $(BUILD)/picture.log 2>&1 \
+	$(PYTHON_EXE) $(call stage,picture.py) $(BUILD)/4_place.cells.tsv $@ >> $(BUILD)/picture.log 2>&1 \
 	  || (tail -20 $(BUILD)/picture.log; exit 1)
 	@ls -l $@
+
+# Tile views for the top, from the placed tile, one corner a session
+TILE_VIEW_DB ?= build/corr_tile/4_place.odb
+TILE_VIEW_DIR = build/corr_tile/views
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+.PHONY: views
+views: $(TILE_VIEW_DIR)/corr_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEW_DIR)/corr_tile_$(corner).lib)
+
+$(TILE_VIEW_DIR)/corr_tile.lef: $(TILE_VIEW_DB) $(COMMON)/write_views.tcl
+	@mkdir -p $(@D)
+	VIEW_DB=$< VIEW_DIR=$(@D) VIEW_TOP=corr_tile $(OPENROAD) $(COMMON)/write_views.tcl \
+	  > $(@D)/corr_tile.lef.log 2>&1 || (tail -20 $(@D)/corr_tile.lef.log; exit 1)
+
+$(TILE_VIEW_DIR)/corr_tile_%.lib: $(TILE_VIEW_DB) $(COMMON)/write_views.tcl constraints/corr_tile.func.sdc
+	@mkdir -p $(@D)
+	VIEW_DB=$< VIEW_DIR=$(@D) VIEW_TOP=corr_tile VIEW_CORNER=$* VIEW_SDC=constraints/corr_tile.func.sdc \
+	  $(OPENROAD) $(COMMON)/write_views.tcl > $(@D)/corr_tile_$*.log 2>&1 || (tail -20 $(@D)/corr_tile_$*.log; exit 1)
+
+# The top reads the tile's and the SRAMs' views from synthesis on, and its
+# synthesis script wraps the common one
+$(BUILD)/1_synth.v: $(COMMON)/synth.tcl $(MACRO_VIEWS)
+$(BUILD)/2_1_scan.odb: $(MACRO_VIEWS)
 
 # Floorplan and scan targets
 CHECK_DB ?= $(BUILD)/4_place.odb

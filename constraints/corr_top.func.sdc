@@ -82,3 +82,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # The hclk to clk synchronizers take any arrival, so hold is not checked
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# Tile profile bits
+# The tile ties bit 0 of each bin field low, because every count is even,
+# so its timing view has no arc to those pins
+set_case_analysis 0 [get_pins {u_tile*/prof_data[0] u_tile*/prof_data[16] u_tile*/prof_data[32] u_tile*/prof_data[48]}]

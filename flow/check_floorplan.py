@@ -1,4 +1,5 @@
 # Holds a placed database to the floorplan and scan targets of its level
+import fnmatch
 import os
 import sys
 
@@ -27,16 +28,25 @@ def report(name, problems, summary):
         print(f"PASS {name}: {summary}")
 
 
-# Utilization
+# Utilization. Hardened blocks (the top's tiles) are taken out of the core,
+# and any other macro counts with the cells, as the plan measures the top.
+hardened = set(env.get("HARDENED_MACROS", "").split())
 cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                 for inst in block.getInsts() if not inst.getMaster().isBlock())
 macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                  for inst in block.getInsts() if inst.getMaster().isBlock())
-utilization = cell_area / (core.area() - macro_area)
+if hardened:
+    hardened_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+                        for inst in block.getInsts() if inst.getMaster().getName() in hardened)
+    utilization = (cell_area + macro_area - hardened_area) / (core.area() - hardened_area)
+    free_core = "core area outside the hardened blocks, SRAMs counted"
+else:
+    utilization = cell_area / (core.area() - macro_area)
+    free_core = "free core area"
 low, high = float(env["UTILIZATION_MIN"]), float(env["UTILIZATION_MAX"])
 report("utilization",
        [] if low <= utilization <= high else [f"{utilization:.3f} outside {low} to {high}"],
-       f"{utilization:.3f} of the free core area")
+       f"{utilization:.3f} of the {free_core}")
 
 # Pin sides, layers and tracks
 sides = env["PIN_SIDES"].split()
@@ -57,7 +67,22 @@ def edges_touched(box):
     return touched
 
 
+# Each rule gives the edge of the ports that match it, the first match
+# counting (PIN_SIDE_RULES = "rx*=west *=south"). Without rules any edge in
+# PIN_SIDES serves.
+side_rules = [rule.split("=") for rule in env.get("PIN_SIDE_RULES", "").split()]
+
+
+def expected_sides(name):
+    port = name.split("[")[0]
+    for pattern, side in side_rules:
+        if fnmatch.fnmatchcase(port, pattern):
+            return {side}
+    return set(sides)
+
+
 side_problems, layer_problems, track_problems = [], [], []
+south_pins = []
 signal_pins = 0
 for term in block.getBTerms():
     if term.getSigType() in ("POWER", "GROUND"):
@@ -69,8 +94,10 @@ for term in block.getBTerms():
         signal_pins += 1
         for box in pin.getBoxes():
             layer = box.getTechLayer()
-            if not edges_touched(box) & set(sides):
+            if not edges_touched(box) & expected_sides(term.getName()):
                 side_problems.append(f"{term.getName()} at ({box.xMin() / dbu}, {box.yMin() / dbu})")
+            if "south" in edges_touched(box):
+                south_pins.append((term.getName(), (box.xMin() + box.xMax()) // 2))
             if layer.getRoutingLevel() > top_level:
                 layer_problems.append(f"{term.getName()} on {layer.getName()}")
             centre = (box.xMin() + box.xMax()) // 2 if layer.getDirection() == "VERTICAL" \
@@ -138,31 +165,79 @@ macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 if macros:
     orientations = env["MACRO_ORIENTATIONS"].split()
     halo = round(float(env["MACRO_HALO"]) * dbu)
+    halo_sides = env.get("MACRO_HALO_SIDES", "west east south north").split()
     channel = round(float(env["MACRO_CHANNEL"]) * dbu)
     orientation_problems, halo_problems, channel_problems = [], [], []
     for macro in macros:
         if macro.getOrient() not in orientations:
             orientation_problems.append(f"{macro.getName()} is {macro.getOrient()}")
         box = macro.getBBox()
+        west, east, south, north = (halo if side in halo_sides else 0 for side in ("west", "east", "south", "north"))
         for inst in block.getInsts():
             if inst.getMaster().isBlock() or inst.getMaster().getType() != "CORE":
                 continue
             other = inst.getBBox()
-            if (other.xMax() > box.xMin() - halo and other.xMin() < box.xMax() + halo
-                    and other.yMax() > box.yMin() - halo and other.yMin() < box.yMax() + halo):
+            if (other.xMax() > box.xMin() - west and other.xMin() < box.xMax() + east
+                    and other.yMax() > box.yMin() - south and other.yMin() < box.yMax() + north):
                 halo_problems.append(f"{inst.getName()} inside the keep-out of {macro.getName()}")
                 break
+    # Hardened blocks in a row are held to their own channels below
+    stackable = [inst for inst in macros if inst.getMaster().getName() not in hardened]
     for index, first in enumerate(macros):
         for second in macros[index + 1:]:
+            if first.getMaster().getName() in hardened and second.getMaster().getName() in hardened:
+                continue
             a, b = first.getBBox(), second.getBBox()
             gap_x = max(b.xMin() - a.xMax(), a.xMin() - b.xMax())
             gap_y = max(b.yMin() - a.yMax(), a.yMin() - b.yMax())
             gap = max(gap_x, gap_y)
             if 0 <= gap < channel or (gap_x < 0 and gap_y < 0):
                 channel_problems.append(f"{first.getName()} and {second.getName()} {gap / dbu:.1f} um apart")
+    # Stacked macros face each other: the upper one upright, so its pins on
+    # the bottom edge look down, and the lower one mirrored (MX)
+    if env.get("MACRO_STACKS") == "facing":
+        stacked = 0
+        for index, first in enumerate(stackable):
+            for second in stackable[index + 1:]:
+                a, b = first.getBBox(), second.getBBox()
+                if min(a.xMax(), b.xMax()) <= max(a.xMin(), b.xMin()):
+                    continue
+                lower, upper = (first, second) if a.yMin() < b.yMin() else (second, first)
+                stacked += 1
+                if lower.getOrient() != "MX" or upper.getOrient() != "R0":
+                    orientation_problems.append(
+                        f"{lower.getName()} ({lower.getOrient()}) under {upper.getName()} ({upper.getOrient()})")
     report("macro_orientation", orientation_problems, f"{len(macros)} macros in {' '.join(orientations)}")
-    report("macro_keepout", halo_problems, f"no cell within {halo / dbu} um of a macro")
+    report("macro_keepout", halo_problems,
+           f"no cell within {halo / dbu} um of a macro on its {' and '.join(halo_sides)} sides")
     report("macro_channels", channel_problems, f"channels of at least {channel / dbu} um")
+
+    # Hardened blocks in a row, with empty channels of at most ROW_CHANNEL_MAX
+    if hardened:
+        row = sorted((inst for inst in macros if inst.getMaster().getName() in hardened),
+                     key=lambda inst: inst.getBBox().xMin())
+        widest = round(float(env["ROW_CHANNEL_MAX"]) * dbu)
+        row_problems = []
+        for left, right in zip(row, row[1:]):
+            a, b = left.getBBox(), right.getBBox()
+            gap = b.xMin() - a.xMax()
+            if a.yMin() != b.yMin() or gap > widest or gap < 0:
+                row_problems.append(f"{left.getName()} and {right.getName()} {gap / dbu:.2f} um apart")
+                continue
+            for inst in block.getInsts():
+                other = inst.getBBox()
+                if (inst.getMaster().getType() == "CORE" and other.xMax() > a.xMax() and other.xMin() < b.xMin()
+                        and other.yMax() > max(a.yMin(), b.yMin()) and other.yMin() < min(a.yMax(), b.yMax())):
+                    row_problems.append(f"{inst.getName()} in the channel east of {left.getName()}")
+                    break
+        report("row_channels", row_problems,
+               f"{len(row)} hardened blocks in a row, channels of at most {widest / dbu} um with no cell")
+
+    # South pins only where no macro on the core's south edge backs them
+    south_macros = [inst for inst in macros if inst.getBBox().yMin() <= core.yMin()]
+    backed = [f"{name} in front of {inst.getName()}" for name, x in south_pins for inst in south_macros
+              if inst.getBBox().xMin() <= x <= inst.getBBox().xMax()]
+    report("pin_stretches", backed, f"{len(south_pins)} south pins clear of the macros on the south edge")
 else:
     print("PASS macros: the level has none")
 

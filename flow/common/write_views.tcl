@@ -35,8 +35,40 @@ estimate_parasitics -placement
 
 # Before the level has its tree the clocks stay ideal, and the model then
 # carries no insertion delay
-if {[info exists ::env(VIEW_PROPAGATED)] && $::env(VIEW_PROPAGATED)} {
+set propagated [expr {[info exists ::env(VIEW_PROPAGATED)] && $::env(VIEW_PROPAGATED)}]
+if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
+set lib $views/${top}_$corner.lib
+write_timing_model -library_name ${top}_$corner $lib
+
+# This OpenSTA writes clock tree path arcs from the unbuffered clock network
+# even for ideal clocks, and the level above then takes them off every arc of
+# the block (a clock to output of -17.9 ns at the top). With ideal clocks they
+# are dropped, as later OpenSTA releases do.
+if {!$propagated} {
+  set in [open $lib]
+  set lines [split [read $in] \n]
+  close $in
+  set kept {}
+  set group {}
+  set depth 0
+  foreach line $lines {
+    if {$depth == 0 && [regexp {^\s*timing\(\) \{} $line]} {
+      set group {}
+    }
+    if {$depth > 0 || [regexp {^\s*timing\(\) \{} $line]} {
+      lappend group $line
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      if {$depth == 0 && ![regexp {clock_tree_path} [join $group \n]]} {
+        lappend kept {*}$group
+      }
+      continue
+    }
+    lappend kept $line
+  }
+  set out [open $lib w]
+  puts -nonewline $out [join $kept \n]
+  close $out
+}

@@ -30,9 +30,22 @@ export PIN_SIDES = west south east
 export TILE_CHANNEL = 10.08
 export SRAM_CHANNEL = 90.0
 export SRAM_HALO = 40.0
-export BAND_MIN = 120.0
+export BAND_MIN = 100.0
 export UTILIZATION_MIN = 0.47
 export UTILIZATION_MAX = 0.57
+export SIGNAL_TOP_LAYER = Metal5
+export SUPPLY_PIN_LAYER = TopMetal2
+
+# Floorplan check: the tiles form a row with narrow empty channels, the SRAMs
+# stand in facing pairs with halos on their east and west sides
+export HARDENED_MACROS = corr_tile
+export ROW_CHANNEL_MAX = 25.0
+export MACRO_ORIENTATIONS = R0 MX
+export MACRO_STACKS = facing
+export MACRO_HALO = $(SRAM_HALO)
+export MACRO_HALO_SIDES = west east
+export MACRO_CHANNEL = 80.0
+export PIN_SIDE_RULES = rx*=west frame_sync=west res_*=east h*=east irq=east *=south
 
 # Power grid
 export PDN_STRAP_WIDTH = 6.0

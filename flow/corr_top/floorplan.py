@@ -1,13 +1,17 @@
 # Top floorplan: die, tile row, SRAM stacks, keep-outs and pins, on OpenDB
 #
-# The die is set by the tile row, not by the utilization target. With the
-# measured areas after scan (top cells 175,000 um2, SRAMs 471,700 um2, tiles
-# 680.16 x 1339.38 um), 52% would need a core of 4.89 mm2, which at 1.5:1 is
-# about 2,720 um wide. The four tiles and three 10.08 um channels already take
-# 2,750.88 um, so the core is that wide, the die 1.5 times as wide as high, and
-# the spine under the tiles 471 um high. That holds one SRAM stack (two 118.78
-# um macros and a 92.9 um channel) and a band of 141 um above it, and the top's
-# utilization comes out at 48%.
+# The die follows from the measured areas. With 56 lags, the top's cells
+# after scan take 171,700 um2 and the six SRAMs 471,700 um2, so 52% needs
+# 1,237,200 um2 of core outside the tiles. With the four tiles (637.44 x
+# 1,256.22 um, 3,203,100 um2) that is a core of 4,440,300 um2, and at 1.5:1
+# with 30.24 um margins a die of about 2,657 x 1,769 um. The core is then
+# 2,596.32 um wide, which leaves channels of 15.36 um in the tile row, and
+# 1,708.56 um high (452 rows). The spine under the tiles is 452.34 um high,
+# of which one SRAM stack takes 330.46 um (two 118.78 um macros and a 92.90
+# um channel, whole rows), and the band above it the remaining 121.88 um. If
+# the tile row is wider than the core that 52% gives, the row sets the width
+# instead, with channels of TILE_CHANNEL.
+
 import importlib.util
 import math
 import os
@@ -142,31 +146,45 @@ for index, inst in enumerate(tiles):
 for left, right in zip(tiles, tiles[1:]):
     odb.dbBlockage_create(block, left.getBBox().xMax(), tile_y, right.getBBox().xMin(), core[3])
 
-# SRAM stacks on the south edge of the core. Result block A is centred under
-# the junction of tiles 0 and 1, the code banks under the middle of the row and
-# block B under tiles 2 and 3.
+# SRAM stacks on the south edge of the core. The code banks sit under the
+# middle of the row. Result block A is centred under the junction of tiles 0
+# and 1 and block B under that of tiles 2 and 3, each moved outwards where
+# that leaves less than two halos to the code banks.
+halo = to_dbu(float(env["SRAM_HALO"]))
 sram_height = stacks["code"][0].getMaster().getHeight()
 upper_y = core[1] + snap_up(sram_height + to_dbu(float(env["SRAM_CHANNEL"])), row_height)
-centres = {
-    "result_a": (tiles[0].getBBox().xMax() + tiles[1].getBBox().xMin()) // 2,
-    "code": (tiles[1].getBBox().xMax() + tiles[2].getBBox().xMin()) // 2,
-    "result_b": (tiles[2].getBBox().xMax() + tiles[3].getBBox().xMin()) // 2,
+
+
+def junction(left, right):
+    return (left.getBBox().xMax() + right.getBBox().xMin()) // 2
+
+
+code_width = stacks["code"][0].getMaster().getWidth()
+result_width = stacks["result_a"][0].getMaster().getWidth()
+code_x = snap_down(junction(tiles[1], tiles[2]) - code_width // 2, x_pitch)
+result_a_x = min(junction(tiles[0], tiles[1]) - result_width // 2, code_x - 2 * halo - result_width)
+result_b_x = max(junction(tiles[2], tiles[3]) - result_width // 2, code_x + code_width + 2 * halo)
+columns = {
+    "result_a": snap_down(result_a_x, x_pitch),
+    "code": code_x,
+    "result_b": snap_up(result_b_x, x_pitch),
 }
 extents = {}
 for name, (upper, lower) in stacks.items():
-    width = upper.getMaster().getWidth()
-    x = snap_down(centres[name] - width // 2, x_pitch)
+    x = columns[name]
     upper.setOrient("R0")
     upper.setLocation(x, upper_y)
     lower.setOrient("MX")
     lower.setLocation(x, core[1])
     for inst in (upper, lower):
         inst.setPlacementStatus("FIRM")
-    extents[name] = (x, x + width)
+    extents[name] = (x, x + upper.getMaster().getWidth())
+if extents["result_a"][0] - halo < core[0] or extents["result_b"][1] + halo > core[2]:
+    sys.exit("the SRAM stacks and their halos do not fit in the core's width")
 stack_top = upper_y + sram_height
 
-# No rows, and so no rails, under the macros
-design.evalTclString("cut_rows -halo_width_x 0 -halo_width_y 0")
+# No rows, and so no rails, under the macros or within 1 um of them
+design.evalTclString("cut_rows -halo_width_x 1.0 -halo_width_y 1.0")
 band = tile_y - stack_top
 print(f"stack channel {um(upper_y - core[1] - sram_height):.2f} um, band {um(band):.2f} um")
 if band < to_dbu(float(env["BAND_MIN"])):
@@ -174,7 +192,6 @@ if band < to_dbu(float(env["BAND_MIN"])):
 
 # Keep-outs: a halo on each side of every stack, and the gaps between stacks
 # kept free whole, since they are the ways into the SRAM channels
-halo = to_dbu(float(env["SRAM_HALO"]))
 order = ["result_a", "code", "result_b"]
 for left, right in zip(order, order[1:]):
     gap = extents[right][0] - extents[left][1]
@@ -183,6 +200,17 @@ for left, right in zip(order, order[1:]):
     odb.dbBlockage_create(block, extents[left][1], core[1], extents[right][0], stack_top)
 odb.dbBlockage_create(block, extents["result_a"][0] - halo, core[1], extents["result_a"][0], stack_top)
 odb.dbBlockage_create(block, extents["result_b"][1], core[1], extents["result_b"][1] + halo, stack_top)
+
+# Rows that lie across a keep-out's full width go, so that no rail is left
+# there without a strap to feed it
+for row in list(block.getRows()):
+    box = row.getBBox()
+    for blockage in block.getBlockages():
+        keepout = blockage.getBBox()
+        if (keepout.xMin() <= box.xMin() and box.xMax() <= keepout.xMax()
+                and box.yMin() < keepout.yMax() and keepout.yMin() < box.yMax()):
+            odb.dbRow_destroy(row)
+            break
 
 # Signals may cross an SRAM on Metal5 only. Its LEF obstructs Metal1 to
 # Metal3 whole but leaves half of Metal4 open, so Metal4 is blocked here,

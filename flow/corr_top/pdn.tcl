@@ -31,7 +31,7 @@ add_pdn_connect -grid tiles -layers {Metal5 TopMetal1}
 # SRAMs: Metal5 straps across the Metal4 supply pins, which run the macro's
 # full height (VSS!) or its lower third (VDD!) and upper two thirds (VDDARRAY!)
 define_pdn_grid -name srams -macro -cells {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} \
-  -grid_over_boundary -halo 2.0
+  -grid_over_boundary
 add_pdn_stripe -grid srams -layer Metal5 -width 3.0 -pitch 20.0 -spacing 7.0 -offset 4.0
 add_pdn_connect -grid srams -layers {Metal4 Metal5}
 add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
