@@ -53,6 +53,11 @@ FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PIN_LAYER PIN_SIDES \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_STRAP_OFFSET
 PDN_VARS = PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_STRAP_OFFSET
 PLACE_VARS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+STITCH_VARS = SCAN_BAND_ROWS
+CTS_VARS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN DONT_USE_CELLS
+GRT_VARS = GRT_BOTTOM_LAYER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_ABOVE ANTENNA_MARGIN HOLD_MARGIN
+ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DROUTE_END_ITER ANTENNA_MARGIN
+FINAL_VARS = FILL_CELLS
 
 define stage_vars
 $(BUILD)/vars/$(1).txt: FORCE
@@ -63,6 +68,11 @@ $(eval $(call stage_vars,synth,$(SYNTH_VARS)))
 $(eval $(call stage_vars,floorplan,$(FLOORPLAN_VARS)))
 $(eval $(call stage_vars,pdn,$(PDN_VARS)))
 $(eval $(call stage_vars,place,$(PLACE_VARS)))
+$(eval $(call stage_vars,stitch,$(STITCH_VARS)))
+$(eval $(call stage_vars,cts,$(CTS_VARS)))
+$(eval $(call stage_vars,grt,$(GRT_VARS)))
+$(eval $(call stage_vars,route,$(ROUTE_VARS)))
+$(eval $(call stage_vars,final,$(FINAL_VARS)))
 
 .PHONY: all synth scan floorplan pdn global_place place report picture ci-flow \
   check-floorplan check-floorplan-selftest clean-level FORCE
@@ -101,7 +111,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb $(COMMON)/pdn.tcl $(FLOW_DIR)/$(LEV
     $(STAGE_COMMON) $(BUILD)/vars/pdn.txt
 	$(OPENROAD) $(COMMON)/pdn.tcl > $(BUILD)/3_pdn.log 2>&1 || (tail -20 $(BUILD)/3_pdn.log; exit 1)
 
-$(BUILD)/4_1_global_place.odb: $(BUILD)/3_pdn.odb $(call stage,global_place.tcl) $(FUNC_SDC) \
+$(BUILD)/4_1_global_place.odb: $(BUILD)/3_pdn.odb $(call stage,global_place.tcl) $(COMMON)/check_constraints.tcl $(FUNC_SDC) \
     $(STAGE_COMMON) $(BUILD)/vars/place.txt
 	$(OPENROAD) $(call stage,global_place.tcl) > $(BUILD)/4_1_global_place.log 2>&1 || (tail -20 $(BUILD)/4_1_global_place.log; exit 1)
 
@@ -122,8 +132,113 @@ runs/$(LEVEL)_place.png: $(BUILD)/4_place.odb $(call stage,picture_cells.py) $(c
 	  || (tail -20 $(BUILD)/picture.log; exit 1)
 	@ls -l $@
 
-# Tile views for the top, from the placed tile, one corner a session
-TILE_VIEW_DB ?= build/corr_tile/4_place.odb
+# Stages after placement: scan chains, clock tree, routing and the final files
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+CLOCK_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+.PHONY: stitch cts cts-report global_route route final final-report gds final-picture scan-sim scan-sim-fault
+stitch: $(BUILD)/4_2_stitch.odb
+cts: $(BUILD)/5_1_cts.odb
+cts-report: $(BUILD)/5_1_cts.clock.rpt
+global_route: $(BUILD)/5_2_global_route.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb final-report
+final-report: $(BUILD)/6_final.timing.rpt $(BUILD)/6_final.clock.rpt
+gds: $(BUILD)/6_final.gds
+final-picture: runs/$(LEVEL)_final.png
+
+$(BUILD)/4_2_stitch.odb: $(BUILD)/4_place.odb $(call stage,stitch.tcl) $(FUNC_SDC) $(STAGE_COMMON) $(BUILD)/vars/stitch.txt
+	$(OPENROAD) $(call stage,stitch.tcl) > $(BUILD)/4_2_stitch.log 2>&1 || (tail -20 $(BUILD)/4_2_stitch.log; exit 1)
+	@grep '^chain' $(BUILD)/4_2_stitch.log
+
+$(BUILD)/5_1_cts.odb: $(BUILD)/4_2_stitch.odb $(call stage,cts.tcl) $(COMMON)/slack.tcl $(FUNC_SDC) $(STAGE_COMMON) \
+    $(BUILD)/vars/cts.txt
+	$(OPENROAD) $(call stage,cts.tcl) > $(BUILD)/5_1_cts.log 2>&1 || (tail -20 $(BUILD)/5_1_cts.log; exit 1)
+	@grep -E '^(after|global)' $(BUILD)/5_1_cts.log
+
+# Clock arrival at the registers, one corner a session
+$(BUILD)/%.clock.rpt: $(BUILD)/%.odb $(COMMON)/report_clock.tcl $(FUNC_SDC)
+	@rm -f $@
+	for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_STAGE=$* CLOCK_CORNER=$$corner $(if $(filter 6_final,$*),CLOCK_SPEF=$(BUILD)/6_final.spef) \
+	    $(OPENROAD) $(COMMON)/report_clock.tcl > $(BUILD)/$*.clock.log 2>&1 || (tail -20 $(BUILD)/$*.clock.log; exit 1); \
+	  grep '^clock' $(BUILD)/$*.clock.log >> $@; \
+	done
+	@cat $@
+
+$(BUILD)/5_2_global_route.odb: $(BUILD)/5_1_cts.odb $(call stage,global_route.tcl) $(COMMON)/slack.tcl $(FUNC_SDC) \
+    $(STAGE_COMMON) $(BUILD)/vars/grt.txt
+	$(OPENROAD) $(call stage,global_route.tcl) > $(BUILD)/5_2_global_route.log 2>&1 || (tail -20 $(BUILD)/5_2_global_route.log; exit 1)
+	@grep -E '^(after|global)|Total  ' $(BUILD)/5_2_global_route.log
+
+$(BUILD)/5_route.odb: $(BUILD)/5_2_global_route.odb $(call stage,detail_route.tcl) $(STAGE_COMMON) $(BUILD)/vars/route.txt
+	$(OPENROAD) $(call stage,detail_route.tcl) > $(BUILD)/5_route.log 2>&1 || (tail -20 $(BUILD)/5_route.log; exit 1)
+	@grep -E 'DRT-0199|ANT-000' $(BUILD)/5_route.log | tail -3
+
+$(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(call stage,final.tcl) $(STAGE_COMMON) $(BUILD)/vars/final.txt
+	$(OPENROAD) $(call stage,final.tcl) > $(BUILD)/6_final.log 2>&1 || (tail -20 $(BUILD)/6_final.log; exit 1)
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.timing.rpt: $(BUILD)/6_final.odb $(call stage,report_timing.tcl) $(FUNC_SDC) $(STAGE_COMMON)
+	REPORT_STAGE=6_final REPORT_SPEF=$(BUILD)/6_final.spef $(OPENROAD) $(call stage,report_timing.tcl) \
+	  > $(BUILD)/6_final.report.log 2>&1 || (tail -20 $(BUILD)/6_final.report.log; exit 1)
+	@sed -n '/^Summary/,/^$$/p' $@
+
+# KLayout finds the LEFs that a .lyt names from the DEF's folder, so the
+# technology file is made for that folder
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(SC_LEF) --reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt
+	klayout -zz -rd design_name=$(TOP) -rd in_def=$< -rd in_files=$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/6_final.gds.log 2>&1 || (tail -20 $(BUILD)/6_final.gds.log; exit 1)
+	@if grep -i 'warn\|error' $(BUILD)/6_final.gds.log; then echo "stream warnings, see $(BUILD)/6_final.gds.log"; exit 1; fi
+	@ls -l $@
+
+runs/$(LEVEL)_final.png: $(BUILD)/6_final.gds $(COMMON)/picture_layout.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(COMMON)/picture_layout.py $< $@ > $(BUILD)/picture_final.log 2>&1 || (tail -20 $(BUILD)/picture_final.log; exit 1)
+	@ls -l $@
+
+# Scan shift test of the final netlist in Verilator, with cells from the
+# kit's typical Liberty and our own model of the clock gate. scan-sim-fault
+# cuts one link of chain 1 in a copy and passes only if the test fails on it.
+SCAN_SIM = $(BUILD)/scan_sim
+SCAN_SOURCES = rtl/corr_pkg.sv tests/scan/sg13g2_slgcp_1.v $(SCAN_SIM)/cells.v
+SCAN_LENGTHS = $$(awk '{n[$$1]++} END {for (c in n) printf "+chain%s=%d ", c, n[c]}' $(BUILD)/4_2_stitch.chains)
+
+$(SCAN_SIM)/cells.v: $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" > $(SCAN_SIM)/cells.log 2>&1
+
+$(SCAN_SIM)/cut.v: $(BUILD)/6_final.v tests/scan/cut_link.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) tests/scan/cut_link.py $< $(BUILD)/4_2_stitch.chains 1 $@
+
+$(SCAN_SIM)/%/scan_shift: $(SCAN_SOURCES) tests/scan/scan_shift_tb.sv
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb \
+	  -Mdir $(@D) -o scan_shift $(SCAN_SOURCES) $(if $(filter cut,$*),$(SCAN_SIM)/cut.v,$(BUILD)/6_final.v) \
+	  tests/scan/scan_shift_tb.sv > $(SCAN_SIM)/$*.build.log 2>&1 || (tail -20 $(SCAN_SIM)/$*.build.log; exit 1)
+$(SCAN_SIM)/final/scan_shift: $(BUILD)/6_final.v
+$(SCAN_SIM)/cut/scan_shift: $(SCAN_SIM)/cut.v
+
+scan-sim: $(SCAN_SIM)/final/scan_shift
+	$< $(SCAN_LENGTHS) > $(SCAN_SIM)/final.log 2>&1 || (tail -20 $(SCAN_SIM)/final.log; exit 1)
+	@grep -E '^chain|^SCAN' $(SCAN_SIM)/final.log
+
+scan-sim-fault: $(SCAN_SIM)/cut/scan_shift
+	@if $< $(SCAN_LENGTHS) > $(SCAN_SIM)/cut.log 2>&1; then \
+	  echo "scan-sim-fault: the test passed a netlist with a cut chain"; exit 1; \
+	fi
+	@grep -E '^chain [0-9]+:|SCAN FAIL' $(SCAN_SIM)/cut.log
+	@echo "scan-sim-fault: the cut chain was caught"
+
+# Tile views for the top, from the routed tile, one corner a session. The
+# routed tile's views carry its clock tree and its extracted parasitics.
+TILE_VIEW_DB ?= build/corr_tile/6_final.odb
+TILE_VIEW_ROUTED = $(if $(filter %6_final.odb,$(TILE_VIEW_DB)),VIEW_PROPAGATED=1 VIEW_SPEF=$(TILE_VIEW_DB:.odb=.spef))
 TILE_VIEW_DIR = build/corr_tile/views
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
@@ -138,7 +253,7 @@ $(TILE_VIEW_DIR)/corr_tile.lef: $(TILE_VIEW_DB) $(COMMON)/write_views.tcl
 $(TILE_VIEW_DIR)/corr_tile_%.lib: $(TILE_VIEW_DB) $(COMMON)/write_views.tcl constraints/corr_tile.func.sdc
 	@mkdir -p $(@D)
 	VIEW_DB=$< VIEW_DIR=$(@D) VIEW_TOP=corr_tile VIEW_CORNER=$* VIEW_SDC=constraints/corr_tile.func.sdc \
-	  $(OPENROAD) $(COMMON)/write_views.tcl > $(@D)/corr_tile_$*.log 2>&1 || (tail -20 $(@D)/corr_tile_$*.log; exit 1)
+	  $(TILE_VIEW_ROUTED) $(OPENROAD) $(COMMON)/write_views.tcl > $(@D)/corr_tile_$*.log 2>&1 || (tail -20 $(@D)/corr_tile_$*.log; exit 1)
 
 # The top reads the tile's and the SRAMs' views from synthesis on, and its
 # synthesis script wraps the common one

@@ -1,7 +1,9 @@
 # Global placement of the top's own cells around the fixed tiles and SRAMs
 source $::env(FLOW_DIR)/corr_top/platform.tcl
 read_db $::env(BUILD)/3_pdn.odb
-read_sdc $::env(FUNC_SDC)
+source $::env(FLOW_DIR)/common/check_constraints.tcl
+read_sdc_checked $::env(FUNC_SDC)
+check_endpoints
 
 # Scan pins stay free in the flow, so that repair builds the scan enable tree
 unset_case_analysis [get_ports {scan_en test_mode}]
