@@ -54,7 +54,8 @@ FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PIN_LAYER PIN_SIDES \
 PDN_VARS = PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_STRAP_OFFSET
 PLACE_VARS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 STITCH_VARS = SCAN_BAND_ROWS
-CTS_VARS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_MARGIN HOLD_MARGIN DONT_USE_CELLS
+CTS_VARS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BALANCE_CELL CTS_BALANCE_STEP \
+  SETUP_MARGIN HOLD_MARGIN DONT_USE_CELLS
 GRT_VARS = GRT_BOTTOM_LAYER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_ABOVE ANTENNA_MARGIN HOLD_MARGIN
 ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER DROUTE_END_ITER ANTENNA_MARGIN
 FINAL_VARS = FILL_CELLS
@@ -278,3 +279,22 @@ check-floorplan-selftest: $(BUILD)/4_place.odb
 
 clean-level:
 	rm -rf $(BUILD)
+
+# Checks of every landing (the README's test command)
+SIGNOFF_JOBS ?= 4
+CI_OUT = build/ci
+CI_FUNCTION = lock,design,bench
+
+.PHONY: ci
+ci:
+	python3 -m unittest model/test_model.py
+	signoff run signoff/corr_top.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_function
+	signoff run signoff/corr_tile.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/tile_function
+	$(MAKE) ci-flow
+	signoff run signoff/corr_tile.toml --early build/corr_tile/4_1_global_place.odb -j $(SIGNOFF_JOBS) \
+	  --out $(CI_OUT)/tile_early
+	$(MAKE) LEVEL=corr_tile check-floorplan-selftest
+	$(MAKE) LEVEL=corr_top TILE_VIEW_DB=build/corr_tile/4_place.odb global_place
+	$(MAKE) LEVEL=corr_top check-floorplan CHECK_DB=build/corr_top/4_1_global_place.odb
+	signoff run signoff/corr_top.toml --early build/corr_top/4_1_global_place.odb -j $(SIGNOFF_JOBS) \
+	  --out $(CI_OUT)/top_early
