@@ -129,7 +129,9 @@ At an accepted ``frame_sync`` the block latches RX_EN, CODE_SEQ, PERIODS and a
 pending bank swap. Later register writes apply to the next frame. Receiver K
 takes part in the frame if RX_EN bit K was set. A frame runs no period when
 RX_EN is 0 or PERIODS is 0, and it then writes no result, although the bank
-swap is still committed and FRAME_DONE is still set.
+swap is still committed and FRAME_DONE is still set. Such an empty frame has no
+lead and is never running, so the next ``frame_sync`` is accepted from the
+following cycle on.
 
 In a frame, a cycle in which ``rxK_valid`` is low contributes nothing to any
 bin of receiver K and sets STATUS.GAP bit K. The code keeps moving, because it
@@ -240,8 +242,9 @@ addresses read as 0 and ignore writes, with an OKAY response.
      - BANK
      - R, W
      - read: 0 ACTIVE (0 for bank A, 1 for bank B), 1 PENDING, 2 READY
-       (the correlator domain is out of reset), 3 BUSY (a frame is running).
-       Write 1 to bit 0 to request a bank swap.
+       (the correlator domain is out of reset), 3 BUSY (a frame is in its
+       lead or its sample words). Write 1 to bit 0 to request a bank swap.
+       A request while PENDING is set or READY is low is ignored.
    * - 0x014
      - STATUS
      - RW1C
@@ -260,8 +263,9 @@ addresses read as 0 and ignore writes, with an OKAY response.
      - RW
      - word (haddr - 0x800) / 4
 
-FRAME_DONE is set when a frame has written all its results into the slots, or
-at once for a frame that runs no period. STATUS events reach the register a
+FRAME_DONE is set when a frame has written all its results into the slots
+(or when its last period is dropped), or at once for a frame that runs no
+period. STATUS events reach the register a
 few cycles after they happen. ``irq`` is registered and follows STATUS and
 IRQ_EN one ``hclk`` cycle later.
 
@@ -343,9 +347,11 @@ rising edge on, and are ignored before.
 ``hresetn`` resets the ``hclk`` domain alone: the AHB slave, every register to
 its reset value, STATUS and ``irq``, and the ``hclk`` side of every crossing. A
 running frame and the result stream go on. The register reset values are sent
-to the correlator domain after the reset and apply to the next frame. A status
-event that happens within 1 us before ``hresetn`` rises may show in STATUS
-after the reset. ``hresetn`` is asserted asynchronously and released
+to the correlator domain after the reset and apply to the next frame, and a
+swap that was requested but not committed is dropped. BANK.ACTIVE and BUSY
+read 0 until the correlator domain has sent its state again, a few cycles
+after the reset. A status event that happens within 1 us before ``hresetn``
+rises may show in STATUS after the reset. ``hresetn`` is asserted asynchronously and released
 synchronously to ``hclk``, as AHB requires, and must be low for at least three
 ``hclk`` cycles (60 ns). The slave takes a transfer whose address phase is in
 the first ``hclk`` cycle after the release. While ``hresetn`` is low,
@@ -405,8 +411,8 @@ outputs come from registers.
        result stream
 
 A word at the tile's inputs in cycle x is in the accumulators from cycle
-x + 3. A slot with ``ctl_copy`` in cycle x puts word 0 of the profile on
-``prof_data`` in cycle x + 3, with ``prof_valid`` high from x + 3 to
-x + 2 + LAGS / 2. The top closes each frame with one slot after its last word
+x + 4. A slot with ``ctl_copy`` at the inputs in cycle x puts word 0 of the
+profile on ``prof_data`` in cycle x + 4, with ``prof_valid`` high from x + 4
+to x + 3 + LAGS / 2. The top closes each frame with one slot after its last word
 that has ``ctl_active``, ``ctl_load`` and ``ctl_copy`` set. The count of that
 slot is loaded and never used.

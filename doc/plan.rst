@@ -168,6 +168,17 @@ SRAM, so a period's results leave within the next period.
 Throughput is 4 x LAGS bins every 256 cycles, which is 224 bins with LAGS =
 56, with no gap between periods.
 
+Port registers
+~~~~~~~~~~~~~~
+
+Every port of both levels is registered at the boundary, with two exceptions
+that a handshake needs. ``res_ready`` drives the load of the stream's output
+register and the read pointer of its FIFO, because a valid/ready port that
+registered ready first would repeat a word after every stall. The AHB address
+and control inputs pass through the address decode into the address-phase
+registers, as a zero-wait AHB-Lite slave must. Both paths are held to their
+port budgets (40% of ``clk`` and 45% of ``hclk``).
+
 Memories
 --------
 

@@ -447,7 +447,8 @@ class Registers:
         elif address == ADDR_PERIODS:
             self.periods = data & 0x3FF
         elif address == ADDR_BANK:
-            if not data & 1:
+            # A request while the correlator domain is in reset is dropped.
+            if not data & 1 or not self.engine.ready:
                 return OKAY
             self.pending = True
         elif address == ADDR_STATUS:

@@ -1,0 +1,150 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work from three sides:
+ordinary operation, limits with errors and mode changes, and budgets. A second
+review of the plan later added cases S1 to S5. Each finding below is a fault
+that could be shown with a failing case. The specification carries every fix,
+and the last column names the testbench run (``test=NAME`` of
+``corr_tb``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``frame_sync`` and the first sample word arrived together, so window 0
+       (words 62, 63 and 0 of the first code, each read with a 5.2 ns access)
+       was ready five cycles late and the first 40 chips of period 0 were
+       correlated against a stale window. A swap that crossed three cycles
+       before ``frame_sync`` gave a frame whose first window came from the old
+       bank.
+     - high
+     - ``frame_sync`` leads the first word by exactly 16 cycles. The swap is
+       committed at ``frame_sync`` and window 0 is built within the lead. AHB
+       writes to the pending bank get ERROR until the commit, and BANK shows
+       the running bank.
+     - TBD_R1
+   * - R2
+     - All top logic, including the ``frame_sync`` register, ``frame_ctrl``
+       and the ``clk`` side of the crossings, sat behind the root gate. Once
+       the first frame ended the gate closed, so the next ``frame_sync`` was
+       never seen, a code write waited forever and the last period's stream
+       words stalled.
+     - high
+     - The ``frame_sync`` register, ``frame_ctrl``, the reset synchronizer and
+       the ``clk`` side of every crossing run on the free-running clock. The
+       top gate is open during a frame and its unload, while the stream holds
+       a word or a written slot, and while a crossing request is pending.
+     - TBD_R2
+   * - R3
+     - With CODE_SEQ = {0, 1, 0, 1} and a target at lag 40 in period 1, a
+       periodic window correlated the first 40 samples (chips 2,008 to 2,047
+       of code 0) with code 1, so the peak fell and every lag picked up
+       cross-code residue.
+     - medium
+     - The window slides over the transmitted sequence across period
+       boundaries. Only window 0 of a frame is loaded in parallel, from the
+       tail of period 0's code.
+     - TBD_R3
+   * - R4
+     - Frames of 100 periods wrote slot (period mod 8), so the next frame
+       started in slot 0 and the stream sent stale slots or periods out of
+       order. Under backpressure period P + 8 overwrote slot P while it was
+       being sent.
+     - high
+     - Free-running write and read slot pointers with wrap bits across
+       frames. The stream starts a slot once it is written and releases it
+       after its last word. A period that finds all slots held is dropped for
+       every receiver, with OVERFLOW and the interrupt.
+     - TBD_R4
+   * - R5
+     - A receiver disabled for frame F + 1 lost its last profile of frame F,
+       because its tile gate closed while the profile was still unloading. An
+       enable arriving at cycle 128 of a period gave a profile of stale sums
+       plus 128 cycles of samples.
+     - high
+     - ``frame_ctrl`` latches the enables, CODE_SEQ, PERIODS and the bank at
+       ``frame_sync``. Each slot stores its receiver mask. A tile gate stays
+       open while a period runs with its receiver in the mask or while that
+       receiver's profile unloads.
+     - TBD_R5
+   * - R6
+     - The size check allows 1.5 times the planned cells, so settings of
+       36,000 and 24,000 would have let synthesis reach 54,000 tile cells and
+       36,000 top cells, which the floorplan cannot hold.
+     - medium
+     - The planned cells are 24,000 for the tile and 16,000 for the top, so
+       synthesis stops at twice the estimates. The locked limits carry them.
+     - size check at the first synthesis of each level (Sizes in the
+       specification)
+   * - R7
+     - Only the shadow chain had a gate in the tile, 1,664 of about 4,190
+       flops. The 90% target holds at each level, and the top's root gates are
+       not in the tile's netlist.
+     - medium
+     - Each group of eight lags has its own gate, enabled by a registered
+       tile-active control. The tile's insertion budget grows to 1.8 ns, with
+       2.6 ns in the top, 4.4 ns in all.
+     - gated-flop count of each level's netlist; insertion and skew across
+       the hierarchy on the routed design
+   * - R8
+     - The code banks stacked at the die centre reached the south core edge,
+       so a ``clk`` pin near the centre landed on a macro. Only about 630 um of
+       the south edge was not backed by SRAM, for clock, reset, scan and test
+       pins.
+     - medium
+     - ``clk`` enters in the gap east of the code banks, and the root gates
+       sit in the band above it. Gaps between stacks are at least 80 um, and
+       south-edge pins use only the stretches not backed by SRAM.
+     - floorplan check in CI and the top's placement
+   * - S1
+     - A ``frame_sync`` that arrived while a frame was still running latched
+       the next frame's mask and code, so the gates of disabled tiles closed
+       in mid-period and the last slot waited forever for its profiles. The
+       plan gave no minimum spacing and no outcome.
+     - high
+     - A ``frame_sync`` is accepted only after the last sample word of the
+       running frame. An earlier one is ignored and sets SYNC_IGNORED. The
+       front end leaves at least 16 cycles without samples between frames.
+     - TBD_S1
+   * - S2
+     - After a dropped period the stream carried nothing that told the DSP
+       which period was missing, so it took every later period, and every
+       later frame, as the one before.
+     - medium
+     - Each slot stores its period index and a 4-bit frame number, which leave
+       on ``res_period`` and ``res_frame`` beside ``res_rx``.
+     - TBD_S2
+   * - S3
+     - A read of bank B, checked as legal on the AHB side, was still crossing
+       when ``frame_sync`` committed the swap to B, so the feeder and AHB
+       wanted B's single port in the same cycle and one of them read a wrong
+       word.
+     - high
+     - Every code access is checked in the correlator domain, in the cycle in
+       which it would use the SRAM, against the register that selects the
+       feeder's bank. Any access to the active bank gets ERROR, and so does a
+       write while a swap is pending.
+     - TBD_S3
+   * - S4
+     - A frame that started with no receiver enabled took slots with mask
+       0000. The stream could never release them, later periods were dropped
+       as overflow until reset, and the full slots held the root gate open.
+     - medium
+     - A frame with RX_EN = 0 (or PERIODS = 0) runs no period and takes no
+       slot, but still commits a pending swap.
+     - TBD_S4
+   * - S5
+     - A write in the first ``hclk`` cycle after ``hresetn`` rose was lost
+       with an OKAY response, because the two-flop reset synchronizer held the
+       slave in reset for two more cycles.
+     - medium
+     - ``hresetn`` is released synchronously to ``hclk``, as AHB requires, is
+       timed as an input, and resets the ``hclk`` domain directly.
+     - TBD_S5
