@@ -280,7 +280,8 @@ check-floorplan-selftest: $(BUILD)/4_place.odb
 clean-level:
 	rm -rf $(BUILD)
 
-# Checks of every landing (the README's test command)
+# Checks of every landing (the README's test command). The top is placed in
+# full, because its keep-out check holds only after legalization.
 SIGNOFF_JOBS ?= 4
 CI_OUT = build/ci
 CI_FUNCTION = lock,design,bench
@@ -294,7 +295,7 @@ ci:
 	signoff run signoff/corr_tile.toml --early build/corr_tile/4_1_global_place.odb -j $(SIGNOFF_JOBS) \
 	  --out $(CI_OUT)/tile_early
 	$(MAKE) LEVEL=corr_tile check-floorplan-selftest
-	$(MAKE) LEVEL=corr_top TILE_VIEW_DB=build/corr_tile/4_place.odb global_place
-	$(MAKE) LEVEL=corr_top check-floorplan CHECK_DB=build/corr_top/4_1_global_place.odb
-	signoff run signoff/corr_top.toml --early build/corr_top/4_1_global_place.odb -j $(SIGNOFF_JOBS) \
+	$(MAKE) LEVEL=corr_top TILE_VIEW_DB=build/corr_tile/4_place.odb views place
+	$(MAKE) LEVEL=corr_top check-floorplan CHECK_DB=build/corr_top/4_place.odb
+	signoff run signoff/corr_top.toml --early build/corr_top/4_place.odb -j $(SIGNOFF_JOBS) \
 	  --out $(CI_OUT)/top_early

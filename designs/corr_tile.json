@@ -65,8 +65,7 @@
  "flow": {
   "config": "flow/corr_tile/config.mk",
   "sdc": [
-   "constraints/corr_tile.func.sdc",
-   "constraints/corr_tile.shift.sdc"
+   "constraints/corr_tile.func.sdc"
   ]
  },
  "goal": {

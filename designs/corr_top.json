@@ -80,8 +80,7 @@
  "flow": {
   "config": "flow/corr_top/config.mk",
   "sdc": [
-   "constraints/corr_top.func.sdc",
-   "constraints/corr_top.shift.sdc"
+   "constraints/corr_top.func.sdc"
   ]
  },
  "goal": {
