@@ -476,5 +476,24 @@ follows LAGS almost linearly, at about 320 cells a lag.
 
 LAGS = 56 comes nearest the estimate of 18,000 cells, so the design uses 56
 lags, and throughput is 224 bins every 256 cycles. The plan's 64 lags would
-have been 15% over the estimate. The first synthesis of the top's own logic is
-recorded below once the top is complete.
+have been 15% over the estimate.
+
+The first synthesis of the top's own logic (tiles and SRAMs as black boxes,
+LAGS = 56) gave 5,348 cells and 141,197 um2, with 2,099 flops and 18 clock
+gates. That is 45% of the estimate of 12,000 cells. The estimate allowed for
+logic that the design does not need: the feeder shifts one window and copies
+it into four registers, the slot records are 144 flops, and the crossings move
+a few dozen bits. We therefore correct the planned size of the top's own logic
+to about 5,500 cells, or about 7,000 once placement has added its port and
+repair buffers. The locked planned cells (16,000) stay as they are, since they
+only bound synthesis from above. With about 20,700 placed cells in each tile,
+the whole block holds about 90,000 placed cells before the clock tree, near
+the requirements' figure of 84,000.
+
+The top's floorplan follows from these sizes (runs record corr_top_place_1):
+the tile is 637.44 x 1,256.22 um, the die 2,656.80 x 1,769.04 um at 1.5:1,
+the channels between tiles are 15.36 um, the SRAM stack channels 92.90 um,
+and the band between the tile row and the SRAMs 121.88 um. The band is
+narrower than the architecture plan's 150 um, because the 56-lag tile is
+shorter than the planned one and the die is set by 52% utilization. A trial
+global route of the placed top had no overflow.
