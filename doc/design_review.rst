@@ -29,7 +29,7 @@ and the last column names the testbench run (``test=NAME`` of
        committed at ``frame_sync`` and window 0 is built within the lead. AHB
        writes to the pending bank get ERROR until the commit, and BANK shows
        the running bank.
-     - TBD_R1
+     - ``test=r1``
    * - R2
      - All top logic, including the ``frame_sync`` register, ``frame_ctrl``
        and the ``clk`` side of the crossings, sat behind the root gate. Once
@@ -41,7 +41,7 @@ and the last column names the testbench run (``test=NAME`` of
        the ``clk`` side of every crossing run on the free-running clock. The
        top gate is open during a frame and its unload, while the stream holds
        a word or a written slot, and while a crossing request is pending.
-     - TBD_R2
+     - ``test=r2``
    * - R3
      - With CODE_SEQ = {0, 1, 0, 1} and a target at lag 40 in period 1, a
        periodic window correlated the first 40 samples (chips 2,008 to 2,047
@@ -51,7 +51,7 @@ and the last column names the testbench run (``test=NAME`` of
      - The window slides over the transmitted sequence across period
        boundaries. Only window 0 of a frame is loaded in parallel, from the
        tail of period 0's code.
-     - TBD_R3
+     - ``test=r3`` and ``test=model_cases`` (case alt_codes)
    * - R4
      - Frames of 100 periods wrote slot (period mod 8), so the next frame
        started in slot 0 and the stream sent stale slots or periods out of
@@ -62,7 +62,7 @@ and the last column names the testbench run (``test=NAME`` of
        frames. The stream starts a slot once it is written and releases it
        after its last word. A period that finds all slots held is dropped for
        every receiver, with OVERFLOW and the interrupt.
-     - TBD_R4
+     - ``test=r4``
    * - R5
      - A receiver disabled for frame F + 1 lost its last profile of frame F,
        because its tile gate closed while the profile was still unloading. An
@@ -73,7 +73,7 @@ and the last column names the testbench run (``test=NAME`` of
        ``frame_sync``. Each slot stores its receiver mask. A tile gate stays
        open while a period runs with its receiver in the mask or while that
        receiver's profile unloads.
-     - TBD_R5
+     - ``test=r5``
    * - R6
      - The size check allows 1.5 times the planned cells, so settings of
        36,000 and 24,000 would have let synthesis reach 54,000 tile cells and
@@ -112,7 +112,7 @@ and the last column names the testbench run (``test=NAME`` of
      - A ``frame_sync`` is accepted only after the last sample word of the
        running frame. An earlier one is ignored and sets SYNC_IGNORED. The
        front end leaves at least 16 cycles without samples between frames.
-     - TBD_S1
+     - ``test=r1``
    * - S2
      - After a dropped period the stream carried nothing that told the DSP
        which period was missing, so it took every later period, and every
@@ -120,7 +120,7 @@ and the last column names the testbench run (``test=NAME`` of
      - medium
      - Each slot stores its period index and a 4-bit frame number, which leave
        on ``res_period`` and ``res_frame`` beside ``res_rx``.
-     - TBD_S2
+     - ``test=r4``
    * - S3
      - A read of bank B, checked as legal on the AHB side, was still crossing
        when ``frame_sync`` committed the swap to B, so the feeder and AHB
@@ -131,7 +131,7 @@ and the last column names the testbench run (``test=NAME`` of
        which it would use the SRAM, against the register that selects the
        feeder's bank. Any access to the active bank gets ERROR, and so does a
        write while a swap is pending.
-     - TBD_S3
+     - ``test=r1``
    * - S4
      - A frame that started with no receiver enabled took slots with mask
        0000. The stream could never release them, later periods were dropped
@@ -139,7 +139,7 @@ and the last column names the testbench run (``test=NAME`` of
      - medium
      - A frame with RX_EN = 0 (or PERIODS = 0) runs no period and takes no
        slot, but still commits a pending swap.
-     - TBD_S4
+     - ``test=r4``
    * - S5
      - A write in the first ``hclk`` cycle after ``hresetn`` rose was lost
        with an OKAY response, because the two-flop reset synchronizer held the
@@ -147,4 +147,4 @@ and the last column names the testbench run (``test=NAME`` of
      - medium
      - ``hresetn`` is released synchronously to ``hclk``, as AHB requires, is
        timed as an input, and resets the ``hclk`` domain directly.
-     - TBD_S5
+     - ``test=resets``
