@@ -305,7 +305,12 @@ The outcome of each access is fixed as follows.
    * - any code access while the correlator domain is in reset
      - ERROR
    * - the correlator domain is reset while the access waits
-     - ERROR, the write may or may not have been done
+     - ERROR, the write may or may not have been done. An access whose
+       answer was already on its way back may still end OKAY, with the right
+       data, up to three ``hclk`` cycles after ``rst_n`` falls.
+   * - ``hresetn`` cuts the access
+     - no response (the master is reset too). A cut write may or may not have
+       been done.
 
 The check against the active bank is made in the correlator domain in the
 cycle in which the access would use the memory, so the feeder, which reads

@@ -231,8 +231,9 @@ clock root. A few ``clk`` flops stay on the free-running clock: the
 ``frame_sync`` input register, ``frame_ctrl``, the reset synchronizer and the
 ``clk`` side of every crossing. One root gate feeds the rest of the top's
 correlator logic and the SRAM clocks. It is enabled during a frame and its
-lead and unload, while the stream holds a word or a written slot, and while a
-crossing request is pending. One root gate for each tile feeds that tile's
+lead and unload, while the stream holds a word or a written slot, while a
+crossing request is pending, and until the feeder has finished a code access
+that it started. One root gate for each tile feeds that tile's
 ``clk`` pin and its window register, enabled from the lead of a frame in
 which the receiver takes part until that receiver's last profile is
 unloaded.
@@ -268,9 +269,12 @@ document (Resets). The 100 ns minimum of ``rst_n`` covers the ``hclk`` side
 seeing READY fall through its two-flop synchronizer (at most three ``hclk``
 cycles, 60 ns) and dropping a waiting request before the correlator side
 leaves reset, with margin for the asynchronous phase. The 60 ns minimum of
-``hresetn`` covers the ``clk`` side seeing a request fall and dropping its
-acknowledge (three ``clk`` cycles, 22.6 ns), so that no stale acknowledge
-meets a new request.
+``hresetn`` covers the ``clk`` side seeing a request fall, finishing a code
+access that it has already started (up to five ``clk`` cycles, 37.6 ns) and
+dropping its acknowledge, so that no stale acknowledge meets a new request.
+The response of a code access resets to ERROR, so an acknowledge that was
+already crossing when ``rst_n`` fell ends the access with ERROR and never with
+OKAY and reset data.
 
 Crossings
 ---------

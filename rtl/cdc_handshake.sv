@@ -7,6 +7,7 @@ module cdc_handshake #(
   parameter int DATA_BITS = 1,
   parameter int RESP_BITS = 1,
   parameter bit RESPONSE = 1'b0,
+  parameter logic [RESP_BITS-1:0] RESP_RESET = '0,
   parameter bit CAPTURE = 1'b0,
   parameter logic [DATA_BITS-1:0] CAPTURE_RESET = '0
 ) (
@@ -104,7 +105,10 @@ module cdc_handshake #(
     end
   end
 
-  // Response, held while the acknowledge is high
+  // Response, held while the acknowledge is high. A destination reset can
+  // clear the acknowledge after the source's synchronizer has taken it, and
+  // the source then completes with the reset value. RESP_RESET must be an
+  // answer that is safe to receive, such as an error.
   if (RESPONSE) begin : g_response
     logic resp_clk;
     logic [RESP_BITS-1:0] resp_q;
@@ -118,7 +122,7 @@ module cdc_handshake #(
 
     always_ff @(posedge resp_clk or negedge dst_rst_n) begin
       if (!dst_rst_n) begin
-        resp_q <= '0;
+        resp_q <= RESP_RESET;
       end else begin
         resp_q <= dst_resp;
       end

@@ -30,7 +30,8 @@ module code_feeder
   input  logic access_write,
   input  logic [31:0] access_wdata,
   output logic access_respond,
-  output logic [32:0] access_resp
+  output logic [32:0] access_resp,
+  output logic access_busy
 );
 
   localparam int TAIL_BITS = 72;
@@ -85,6 +86,7 @@ module code_feeder
 
   assign access_allowed = (access_bank != active_bank) & ~(access_write & swap_pending);
   assign access_issue = (access_state == ACCESS_IDLE) & access_request & access_allowed;
+  assign access_busy = access_state != ACCESS_IDLE;
 
   // A swap committed just before the memory cycle turns the access into an
   // error. The read still happens, on a bank the feeder does not read before

@@ -48,6 +48,7 @@ module corr_top
 );
 
   localparam logic [22:0] CTRL_RESET = {1'b0, 10'd1, 8'hE4, 4'h0};
+  localparam logic [32:0] CODE_ERROR = {1'b1, 32'h0};
 
   logic test_enable;
   logic clk_rst_n;
@@ -148,6 +149,7 @@ module corr_top
   logic [41:0] code_access;
   logic code_respond;
   logic [32:0] code_answer;
+  logic code_access_busy;
 
   logic status_send;
   logic [9:0] status_data;
@@ -183,8 +185,9 @@ module corr_top
 
   cdc_handshake #(
     .DATA_BITS (42),
-    .RESP_BITS (33),
-    .RESPONSE  (1'b1)
+    .RESP_BITS  (33),
+    .RESPONSE   (1'b1),
+    .RESP_RESET (CODE_ERROR)
   ) u_code_cdc (
     .test_enable (test_enable),
     .src_clk     (hclk),
@@ -275,6 +278,7 @@ module corr_top
     .ctl_close           (ctl_close),
     .stream_busy         (stream_busy),
     .code_request        (code_request),
+    .access_busy         (code_access_busy),
     .top_gate_en         (top_gate_en),
     .tile_gate_en        (tile_gate_en),
     .ingress_gate_en     (ingress_gate_en),
@@ -307,7 +311,8 @@ module corr_top
     .access_write   (code_access[32]),
     .access_wdata   (code_access[31:0]),
     .access_respond (code_respond),
-    .access_resp    (code_answer)
+    .access_resp    (code_answer),
+    .access_busy    (code_access_busy)
   );
 
   // Tiles

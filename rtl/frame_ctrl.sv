@@ -43,6 +43,7 @@ module frame_ctrl
   // Root gate enables
   input  logic stream_busy,
   input  logic code_request,
+  input  logic access_busy,
   output logic top_gate_en,
   output logic [3:0] tile_gate_en,
   output logic ingress_gate_en,
@@ -175,14 +176,17 @@ module frame_ctrl
   assert property (@(posedge clk) disable iff (!rst_n) !(frame_end && unloading));
 
   // Root gate enables. The gates sit near the clock root and see their clock
-  // early, so each enable comes straight from its own flop.
+  // early, so each enable comes straight from its own flop. A code access
+  // holds the top gate open until the feeder is idle again, because hresetn
+  // can withdraw the request halfway and a feeder stopped there would answer
+  // the next request at once with the old result.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       top_gate_en <= 1'b0;
       tile_gate_en <= '0;
       ingress_gate_en <= 1'b0;
     end else begin
-      top_gate_en <= frame_start | running | unloading | stream_busy | code_request;
+      top_gate_en <= frame_start | running | unloading | stream_busy | code_request | access_busy;
       tile_gate_en <= ({4{frame_start}} & ctrl_rx_en) | ({4{running}} & rx_en) | ({4{unloading}} & unload_mask);
       ingress_gate_en <= frame_start | in_lead | (in_words & ~frame_end);
     end
