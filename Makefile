@@ -284,7 +284,7 @@ clean-level:
 # full, because its keep-out check holds only after legalization.
 SIGNOFF_JOBS ?= 4
 CI_OUT = build/ci
-CI_FUNCTION = lock,design,bench
+CI_FUNCTION = lock,design,bench,mutants
 
 .PHONY: ci
 ci:

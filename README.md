@@ -38,14 +38,15 @@ and full sign-off run are in progress, and the top's are not started.
 | pin sides and routing layers | as the specification's Floorplan | pass (`make check-floorplan`) | CI, 182d57b |
 | idle / two-receiver power | at most 15% / 60% of full load | not measured yet | |
 | static IR drop | tile 1.0%, top 2.0% | estimates only: tile 0.35%, top 0.39% | placement runs |
-| bench | every run passes | 11 of 12 pass, `reset_sweep` open | CI, c898be1 |
+| bench | every run passes | 12 of 12 pass | signoff bench, fbcdeeb |
+| mutants | 85% of 30, 70% of 20 in control | 43 of 52 caught, 2 proved equivalent, 7 survivors | signoff mutants, fbcdeeb |
 
 ## Open items
 
-- `tb/pending`: the bench's `reset_sweep` run finds two faults in code memory
-  accesses cut by a reset (an OKAY read with zero data after `rst_n`, and an
-  ERROR read after `hresetn`). The RTL fix is being made.
-- Mutants run only once every bench run passes, so they are not in CI yet.
+- Seven mutants survive the bench (a reset of `ctl_active`, an SRAM read
+  enable, a clock gate's clock, two tile gate enables, the AHB side's READY
+  copy and the stream's busy term). They need better tests.
+- Coverage is not in CI yet.
 - Clock trees, routing, GDS, hand-off views from routed layouts, power, IR
   drop and the full `signoff run` at both levels are not done.
 
@@ -74,8 +75,8 @@ The test command of every landing is
 
     make ci
 
-which `.ci/run` calls. It runs the model's unit tests, signoff's lock, design
-and bench checks, both levels through placement with the floorplan check, and
+which `.ci/run` calls. It runs the model's unit tests, signoff's lock, design,
+bench and mutants checks, both levels through placement with the floorplan check, and
 signoff's early run on both placed levels. `make LEVEL=corr_tile all` and
 `make LEVEL=corr_top all` build a level through placement, and
 `signoff run signoff/corr_top.toml` runs the full sign-off of the top.
