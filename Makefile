@@ -158,11 +158,11 @@ $(BUILD)/5_1_cts.odb: $(BUILD)/4_2_stitch.odb $(call stage,cts.tcl) $(COMMON)/sl
 	@grep -E '^(after|global)' $(BUILD)/5_1_cts.log
 
 # Clock arrival at the registers, one corner a session
-$(BUILD)/%.clock.rpt: $(BUILD)/%.odb $(COMMON)/report_clock.tcl $(FUNC_SDC)
+$(BUILD)/%.clock.rpt: $(BUILD)/%.odb $(call stage,report_clock.tcl) $(FUNC_SDC)
 	@rm -f $@
 	for corner in $(CLOCK_CORNERS); do \
 	  CLOCK_STAGE=$* CLOCK_CORNER=$$corner $(if $(filter 6_final,$*),CLOCK_SPEF=$(BUILD)/6_final.spef) \
-	    $(OPENROAD) $(COMMON)/report_clock.tcl > $(BUILD)/$*.clock.log 2>&1 || (tail -20 $(BUILD)/$*.clock.log; exit 1); \
+	    $(OPENROAD) $(call stage,report_clock.tcl) > $(BUILD)/$*.clock.log 2>&1 || (tail -20 $(BUILD)/$*.clock.log; exit 1); \
 	  grep '^clock' $(BUILD)/$*.clock.log >> $@; \
 	done
 	@cat $@
@@ -299,3 +299,8 @@ ci:
 	$(MAKE) LEVEL=corr_top check-floorplan CHECK_DB=build/corr_top/4_place.odb
 	signoff run signoff/corr_top.toml --early build/corr_top/4_place.odb -j $(SIGNOFF_JOBS) \
 	  --out $(CI_OUT)/top_early
+
+# Top back end. The top's stages after placement read the flow's own
+# settings of the scan pins.
+LEVEL_SCAN_PINS = $(wildcard $(FLOW_DIR)/$(LEVEL)/scan_pins.tcl)
+$(BUILD)/5_1_cts.odb $(BUILD)/5_2_global_route.odb: $(LEVEL_SCAN_PINS)

@@ -7,6 +7,13 @@ synth = "build/corr_tile/1_synth.v"
 odb = "build/corr_tile/6_final.odb"
 gds = "build/corr_tile/6_final.gds"
 
+# the SRAMs of the top, which the top's bench instantiates around the tile
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/corr_tile.func.sdc"]
@@ -49,3 +56,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after placement, and the RTL ties scan_out low"
+
+# bit 0 of every bin is constant
+[[allow]]
+what = "constant_output"
+names = ["prof_data[0]", "prof_data[16]", "prof_data[32]", "prof_data[48]"]
+reason = "each count is 2 * matches - 8, which is even, so bit 0 of every accumulator and shadow stays 0 and synthesis ties the four profile bits that carry it"

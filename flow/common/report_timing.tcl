@@ -1,13 +1,28 @@
-# Placed timing: setup at the slow corner, hold at the fast one
+# Timing of a stage: setup at the slow corner, hold at the fast one
 source $::env(FLOW_DIR)/common/platform.tcl
-read_db $::env(BUILD)/4_place.odb
+set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "4_place"}]
+read_db $::env(BUILD)/$stage.odb
+
+# Once the tree stands, clocks are propagated and the port budgets count
+# from the registers' mean arrival
+if {$stage ne "4_place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FUNC_SDC)
+if {$stage ne "4_place"} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(SET_RC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-estimate_parasitics -placement
+if {[info exists ::env(REPORT_SPEF)]} {
+  read_spef -corner slow $::env(REPORT_SPEF)
+  read_spef -corner fast $::env(REPORT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
-set report $::env(BUILD)/4_place.timing.rpt
-set details $::env(BUILD)/4_place.paths.rpt
+set report $::env(BUILD)/$stage.timing.rpt
+set details $::env(BUILD)/$stage.paths.rpt
 
 # Logic depth, and the path's delay split into cells and wires
 proc path_figures {path} {
@@ -42,6 +57,7 @@ set block [ord::get_db_block]
 set area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {$area + [$master getWidth] * [$master getHeight]}]
 }
 set dbu [$block getDbUnitsPerMicron]

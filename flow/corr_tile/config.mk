@@ -22,3 +22,26 @@ export PDN_STRAP_OFFSET = 15.0
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Scan chains
+export SCAN_BAND_ROWS = 6
+
+# Clock tree. The kit's fanout limit of 8 sets the cluster size.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE = 200
+export CTS_BALANCE_CELL = sg13g2_buf_2
+export CTS_BALANCE_STEP = 0.085
+export SETUP_MARGIN = 0.1
+export HOLD_MARGIN = 0.1
+
+# Routing. Global routing leaves Metal1 to the detailed router.
+export GRT_BOTTOM_LAYER = Metal2
+export GRT_ADJUST_METAL2 = 0.65
+export GRT_ADJUST_METAL3 = 0.5
+export GRT_ADJUST_ABOVE = 0.15
+export ANTENNA_MARGIN = 30
+export DROUTE_END_ITER = 64
+
+# Fill, without decap cells
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
