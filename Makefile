@@ -304,3 +304,141 @@ ci:
 # settings of the scan pins.
 LEVEL_SCAN_PINS = $(wildcard $(FLOW_DIR)/$(LEVEL)/scan_pins.tcl)
 $(BUILD)/5_1_cts.odb $(BUILD)/5_2_global_route.odb: $(LEVEL_SCAN_PINS)
+
+# Own sign-off checks of what the signoff command leaves out, on the final
+# databases unless the inputs are given. Each script prints one PASS or FAIL
+# line. checks-selftest feeds each a faulty input and passes only if every
+# one fails for the reason planted.
+CHECKS = build/checks
+CHECK_TILE_DB ?= build/corr_tile/6_final.odb
+CHECK_TOP_DB ?= build/corr_top/6_final.odb
+CHECK_TILE_NETLIST ?= build/corr_tile/6_final.v
+CHECK_TOP_NETLIST ?= build/corr_top/6_final.v
+CHECK_TILE_SPEF ?= build/corr_tile/6_final.spef
+CHECK_TOP_SPEF ?= build/corr_top/6_final.spef
+CHECK_TILE_IR ?= build/signoff/corr_tile/ir
+CHECK_TOP_IR ?= build/signoff/corr_top/ir
+CHECK_SUPPLY = 1.2
+CHECK_SCRIPTS = signoff/scripts
+TYP_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CHECK_ENV = PDK_ROOT=$(or $(PDK_ROOT),/opt/pdk) PLATFORM_DIR=$(PLATFORM_DIR) \
+  FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+  FLAT_TILE_SPEF=$(CHECK_TILE_SPEF) FLAT_TOP_SPEF=$(CHECK_TOP_SPEF)
+STA = sta -no_splash -exit
+OPENROAD_CHECK = openroad -python -no_splash -threads $(THREADS) -exit
+CHECK_TARGETS = check-flat-timing check-clock-tree check-gated-flops check-power check-ir-em check-tm2 \
+  check-four-state check-outline
+
+.PHONY: checks checks-selftest $(CHECK_TARGETS)
+
+# Every check runs, and the list of those that failed comes last
+checks:
+	@failed=""; for target in $(CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks: all passed"
+
+# Flat timing, one mode and corner a session
+check-flat-timing:
+	@mkdir -p $(CHECKS)/flat
+	@status=0; for corner in slow_1p08V_125C fast_1p32V_m40C; do for mode in func shift; do \
+	  $(CHECK_ENV) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORT=$(CHECKS)/flat/$${mode}_$$corner.rpt \
+	    $(STA) $(CHECK_SCRIPTS)/flat_timing.tcl > $(CHECKS)/flat/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $(CHECKS)/flat/$${mode}_$$corner.log || { tail -5 $(CHECKS)/flat/$${mode}_$$corner.log; status=1; }; \
+	done; done; exit $$status
+
+check-clock-tree:
+	@mkdir -p $(CHECKS)/clock
+	@status=0; for level in corr_tile flat; do \
+	  $(CHECK_ENV) CLOCK_LEVEL=$$level $(STA) $(CHECK_SCRIPTS)/clock_tree.tcl > $(CHECKS)/clock/$$level.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $(CHECKS)/clock/$$level.log || { tail -5 $(CHECKS)/clock/$$level.log; status=1; }; \
+	done; exit $$status
+
+# Each level's own netlist: the top's holds the tiles as cells
+check-gated-flops:
+	@status=0; for netlist in $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST); do \
+	  python3 -B $(CHECK_SCRIPTS)/gated_flops.py $$netlist --liberty $(TYP_LIB) || status=1; \
+	done; exit $$status
+
+# Power from RTL activity: the bench is built once with SAIF tracing and the
+# window module bound in
+SRAM_MODELS = $(addprefix $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v)
+POWER_BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("designs/corr_top.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+$(CHECKS)/power/obj/bench: $(POWER_BENCH_FILES) $(CHECK_SCRIPTS)/power_window.sv tests/scan/sg13g2_slgcp_1.v
+	@mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --trace-saif --trace-underscore --top-module corr_tb \
+	  --Mdir $(@D) -o bench $(SRAM_MODELS) tests/scan/sg13g2_slgcp_1.v $(POWER_BENCH_FILES) \
+	  $(CHECK_SCRIPTS)/power_window.sv > $(CHECKS)/power/build.log 2>&1 || (tail -20 $(CHECKS)/power/build.log; exit 1)
+
+check-power: $(CHECKS)/power/obj/bench
+	@$(CHECK_ENV) python3 -B $(CHECK_SCRIPTS)/power.py --out $(CHECKS)/power --bench $< --liberty $(TYP_LIB)
+
+# IR drop and current density from sign-off's files, the tile first, whose
+# drop adds to the top's
+check-ir-em:
+	@mkdir -p $(CHECKS)/ir_em
+	@status=0; \
+	$(OPENROAD_CHECK) $(CHECK_SCRIPTS)/ir_em.py --ir $(CHECK_TILE_IR) --odb $(CHECK_TILE_DB) --tech-lef $(TECH_LEF) \
+	  --supply $(CHECK_SUPPLY) --share 1.0 --drop-out $(CHECKS)/ir_em/corr_tile.drop > $(CHECKS)/ir_em/corr_tile.log 2>&1 \
+	  || status=1; \
+	$(OPENROAD_CHECK) $(CHECK_SCRIPTS)/ir_em.py --ir $(CHECK_TOP_IR) --odb $(CHECK_TOP_DB) --tech-lef $(TECH_LEF) \
+	  --supply $(CHECK_SUPPLY) --share 2.0 --below $(CHECKS)/ir_em/corr_tile.drop > $(CHECKS)/ir_em/corr_top.log 2>&1 \
+	  || status=1; \
+	grep -hE '^(PASS|FAIL)' $(CHECKS)/ir_em/corr_tile.log $(CHECKS)/ir_em/corr_top.log; exit $$status
+
+check-tm2:
+	@mkdir -p $(CHECKS)/tm2
+	@status=0; for level in corr_tile corr_top; do \
+	  database=$$([ $$level = corr_tile ] && echo $(CHECK_TILE_DB) || echo $(CHECK_TOP_DB)); \
+	  $(OPENROAD_CHECK) $(CHECK_SCRIPTS)/tm2_spacing.py $$database > $(CHECKS)/tm2/$$level.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $(CHECKS)/tm2/$$level.log || { tail -3 $(CHECKS)/tm2/$$level.log; status=1; }; \
+	done; exit $$status
+
+check-four-state:
+	@python3 -B $(CHECK_SCRIPTS)/four_state.py --out $(CHECKS)/four_state
+
+# Floorplan targets of both levels, and the outlines' aspect ratios, on the
+# placed databases, as the plan measures utilization before fill
+OUTLINE_TILE_DB ?= build/corr_tile/4_place.odb
+OUTLINE_TOP_DB ?= build/corr_top/4_place.odb
+check-outline:
+	@mkdir -p $(CHECKS)/outline
+	@status=0; \
+	$(MAKE) --no-print-directory LEVEL=corr_tile check-floorplan CHECK_DB=$(OUTLINE_TILE_DB) || status=1; \
+	$(MAKE) --no-print-directory LEVEL=corr_top check-floorplan CHECK_DB=$(OUTLINE_TOP_DB) || status=1; \
+	$(OPENROAD_CHECK) $(CHECK_SCRIPTS)/aspect.py $(OUTLINE_TILE_DB) --area core --ratio 2.0 --tolerance 0.05 \
+	  > $(CHECKS)/outline/corr_tile.log 2>&1 || status=1; \
+	$(OPENROAD_CHECK) $(CHECK_SCRIPTS)/aspect.py $(OUTLINE_TOP_DB) --area die --ratio 0.6667 --tolerance 0.01 \
+	  > $(CHECKS)/outline/corr_top.log 2>&1 || status=1; \
+	grep -hE '^(PASS|FAIL)' $(CHECKS)/outline/corr_tile.log $(CHECKS)/outline/corr_top.log; exit $$status
+
+# Faulty inputs. The tile's clock gets 1 ns of source latency, the power
+# reports of idle and full load are swapped, and the current file is taken
+# from SELFTEST_IR.
+SELFTEST = $(CHECKS)/selftest
+SELFTEST_IR ?= $(CHECK_TILE_IR)
+SELFTEST_TM2_AT = 200 722
+expect_fail = if $(1) > $(SELFTEST)/$(2).log 2>&1; then echo "selftest: $(2) passed a faulty input"; exit 1; fi; \
+  grep -E '$(3)' $(SELFTEST)/$(2).log || { echo "selftest: $(2) failed for another reason"; tail -3 $(SELFTEST)/$(2).log; exit 1; }
+
+checks-selftest:
+	@mkdir -p $(SELFTEST)/ir
+	@python3 -B $(CHECK_SCRIPTS)/bad_inputs.py ungate $(CHECK_TILE_NETLIST) $(SELFTEST)/ungated.v
+	@$(call expect_fail,python3 -B $(CHECK_SCRIPTS)/gated_flops.py $(SELFTEST)/ungated.v --liberty $(TYP_LIB),gated_flops,^FAIL.*under 90%)
+	@cp $(SELFTEST_IR)/VSS.current.csv $(SELFTEST_IR)/VDD.voltage.csv $(SELFTEST_IR)/VSS.voltage.csv $(SELFTEST)/ir/
+	@python3 -B $(CHECK_SCRIPTS)/bad_inputs.py current $(SELFTEST_IR)/VDD.current.csv $(SELFTEST)/ir/VDD.current.csv
+	@$(call expect_fail,$(OPENROAD_CHECK) $(CHECK_SCRIPTS)/ir_em.py --ir $(SELFTEST)/ir --odb $(CHECK_TILE_DB) \
+	  --tech-lef $(TECH_LEF) --supply $(CHECK_SUPPLY) --share 1.0,ir_em,^FAIL.*segments over their current limit)
+	@$(OPENROAD_CHECK) $(CHECK_SCRIPTS)/bad_inputs.py tm2 $(CHECK_TOP_DB) $(SELFTEST)/tm2_pair.odb $(SELFTEST_TM2_AT) \
+	  > $(SELFTEST)/tm2_pair.log 2>&1 || (tail -3 $(SELFTEST)/tm2_pair.log; exit 1)
+	@$(call expect_fail,$(OPENROAD_CHECK) $(CHECK_SCRIPTS)/tm2_spacing.py $(SELFTEST)/tm2_pair.odb,tm2_spacing,^FAIL.*under 5 um)
+	@echo 'set_clock_latency -source 1.0 [get_clocks clk]' > $(SELFTEST)/late.sdc
+	@$(call expect_fail,$(CHECK_ENV) CLOCK_LEVEL=corr_tile CLOCK_EXTRA_SDC=$(SELFTEST)/late.sdc \
+	  $(STA) $(CHECK_SCRIPTS)/clock_tree.tcl,clock_tree,^FAIL.*over: tile insertion)
+	@$(call expect_fail,python3 -B $(CHECK_SCRIPTS)/four_state.py --out $(SELFTEST)/four_state --define INJECT_X,four_state,^FAIL.*irq x)
+	@$(call expect_fail,python3 -B $(CHECK_SCRIPTS)/power.py --out $(SELFTEST)/power \
+	  --reports $(CHECKS)/power/workload.rpt $(CHECKS)/power/partial.rpt $(CHECKS)/power/idle.rpt,power,^FAIL.*over: idle)
+	@echo "checks-selftest: every check failed on its faulty input"
