@@ -110,7 +110,9 @@ Ports of corr_top
      -
      - scan chains. Chains 0 to 7 run through the tiles (two each), chain 8
        through the top's ``clk`` logic and chain 9 through its ``hclk``
-       logic. The outputs are low in functional mode.
+       logic. In functional mode each output shows the last flop of its
+       chain and must be ignored. The RTL drives them low, because the
+       chains are stitched after placement.
 
 Every input is registered at the boundary, and every output comes from a
 register.
@@ -353,7 +355,11 @@ rising edge on, and are ignored before.
 its reset value, STATUS and ``irq``, and the ``hclk`` side of every crossing. A
 running frame and the result stream go on. The register reset values are sent
 to the correlator domain after the reset and apply to the next frame, and a
-swap that was requested but not committed is dropped. BANK.ACTIVE and BUSY
+swap that was requested but not committed is dropped. The drop reaches the correlator
+domain with the reset values, so a ``frame_sync`` accepted while ``hresetn`` is
+low, or within about 120 ns after it rises, can still commit a swap whose
+request had already crossed. Software should wait 1 us after ``hresetn``
+before it requests a swap. BANK.ACTIVE and BUSY
 read 0 until the correlator domain has sent its state again, a few cycles
 after the reset. A status event that happens within 1 us before ``hresetn``
 rises may show in STATUS after the reset. ``hresetn`` is asserted asynchronously and released

@@ -316,6 +316,11 @@ set the STATUS bits on arrival. BANK.PENDING is set in the ``hclk`` domain by
 the swap request and cleared by the "swap committed" event or by READY
 falling. While it is set, the ``hclk`` side refuses every code write, so no
 write can slip into the pending bank before the request has crossed.
+Every control snapshot also carries PENDING, and the ``clk`` side drops a swap
+that it has not committed when a snapshot arrives with PENDING clear, which is
+how ``hresetn`` cancels a request that has already crossed. Only the request
+bit arms a swap, so a snapshot that leaves after a commit, before the commit
+event is back, cannot arm it again.
 
 Scan and modes
 --------------

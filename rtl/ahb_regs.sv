@@ -31,7 +31,7 @@ module ahb_regs
   input  logic ctrl_busy,
   output logic ctrl_send,
   output logic ctrl_abort,
-  output logic [22:0] ctrl_data,
+  output logic [23:0] ctrl_data,
 
   // Code access
   input  logic code_busy,
@@ -224,6 +224,8 @@ module ahb_regs
 
   // Bank state and control snapshot. READY low means the correlator domain
   // is in reset and has forgotten any swap, so the request is dropped here too.
+  // Every snapshot carries PENDING beside the one-shot request, so the first
+  // one after hresetn tells the correlator side to drop its swap as well.
   logic ready_rise;
   logic ctrl_change;
   logic bank_pending_next;
@@ -232,7 +234,7 @@ module ahb_regs
   assign ctrl_change = write_rx_en | write_code_seq | write_periods | write_bank | ready_rise;
   assign ctrl_send = ctrl_due & ~ctrl_busy & ready;
   assign ctrl_abort = ~ready;
-  assign ctrl_data = {swap_unsent, periods, code_seq, rx_en};
+  assign ctrl_data = {bank_pending, swap_unsent, periods, code_seq, rx_en};
   assign bank_pending_next = ready & (swap_request | (bank_pending & ~(status_arrival & status_data[7])));
 
   always_ff @(posedge hclk or negedge hresetn) begin

@@ -47,7 +47,7 @@ module corr_top
   output logic [9:0] scan_out
 );
 
-  localparam logic [22:0] CTRL_RESET = {1'b0, 10'd1, 8'hE4, 4'h0};
+  localparam logic [23:0] CTRL_RESET = {2'b00, 10'd1, 8'hE4, 4'h0};
   localparam logic [32:0] CODE_ERROR = {1'b1, 32'h0};
 
   logic test_enable;
@@ -133,11 +133,11 @@ module corr_top
   // Crossings
   logic ctrl_send;
   logic ctrl_abort;
-  logic [22:0] ctrl_data;
+  logic [23:0] ctrl_data;
   logic ctrl_busy;
   logic ctrl_arrival;
-  logic [22:0] ctrl_raw;
-  logic [22:0] ctrl_held;
+  logic [23:0] ctrl_raw;
+  logic [23:0] ctrl_held;
 
   logic code_send;
   logic code_abort;
@@ -161,7 +161,7 @@ module corr_top
   logic ready_sync;
 
   cdc_handshake #(
-    .DATA_BITS     (23),
+    .DATA_BITS     (24),
     .CAPTURE       (1'b1),
     .CAPTURE_RESET (CTRL_RESET)
   ) u_ctrl_cdc (
@@ -260,6 +260,7 @@ module corr_top
     .smp_valid           (smp_valid),
     .ctrl_arrival        (ctrl_arrival),
     .ctrl_swap           (ctrl_raw[22]),
+    .ctrl_pending        (ctrl_raw[23]),
     .ctrl_rx_en          (ctrl_held[3:0]),
     .ctrl_code_seq       (ctrl_held[11:4]),
     .ctrl_periods        (ctrl_held[21:12]),

@@ -17,6 +17,7 @@ module frame_ctrl
   // Control snapshot
   input  logic ctrl_arrival,
   input  logic ctrl_swap,
+  input  logic ctrl_pending,
   input  logic [3:0] ctrl_rx_en,
   input  logic [7:0] ctrl_code_seq,
   input  logic [9:0] ctrl_periods,
@@ -123,6 +124,14 @@ module frame_ctrl
     end
   end
 
+  // A snapshot with PENDING clear drops a swap that is not committed, which
+  // is how hresetn reaches this side. Only the one-shot request bit arms a
+  // swap, so a snapshot sent after a commit that the fabric side has not seen
+  // yet still reads PENDING set but never arms it again.
+  logic swap_keep;
+
+  assign swap_keep = ~ctrl_arrival | ctrl_pending;
+
   // Settings and bank swap at an accepted frame_sync
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -140,7 +149,7 @@ module frame_ctrl
         frame_number <= frame_number + 1'b1;
       end
       active_bank <= active_bank ^ (accept & swap_pending);
-      swap_pending <= (swap_pending & ~accept) | (ctrl_arrival & ctrl_swap);
+      swap_pending <= ((swap_pending & ~accept) | (ctrl_arrival & ctrl_swap)) & swap_keep;
     end
   end
 

@@ -171,6 +171,7 @@ module corr_tb;
   int gen_flip = 0;
   int gen_gap [4] = '{0, 0, 0, 0};
   int extra_syncs [$];
+  int empty_syncs [$];
   bit case_mode = 1'b0;
 
   function automatic logic [11:0] code_addr(bit bank, int index);
@@ -361,7 +362,7 @@ module corr_tb;
           hold_side = {res_last, res_rx, res_period, res_frame};
         end
       end
-      if (started && scan_out !== '0) fail("scan_out not low in functional mode");
+      if (started && $isunknown(scan_out)) fail("scan_out unknown in functional mode");
     end
   end
 
@@ -572,8 +573,8 @@ module corr_tb;
         m_periods = data[9:0];
         cfg_ns = t;
       end
-      A_BANK: if (data[0]) begin
-        if (m_pending) fail("bench: swap requested while one is pending");
+      // a request while PENDING is set or READY is low is ignored
+      A_BANK: if (data[0] && m_ready && !m_pending) begin
         m_pending = 1'b1;
         swap_ns = t;
       end
@@ -768,8 +769,10 @@ module corr_tb;
     take_from = cycle + 3;
   endtask
 
+  // hresetn drops a swap that is not yet committed
   task automatic hresetn_fall();
     hresetn = 1'b0;
+    m_pending = 1'b0;
     m_rx_en = '0;
     m_code_seq = 8'hE4;
     m_periods = 10'd1;
@@ -944,6 +947,7 @@ module corr_tb;
       last_sync_ns = $realtime + clk_period;
       foreach (extra_syncs[i]) ignore_at.push_back(int'(frame_end - sync) - extra_syncs[i]);
       extra_syncs.delete();
+      if (empty_syncs.size() != 0 && (runs || m_pending)) fail("bench: repeated frame_sync behind a frame that runs");
     end
 
     @(posedge clk);
@@ -958,6 +962,17 @@ module corr_tb;
         if (ignore_at[i] == c) begin
           frame_sync <= 1'b1;
           if (rst_n && 64'(sync + c) <= frame_end) m_status[SYNC_IGNORED] = 1'b1;
+        end
+
+      // An empty frame has no lead, so a frame_sync in any later cycle
+      // starts another empty frame with the same settings.
+      foreach (empty_syncs[i])
+        if (accepted && !runs && empty_syncs[i] == c) begin
+          frame_sync <= 1'b1;
+          m_frames++;
+          serial++;
+          frame_end = sync + c;
+          m_status[FRAME_DONE] = 1'b1;
         end
       t = c - 16;
       if (t < 0) drive_idle_pins();
@@ -977,6 +992,7 @@ module corr_tb;
     end
     frame_sync <= 1'b0;
     drive_idle_pins();
+    empty_syncs.delete();
     if (runs && rst_count == my_rst) m_status[FRAME_DONE] = 1'b1;
   endtask
 
@@ -1442,6 +1458,8 @@ module corr_tb;
     code_write(1'b0, 3, 32'h1234_5678, "write to the active bank");
     request_swap();
     bank_expect(1'b0, 1'b1, 1'b0, "swap requested");
+    request_swap();
+    bank_expect(1'b0, 1'b1, 1'b0, "second swap request while one is pending");
     code_write(1'b1, 9, 32'h0BAD_0009, "write while a swap is pending");
     code_read(1'b1, 9, "read of the pending bank");
     set_frame(4'hF, 8'h44, 10'd2);
@@ -1579,9 +1597,11 @@ module corr_tb;
         run_frame();
         while (step < 1) @(posedge clk);
         wait_cfg();
+        empty_syncs = '{1, 17};
         run_frame();
         while (step < 2) @(posedge clk);
         wait_cfg();
+        empty_syncs = '{1};
         run_frame();
         while (step < 3) @(posedge clk);
         wait_cfg();
@@ -1604,7 +1624,7 @@ module corr_tb;
         status_clear();
         set_frame(4'hF, 8'h50, 10'd0);
         step = 2;
-        wait_frames(base + 3);
+        wait_frames(base + 5);
         #1500;
         status_check("after a frame of no periods");
         set_frame(4'hF, 8'h50, 10'd1);
@@ -1825,9 +1845,14 @@ module corr_tb;
     `TB_CHECK(v[READY] == 1'b0 && v[PENDING] == 1'b0, ("BANK reads %h in rst_n", v))
     code_read(1'b1, 3, "read in rst_n");
     code_write(1'b1, 3, 32'h0303_0303, "write in rst_n");
+    request_swap();
+    reg_read(A_BANK, v);
+    `TB_CHECK(v[PENDING] == 1'b0, ("swap request taken with READY low (BANK %h)", v))
     rst_n_rise();
     wait_ready();
     bank_expect(1'b0, 1'b0, 1'b0, "after rst_n with a swap pending");
+    #500;
+    bank_expect(1'b0, 1'b0, 1'b0, "swap requested in rst_n");
 
     // hresetn in a frame, with a code write waiting, and a write in the
     // first cycle after it
@@ -1951,6 +1976,28 @@ module corr_tb;
       settle();
       status_clear();
     end
+
+    // hresetn with a swap pending drops it, so the next frame keeps bank A
+    // and bank B takes writes again
+    code_load(1'b1, 0, 128);
+    request_swap();
+    #600;
+    bank_expect(1'b0, 1'b1, 1'b0, "swap pending before hresetn");
+    hresetn_fall();
+    #(60.0);
+    hresetn_rise();
+    wait_ready();
+    #500;
+    bank_expect(1'b0, 1'b0, 1'b0, "after hresetn with a swap pending");
+    code_write(1'b1, 9, 32'h0909_0909, "write to bank B after hresetn dropped its swap");
+    code_read(1'b1, 9, "read of bank B after hresetn dropped its swap");
+    set_frame(4'hF, 8'h44, 10'd1);
+    wait_cfg();
+    run_frame();
+    settle();
+    bank_expect(1'b0, 1'b0, 1'b0, "after the frame behind a dropped swap");
+    status_check("after the frame behind a dropped swap");
+    status_clear();
   endtask
 
   // rst_n swept across a code memory access and across a settings snapshot
@@ -2062,10 +2109,13 @@ module corr_tb;
       code_read(1'b1, index, "write across hresetn");
     end
 
-    // hresetn while new settings cross: the reset values apply next
+    // hresetn while new settings and a swap request cross: the reset values
+    // apply next, and the swap is dropped even where the empty frame behind
+    // it could commit one
     for (int i = 0; i < 8; i++) begin
       reg_write(A_RX_EN, 32'(1 + $urandom_range(14)));
       reg_write(A_PERIODS, 32'd2);
+      request_swap();
       #(23.0 * real'(i) + 0.3);
       hresetn_fall();
       #(60.0);
@@ -2077,6 +2127,7 @@ module corr_tb;
       wait_cycles(300);
       #1500;
       status_check($sformatf("frame after hresetn across a snapshot, step %0d", i));
+      bank_expect(m_active, 1'b0, 1'b0, $sformatf("frame after hresetn across a swap request, step %0d", i));
       status_clear();
     end
     set_frame(4'hF, 8'h44, 10'd1);
