@@ -186,16 +186,23 @@ $(BUILD)/6_final.timing.rpt: $(BUILD)/6_final.odb $(call stage,report_timing.tcl
 	@sed -n '/^Summary/,/^$$/p' $@
 
 # KLayout finds the LEFs that a .lyt names from the DEF's folder, so the
-# technology file is made for that folder
-$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+# technology file is made for that folder. A level's macros (MACRO_LEFS,
+# MACRO_GDS) come in with the kit's cells. A hardened block (BLOCK_GDS) is
+# left empty by the stream and then filled from its own GDS, whose copies of
+# the kit's cells take the place of the stream's.
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt $(MACRO_LEFS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(TECH_LEF) $(SC_LEF) --reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
+	  --lef-files $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt
-	klayout -zz -rd design_name=$(TOP) -rd in_def=$< -rd in_files=$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt $(MACRO_GDS) $(BLOCK_GDS) $(if $(BLOCK_GDS),$(COMMON)/merge_blocks.py)
+	GDS_ALLOW_EMPTY='$(BLOCK_CELLS)' klayout -zz -rd design_name=$(TOP) -rd in_def=$< \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(MACRO_GDS)" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/6_final.gds.log 2>&1 || (tail -20 $(BUILD)/6_final.gds.log; exit 1)
-	@if grep -i 'warn\|error' $(BUILD)/6_final.gds.log; then echo "stream warnings, see $(BUILD)/6_final.gds.log"; exit 1; fi
+	@if grep -i 'warn\|error' $(BUILD)/6_final.gds.log | grep -v 'Matches GDS_ALLOW_EMPTY'; then \
+	  echo "stream warnings, see $(BUILD)/6_final.gds.log"; exit 1; fi
+	$(if $(BLOCK_GDS),$(PYTHON_EXE) $(COMMON)/merge_blocks.py $@ $(BLOCK_GDS) >> $(BUILD)/6_final.gds.log 2>&1 \
+	  || (tail -20 $(BUILD)/6_final.gds.log; rm -f $@; exit 1))
 	@ls -l $@
 
 runs/$(LEVEL)_final.png: $(BUILD)/6_final.gds $(COMMON)/picture_layout.py
@@ -205,10 +212,14 @@ runs/$(LEVEL)_final.png: $(BUILD)/6_final.gds $(COMMON)/picture_layout.py
 
 # Scan shift test of the final netlist in Verilator, with cells from the
 # kit's typical Liberty and our own model of the clock gate. scan-sim-fault
-# cuts one link of chain 1 in a copy and passes only if the test fails on it.
+# cuts one link of a chain (SCAN_CUT_CHAIN) in a copy and passes only if the
+# test fails on it. A level may name its own bench, models and chain lengths.
 SCAN_SIM = $(BUILD)/scan_sim
-SCAN_SOURCES = rtl/corr_pkg.sv tests/scan/sg13g2_slgcp_1.v $(SCAN_SIM)/cells.v
-SCAN_LENGTHS = $$(awk '{n[$$1]++} END {for (c in n) printf "+chain%s=%d ", c, n[c]}' $(BUILD)/4_2_stitch.chains)
+SCAN_TB ?= tests/scan/scan_shift_tb.sv
+SCAN_TB_TOP ?= scan_shift_tb
+SCAN_CUT_CHAIN ?= 1
+SCAN_SOURCES = rtl/corr_pkg.sv tests/scan/sg13g2_slgcp_1.v $(SCAN_SIM)/cells.v $(SCAN_MODELS)
+SCAN_LENGTHS ?= $$(awk '{n[$$1]++} END {for (c in n) printf "+chain%s=%d ", c, n[c]}' $(BUILD)/4_2_stitch.chains)
 
 $(SCAN_SIM)/cells.v: $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 	@mkdir -p $(@D)
@@ -216,12 +227,12 @@ $(SCAN_SIM)/cells.v: $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 $(SCAN_SIM)/cut.v: $(BUILD)/6_final.v tests/scan/cut_link.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) tests/scan/cut_link.py $< $(BUILD)/4_2_stitch.chains 1 $@
+	$(PYTHON_EXE) tests/scan/cut_link.py $< $(BUILD)/4_2_stitch.chains $(SCAN_CUT_CHAIN) $@
 
-$(SCAN_SIM)/%/scan_shift: $(SCAN_SOURCES) tests/scan/scan_shift_tb.sv
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb \
-	  -Mdir $(@D) -o scan_shift $(SCAN_SOURCES) $(if $(filter cut,$*),$(SCAN_SIM)/cut.v,$(BUILD)/6_final.v) \
-	  tests/scan/scan_shift_tb.sv > $(SCAN_SIM)/$*.build.log 2>&1 || (tail -20 $(SCAN_SIM)/$*.build.log; exit 1)
+$(SCAN_SIM)/%/scan_shift: $(SCAN_SOURCES) $(SCAN_TB)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module $(SCAN_TB_TOP) \
+	  $(SCAN_DEFINES) -Mdir $(@D) -o scan_shift $(SCAN_SOURCES) $(if $(filter cut,$*),$(SCAN_SIM)/cut.v,$(BUILD)/6_final.v) \
+	  $(SCAN_TB) > $(SCAN_SIM)/$*.build.log 2>&1 || (tail -20 $(SCAN_SIM)/$*.build.log; exit 1)
 $(SCAN_SIM)/final/scan_shift: $(BUILD)/6_final.v
 $(SCAN_SIM)/cut/scan_shift: $(SCAN_SIM)/cut.v
 
@@ -284,7 +295,7 @@ clean-level:
 # full, because its keep-out check holds only after legalization.
 SIGNOFF_JOBS ?= 4
 CI_OUT = build/ci
-CI_FUNCTION = lock,design,bench,mutants
+CI_FUNCTION = lock,design,bench,coverage,mutants
 
 .PHONY: ci
 ci:
@@ -300,10 +311,10 @@ ci:
 	signoff run signoff/corr_top.toml --early build/corr_top/4_place.odb -j $(SIGNOFF_JOBS) \
 	  --out $(CI_OUT)/top_early
 
-# Top back end. The top's stages after placement read the flow's own
-# settings of the scan pins.
-LEVEL_SCAN_PINS = $(wildcard $(FLOW_DIR)/$(LEVEL)/scan_pins.tcl)
-$(BUILD)/5_1_cts.odb $(BUILD)/5_2_global_route.odb: $(LEVEL_SCAN_PINS)
+# Top back end. The top's stages after placement share the flow's own
+# settings of the scan pins and the moves of cells off the macros.
+LEVEL_STAGE_PARTS = $(wildcard $(FLOW_DIR)/$(LEVEL)/scan_pins.tcl $(FLOW_DIR)/$(LEVEL)/macro_sides.tcl)
+$(BUILD)/5_1_cts.odb $(BUILD)/5_2_global_route.odb: $(LEVEL_STAGE_PARTS)
 
 # Own sign-off checks of what the signoff command leaves out, on the final
 # databases unless the inputs are given. Each script prints one PASS or FAIL
