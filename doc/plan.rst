@@ -131,12 +131,27 @@ Tiles
 ~~~~~
 
 A tile holds S2 to S5 for its receiver. Its 56 lag slices form seven groups
-of eight lags, placed from south to north. Each group has its own clock gate
-and its own S3 copies of the sample word, the control bits and the 15 window
-bits it uses (window bits LAGS - 8 - 8g to LAGS + 6 - 8g for group g), so no
-input of the tile drives more than seven groups. The shadow registers form a chain of
-LAGS / 2 words of 64 bits that shifts one word per cycle out of the tile's
-profile port, so the unload takes 28 of the 256 cycles of a period.
+of eight lags. Each group has its own clock gate and its own S3 copies of the
+sample word, the control bits and the 15 window bits it uses (window bits
+LAGS - 8 - 8g to LAGS + 6 - 8g for group g), so no input of the tile drives
+more than seven groups. The shadow registers form a chain of LAGS / 2 words of
+64 bits that shifts one word per cycle out of the tile's profile port, so the
+unload takes 28 of the 256 cycles of a period.
+
+The architecture plan placed the groups in bands from south to north. The
+timing-driven placer instead lays them out in a ring that starts beside the
+south edge and goes up one side and down the other. The shadow chain runs
+from group to group around that ring, so its links stay short, and every
+group is within reach of the input registers at the south edge. The routed
+tile has 1.2 ns of setup slack, so we kept the placer's arrangement rather
+than fence the groups into bands, which would have needed channels for the
+repair buffers.
+
+Since every count is 2 * popcount - 8, it is even, so bit 0 of every count,
+accumulator and shadow register is always 0. Synthesis removes those 336
+flops, and the tile drives bits 0, 16, 32 and 48 of its profile port from tie
+cells. The sign-off configuration lists them as constant outputs, and the
+top's constraints hold them at 0 by case analysis.
 
 Results
 ~~~~~~~

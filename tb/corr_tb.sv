@@ -1636,6 +1636,53 @@ module corr_tb;
     settle();
     status_check("after the held slots");
     bank_expect(1'b0, 1'b0, 1'b0, "at the end");
+    status_clear();
+    swap_once();
+  endtask
+
+  // A swap committed by an empty frame, then an RX_EN write that completes
+  // 12 to 84 ns after its frame_sync, before the commit can be back in BANK.
+  // There is no second request, so the next frame must keep the new bank.
+  task automatic swap_once();
+    real offsets [6] = '{-28.0, -21.0, -14.0, -7.0, 0.0, 24.0};
+    foreach (offsets[i]) begin
+      int base;
+      bit was_active;
+      real sync_ns;
+      real after_ns;
+      was_active = m_active;
+      set_frame(4'h0, 8'h50, 10'd1);
+      request_swap();
+      wait_cfg();
+      base = serial;
+      sync_ns = $realtime + 8.0 * clk_period;
+      fork
+        begin
+          wait_cycles(7);
+          run_frame();
+        end
+        // the write ends on the third hclk edge after its call
+        begin
+          xfer_t x;
+          #(8.0 * clk_period + offsets[i]);
+          ahb_single(1'b1, A_RX_EN, 32'hF, 3'd2, x);
+          `TB_CHECK(!x.error && x.waits == 0, ("RX_EN write behind a commit: error %0d, %0d waits", x.error, x.waits))
+          note_write(A_RX_EN, 32'hF, x.done_ns);
+          after_ns = x.done_ns - sync_ns;
+        end
+      join
+      `TB_CHECK(serial == base + 1 && m_active != was_active && after_ns > 0.0,
+                ("bench: empty frame took no swap, or RX_EN written %0.1f ns before its frame_sync", -after_ns))
+      $display("swap committed, RX_EN written %0.1f ns after frame_sync", after_ns);
+      #1000;
+      bank_expect(m_active, 1'b0, 1'b0, $sformatf("swap committed, RX_EN written %0.1f ns after frame_sync", after_ns));
+      wait_cfg();
+      run_frame();
+      settle();
+      bank_expect(m_active, 1'b0, 1'b0, $sformatf("frame after RX_EN written %0.1f ns behind a commit", after_ns));
+      status_check("after a frame behind a commit");
+      status_clear();
+    end
   endtask
 
   // R5: RX_EN changes mid-frame, between frames and during an unload
