@@ -521,3 +521,12 @@ and the band between the tile row and the SRAMs 121.88 um. The band is
 narrower than the architecture plan's 150 um, because the 56-lag tile is
 shorter than the planned one and the die is set by 52% utilization. A trial
 global route of the placed top had no overflow.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 6a07ff4, the last commit that changed rtl/.
+At that point all twelve testbench runs pass, coverage is 100% of lines and
+99.5% of branches, and the mutant check passes (43 of 52 caught, 2 proved
+equivalent). From here on an RTL change needs a reason from a report, a review
+or a failing test, and the run record that follows names it.
