@@ -453,3 +453,52 @@ checks-selftest:
 	@$(call expect_fail,python3 -B $(CHECK_SCRIPTS)/power.py --out $(SELFTEST)/power \
 	  --reports $(CHECKS)/power/workload.rpt $(CHECKS)/power/partial.rpt $(CHECKS)/power/idle.rpt,power,^FAIL.*over: idle)
 	@echo "checks-selftest: every check failed on its faulty input"
+
+# Hand-off views of a level, from its routed database and extracted
+# parasitics, one corner a session, and the files that the level above reads
+BLOCK_VIEW_DIR = $(BUILD)/block_views
+BLOCK_VIEWS = $(BLOCK_VIEW_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BLOCK_VIEW_DIR)/$(TOP)_$(corner).lib)
+HANDOFF_DIR = build/handoff
+
+.PHONY: block-views handoff
+block-views: $(BLOCK_VIEWS)
+
+$(BLOCK_VIEW_DIR)/$(TOP).lef: $(BUILD)/6_final.odb $(call stage,write_views.tcl)
+	@mkdir -p $(@D)
+	VIEW_DB=$< VIEW_DIR=$(@D) VIEW_TOP=$(TOP) $(OPENROAD) $(call stage,write_views.tcl) \
+	  > $(@D)/$(TOP).lef.log 2>&1 || (tail -20 $(@D)/$(TOP).lef.log; exit 1)
+
+$(BLOCK_VIEW_DIR)/$(TOP)_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(call stage,write_views.tcl) $(FUNC_SDC)
+	@mkdir -p $(@D)
+	VIEW_DB=$< VIEW_DIR=$(@D) VIEW_TOP=$(TOP) VIEW_CORNER=$* VIEW_SDC=$(FUNC_SDC) VIEW_SPEF=$(BUILD)/6_final.spef \
+	  VIEW_PROPAGATED=1 $(OPENROAD) $(call stage,write_views.tcl) > $(@D)/$(TOP)_$*.log 2>&1 || (tail -20 $(@D)/$(TOP)_$*.log; exit 1)
+
+handoff: $(BUILD)/6_final.gds $(BLOCK_VIEWS) $(BUILD)/6_final.v $(BUILD)/6_final.spef $(FUNC_SDC)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(BUILD)/6_final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(BUILD)/6_final.spef $(HANDOFF_DIR)/$(TOP).spef
+	cp $(BLOCK_VIEWS) $(HANDOFF_DIR)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(BLOCK_VIEW_DIR)/$(TOP)_$(corner).sdc) $(HANDOFF_DIR)/
+	cp $(FUNC_SDC) $(HANDOFF_DIR)/$(TOP).sdc
+	@ls -l $(HANDOFF_DIR)
+
+# Full sign-off: every level from a clean checkout to GDS, the signoff command
+# at each level, then the project's own checks. Every step runs, and the
+# failures are listed at the end.
+SIGNOFF_STEPS = signoff-tile signoff-top checks
+
+.PHONY: signoff signoff-tile signoff-top
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff: every level and check passed"
+
+signoff-tile:
+	$(MAKE) LEVEL=corr_tile final gds views scan-sim scan-sim-fault
+	signoff run signoff/corr_tile.toml -j $(SIGNOFF_JOBS)
+
+signoff-top:
+	$(MAKE) LEVEL=corr_top final gds handoff scan-sim
+	signoff run signoff/corr_top.toml -j $(SIGNOFF_JOBS)

@@ -18,6 +18,8 @@ export MACRO_SLOW_LIBS = $(TILE_VIEWS)/corr_tile_slow_1p08V_125C.lib \
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 export MACRO_FAST_LIBS = $(TILE_VIEWS)/corr_tile_fast_1p32V_m40C.lib \
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export MACRO_TYP_LIBS = $(TILE_VIEWS)/corr_tile_typ_1p20V_25C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 MACRO_VIEWS = $(MACRO_LEFS) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS)
 
 # Floorplan
@@ -54,3 +56,54 @@ export PDN_STRAP_OFFSET = 20.0
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Scan chains
+export SCAN_BAND_ROWS = 6
+
+# Clock tree. The kit's fanout limit of 8 sets the cluster size.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE = 200
+
+# Branch balance. No tile pin is delayed past 2.5 ns, against the plan's
+# 2.6 ns.
+export CTS_BALANCE_CELL = sg13g2_buf_2
+export CTS_BALANCE_STEP = 0.085
+export TILE_PIN_MAX = 2.5
+
+# Timing is repaired once, after the tree, with margins for the routes: at
+# global route, setup lost 0.75 ns on the res_ready paths and hold 0.12 ns.
+export SETUP_MARGIN = 0.5
+export HOLD_MARGIN = 0.15
+
+# Routing. Global routing leaves Metal1 to the detailed router. The tile's
+# adjustments (0.65, 0.5 and 0.15) left 1,520 overflow in the SRAM channels,
+# whose only ways out are the gaps between the stacks, and which carry the
+# read data from block A to the stream at the east end. With 0.3, 0.15 and
+# 0.1, two GCells in channel B still overflowed by one track each.
+export GRT_BOTTOM_LAYER = Metal2
+export GRT_ADJUST_METAL2 = 0.3
+export GRT_ADJUST_METAL3 = 0.1
+export GRT_ADJUST_ABOVE = 0.1
+export ANTENNA_MARGIN = 30
+export DROUTE_END_ITER = 64
+
+# Fill, without decap cells
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Scan shift test: the tiles as their final netlists, the SRAMs as the kit's
+# models. A tile chain k keeps the length of the tile's chain k mod 2.
+SCAN_TB = tests/scan/scan_shift_top_tb.sv
+SCAN_TB_TOP = scan_shift_top_tb
+SCAN_CUT_CHAIN = 8
+SCAN_DEFINES = +define+FUNCTIONAL
+SCAN_MODELS = build/corr_tile/6_final.v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v)
+SCAN_LENGTHS = $$(awk 'FNR == 1 {file++} file == 1 {tile[$$1]++} file == 2 {top[$$1]++} \
+  END {for (k = 0; k < 4; k++) for (c in tile) printf "+chain%d=%d ", 2 * k + c, tile[c]; \
+  for (c in top) printf "+chain%s=%d ", c, top[c]}' build/corr_tile/4_2_stitch.chains $(BUILD)/4_2_stitch.chains)
+
+# Layout: the SRAMs' GDS from the kit, the tile's from its own flow
+export MACRO_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export BLOCK_GDS = build/corr_tile/6_final.gds
+export BLOCK_CELLS = ^corr_tile$$

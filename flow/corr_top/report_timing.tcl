@@ -1,14 +1,29 @@
-# Placed timing of the top: setup at the slow corner, hold at the fast one,
-# with the tile's and the SRAMs' Liberty of each corner
+# Timing of a stage of the top: setup at the slow corner, hold at the fast
+# one, with the tile's and the SRAMs' Liberty of each corner
 source $::env(FLOW_DIR)/corr_top/platform.tcl
-read_db $::env(BUILD)/4_place.odb
+set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "4_place"}]
+read_db $::env(BUILD)/$stage.odb
+
+# Once the tree stands, clocks are propagated and the port budgets count
+# from the registers' mean arrival
+if {$stage ne "4_place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FUNC_SDC)
+if {$stage ne "4_place"} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(SET_RC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-estimate_parasitics -placement
+if {[info exists ::env(REPORT_SPEF)]} {
+  read_spef -corner slow $::env(REPORT_SPEF)
+  read_spef -corner fast $::env(REPORT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
-set report $::env(BUILD)/4_place.timing.rpt
-set details $::env(BUILD)/4_place.paths.rpt
+set report $::env(BUILD)/$stage.timing.rpt
+set details $::env(BUILD)/$stage.paths.rpt
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -63,6 +78,7 @@ set own 0
 set tiles 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   if {[$master getName] eq "corr_tile"} {
     set tiles [expr {$tiles + $area}]

@@ -1,0 +1,81 @@
+# Antenna diodes at the tiles, global routing and antenna repair of the top
+source $::env(FLOW_DIR)/corr_top/platform.tcl
+source $::env(FLOW_DIR)/common/slack.tcl
+read_db $::env(BUILD)/5_1_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source $::env(FLOW_DIR)/corr_top/scan_pins.tcl
+set_propagated_clock [all_clocks]
+source $::env(SET_RC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The tile's abstract has no antenna values, so check_antennas can't see the
+# metal that a net gathers on either side of the tile's edge. Each tile input
+# gets a diode beside its pin, and each gate that a tile drives gets one
+# beside its input.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set diodes 0
+proc add_diode {net x y} {
+  global block diode diodes
+  incr diodes
+  set inst [odb::dbInst_create $block $diode tile_antenna_$diodes]
+  [$inst findITerm A] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+foreach tile [$block getInsts] {
+  if {[[$tile getMaster] getName] ne "corr_tile"} continue
+  set edge [[$tile getBBox] yMin]
+  foreach term [$tile getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    lassign [$term getAvgXY] found x y
+    if {[$term isInputSignal]} {
+      add_diode $net $x [expr {$edge - 2 * $row_height}]
+    } else {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[$load getInst] getName] eq [$tile getName]} continue
+        set box [[$load getInst] getBBox]
+        add_diode $net [$box xMin] [$box yMin]
+      }
+    }
+  }
+}
+puts "tile antenna diodes: $diodes"
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Metal1 holds the cells' pins and rails and is left to the detailed router.
+# Metal2 and Metal3 are kept light, because crowding them slows detailed
+# routing most. Over the SRAMs only Metal5 is free, by their obstructions.
+set_routing_layers -signal $::env(GRT_BOTTOM_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_ABOVE)
+
+global_route -congestion_report_file $::env(BUILD)/5_2_global_route.congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+slack_summary "global route"
+report_checks -path_delay max -corner slow -group_path_count 3 -digits 3
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
+
+# No repair here. The clock tree stage repairs with margins that cover what
+# the routes' parasitics take, because rerouting after a repair at this
+# stage (incrementally or afresh) put a dozen nets straight across an SRAM.
+
+# Diodes where a gate sees too much metal, with margin, since the detailed
+# router's wires differ from the global ones
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement -verbose
+check_antennas -report_file $::env(BUILD)/5_2_global_route.antenna.rpt
+
+estimate_parasitics -global_routing
+slack_summary "after antennas"
+report_design_area
+
+write_db $::env(BUILD)/5_2_global_route.odb

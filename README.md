@@ -17,38 +17,46 @@ stacks and the code banks in the spine along the south (run corr_top_place_1).
 
 ## Status
 
-The design is not signed off. RTL, model, testbench, constraints and the flow
-through placement are in place at both levels. The tile's clock tree, routing
-and full sign-off run are in progress, and the top's are not started.
+The design is not signed off. The tile signs off: `signoff run
+signoff/corr_tile.toml` gives SIGNOFF PASS on the routed tile, DRC and LVS
+included (runs record corr_tile_signoff_1, commit 9df38f9). The top is routed
+through detailed routing, and its final stage, GDS, hand-off views and full
+sign-off run are the open work. The RTL is frozen at 6a07ff4.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | lags per tile | 48 to 72, nearest 18,000 cells | 56 (18,116 cells after synthesis) | tile synthesis, fb96fbd |
-| throughput | 4 x LAGS bins per 256 cycles | 224 bins per 256 cycles | bench `test=workload`, c898be1 |
+| throughput | 4 x LAGS bins per 256 cycles | 224 bins per 256 cycles | bench `test=workload`, cdd8c89 |
 | latency, sample pins to accumulator | at most 6 cycles, equal for all receivers | 5 register stages for every receiver | specification, Pipeline |
-| tile setup, slow corner, 5% OCV | 7.52 ns met | +1.84 ns WNS, ideal clocks, placed | corr_tile_place_2, f946cc0 |
-| tile hold, fast corner | met | +0.09 ns WNS, ideal clocks, placed | corr_tile_place_2, f946cc0 |
-| top setup, slow corner, 5% OCV | 7.52 ns met | +0.59 ns WNS, ideal clocks, placed | corr_top_place_1, 5ffe261 |
-| top hold, fast corner | met | -0.23 ns at SRAM inputs, before the tree and hold repair | corr_top_place_1, 5ffe261 |
-| clock insertion / skew across the hierarchy | at most 4.6 ns / 0.6 ns | not measured yet (no tree) | |
-| flops behind clock gates | at least 90% at each level | tile 97%, top 94% (generic synthesis) | RTL synthesis, c898be1 |
+| tile setup, slow corner, 5% OCV | 7.52 ns met | +1.19 ns (signoff, routed, extracted) | corr_tile_signoff_1, 9df38f9 |
+| tile hold, fast corner | met | +0.037 ns (signoff, routed, extracted) | corr_tile_signoff_1, 9df38f9 |
+| top setup, slow corner, 5% OCV | 7.52 ns met | -0.64 ns at global route, routed figure not yet read | corr_top route in progress |
+| top hold, fast corner | met | -0.03 ns at global route | corr_top route in progress |
+| tile insertion and skew | 1.8 ns budget inside the tile | 1.77 ns, 0.30 ns skew (slow, routed) | corr_tile_route_1, 651ff12 |
+| insertion / skew across the hierarchy | at most 4.6 ns / 0.6 ns | 3.98 ns / 0.42 ns after the top's tree (slow, placement parasitics) | top clock tree, not yet routed |
+| flops behind clock gates | at least 90% at each level | tile 97.3%, top 94.4% | `make check-gated-flops`, 4dcb4c0 |
 | tile utilization | 50% | 50.0% at the floorplan | corr_tile_place_2, f946cc0 |
 | top aspect and utilization | 1.5:1, 52% outside the tiles | 1.50:1, 52.2% at the floorplan | corr_top_place_1, 5ffe261 |
 | channels between tiles | at most 25 um | 15.36 um | corr_top_place_1, 5ffe261 |
-| pin sides and routing layers | as the specification's Floorplan | pass (`make check-floorplan`) | CI, 182d57b |
-| idle / two-receiver power | at most 15% / 60% of full load | not measured yet | |
-| static IR drop | tile 1.0%, top 2.0% | estimates only: tile 0.35%, top 0.39% | placement runs |
-| bench | every run passes | 12 of 12 pass | signoff bench, fbcdeeb |
-| mutants | 85% of 30, 70% of 20 in control | 43 of 52 caught, 2 proved equivalent, 7 survivors | signoff mutants, fbcdeeb |
+| pin sides and routing layers | as the specification's Floorplan | pass (`make check-floorplan`) | CI |
+| idle / two-receiver power | at most 15% / 60% of full load | 0.3% / 50.7% (RTL activity on the routed tile and placed top) | `make check-power`, 4dcb4c0 |
+| tile static IR drop | 1.0% | within it (signoff `ir` passes) | corr_tile_signoff_1, 9df38f9 |
+| top static IR drop, current density | 2.0%, technology LEF limits | estimate 0.39% at placement, not measured routed | corr_top_place_1 |
+| bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% | 12 of 12 runs, 100% lines and 99.5% branches, 90% and 80% | signoff on the top, cdd8c89 |
 
 ## Open items
 
-- Seven mutants survive the bench (a reset of `ctl_active`, an SRAM read
-  enable, a clock gate's clock, two tile gate enables, the AHB side's READY
-  copy and the stream's busy term). They need better tests.
-- Coverage is not in CI yet.
-- Clock trees, routing, GDS, hand-off views from routed layouts, power, IR
-  drop and the full `signoff run` at both levels are not done.
+- The top's final stage, GDS, views and full sign-off run, and with them
+  flat timing, the clock tree across the hierarchy, IR drop and current
+  density of the top, and TopMetal2 spacing on the routed top. Until that run
+  has been made, its misses are not listed in signoff/pending.
+- Top timing at global route misses setup by 0.64 ns at the slow corner.
+- Seven mutants survive. None changes a result at the ports (they hold a
+  clock gate open, read an SRAM while its data is not used, or move a
+  register copy within a window that the interface leaves free), as the
+  test plan in tb/README.rst explains for each.
+- Power is computed from RTL activity mapped by name onto the netlists, with
+  about a quarter of the pins annotated and the rest propagated.
 
 ## Layout of the repository
 
@@ -76,7 +84,11 @@ The test command of every landing is
     make ci
 
 which `.ci/run` calls. It runs the model's unit tests, signoff's lock, design,
-bench and mutants checks, both levels through placement with the floorplan check, and
+bench, coverage and mutants checks, both levels through placement with the floorplan check, and
 signoff's early run on both placed levels. `make LEVEL=corr_tile all` and
-`make LEVEL=corr_top all` build a level through placement, and
-`signoff run signoff/corr_top.toml` runs the full sign-off of the top.
+`make LEVEL=corr_top all` build a level through placement. `make signoff`
+rebuilds both levels to GDS, runs `signoff` at each level and then the
+project's own checks (`make checks`: flat timing, clock tree, gated flops,
+power ratios, IR drop and current density, TopMetal2 spacing, the four-state
+simulation and the outline), which `make checks-selftest` shows failing on
+planted faults. It takes hours and runs outside CI.
