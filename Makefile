@@ -188,18 +188,19 @@ $(BUILD)/6_final.timing.rpt: $(BUILD)/6_final.odb $(call stage,report_timing.tcl
 # KLayout finds the LEFs that a .lyt names from the DEF's folder, so the
 # technology file is made for that folder. A level's macros (MACRO_LEFS,
 # MACRO_GDS) come in with the kit's cells. A hardened block (BLOCK_GDS) is
-# left empty by the stream and then filled from its own GDS, whose copies of
-# the kit's cells take the place of the stream's.
+# left empty by the stream (STREAM_EMPTY_CELLS) and then filled from its own
+# GDS, whose copies of the kit's cells take the place of the stream's. The
+# DEF's blockages have no layer in the map and are dropped, as they should.
 $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt $(MACRO_LEFS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --reference-dir $(BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt $(MACRO_GDS) $(BLOCK_GDS) $(if $(BLOCK_GDS),$(COMMON)/merge_blocks.py)
-	GDS_ALLOW_EMPTY='$(BLOCK_CELLS)' klayout -zz -rd design_name=$(TOP) -rd in_def=$< \
+	GDS_ALLOW_EMPTY='$(STREAM_EMPTY_CELLS)' klayout -zz -rd design_name=$(TOP) -rd in_def=$< \
 	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(MACRO_GDS)" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/6_final.gds.log 2>&1 || (tail -20 $(BUILD)/6_final.gds.log; exit 1)
-	@if grep -i 'warn\|error' $(BUILD)/6_final.gds.log | grep -v 'Matches GDS_ALLOW_EMPTY'; then \
+	@if grep -i 'warn\|error' $(BUILD)/6_final.gds.log | grep -v "Matches GDS_ALLOW_EMPTY\|purpose '\?BL\(K\|OCKAGE\)'\? - layer is ignored"; then \
 	  echo "stream warnings, see $(BUILD)/6_final.gds.log"; exit 1; fi
 	$(if $(BLOCK_GDS),$(PYTHON_EXE) $(COMMON)/merge_blocks.py $@ $(BLOCK_GDS) >> $(BUILD)/6_final.gds.log 2>&1 \
 	  || (tail -20 $(BUILD)/6_final.gds.log; rm -f $@; exit 1))
@@ -315,6 +316,12 @@ ci:
 # settings of the scan pins and the moves of cells off the macros.
 LEVEL_STAGE_PARTS = $(wildcard $(FLOW_DIR)/$(LEVEL)/scan_pins.tcl $(FLOW_DIR)/$(LEVEL)/macro_sides.tcl)
 $(BUILD)/5_1_cts.odb $(BUILD)/5_2_global_route.odb: $(LEVEL_STAGE_PARTS)
+
+# A level's own settings of a stage (LEVEL_CTS_VARS, LEVEL_GRT_VARS)
+$(eval $(call stage_vars,cts_level,$(LEVEL_CTS_VARS)))
+$(eval $(call stage_vars,grt_level,$(LEVEL_GRT_VARS)))
+$(BUILD)/5_1_cts.odb: $(if $(LEVEL_CTS_VARS),$(BUILD)/vars/cts_level.txt)
+$(BUILD)/5_2_global_route.odb: $(if $(LEVEL_GRT_VARS),$(BUILD)/vars/grt_level.txt)
 
 # Own sign-off checks of what the signoff command leaves out, on the final
 # databases unless the inputs are given. Each script prints one PASS or FAIL

@@ -5,5 +5,6 @@ corr_tile_place_2,corr_tile,place,1.841,0.000,0.092,0.0000,,399871,LAGS 56; idea
 corr_tile_route_1,corr_tile,cts,0.454,0.000,0.091,,,433233,propagated clocks and placement parasitics; scan_en and test_mode free; 6 balance buffers; skew 0.193 ns at slow
 corr_tile_route_1,corr_tile,global_route,0.464,0.000,0.084,0.0000,,434001,global-route parasitics; scan_en and test_mode free; 18 antenna diodes
 corr_tile_route_1,corr_tile,final,1.478,0.000,0.044,0.0000,0,434017,extracted nominal RC; router 0 violations; sign-off setup +1.192 and hold +0.037; deck drc 0 markers; routed skew 0.300 ns at slow
-corr_top_route_1,corr_top,global_route,-0.641,-16.283,-0.033,0.0000,,,after antenna cells; global-route parasitics; misses on res_ready paths
-corr_top_route_1,corr_top,final,-0.784,-16.611,-0.006,0.0000,0,716794,extracted; 1 antenna net left; skew across the hierarchy 0.610 ns at slow; area is cells and SRAMs
+corr_top_route_1,corr_top,cts,0.569,0.000,0.089,,,237717,placement parasitics after the tree and repair; 1220 hold buffers; clk insertion 3.80 and skew 0.54 ns at slow once routed
+corr_top_route_1,corr_top,global_route,0.147,0.000,-0.081,0.0000,,,after repair on the global routes and antenna repair; global-route parasitics; hold is repaired after the tree
+corr_top_route_1,corr_top,final,-0.656,-0.656,0.039,0.0000,0,246172,extracted; the one miss is scan_in[9] into the hclk chain (constraints); res_ready +0.209; clk skew across the hierarchy 0.535 ns at slow; area is cells without SRAMs

@@ -15,9 +15,14 @@ for block in blocks:
     layout.read(block, options)
     print(f"merged {block}")
 
-empty = [cell.name for cell in layout.each_cell() if cell.is_empty()]
+names = []
+for block in blocks:
+    source = db.Layout()
+    source.read(block)
+    names += [cell.name for cell in source.top_cells()]
+empty = [name for name in names if layout.cell(name) is None or layout.cell(name).is_empty()]
 if empty:
-    sys.exit(f"cells without layout: {' '.join(empty)}")
+    sys.exit(f"blocks without layout: {' '.join(empty)}")
 tops = [cell.name for cell in layout.top_cells()]
 if len(tops) != 1:
     sys.exit(f"expected one top cell, found {' '.join(tops)}")

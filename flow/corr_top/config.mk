@@ -71,10 +71,23 @@ export CTS_BALANCE_CELL = sg13g2_buf_2
 export CTS_BALANCE_STEP = 0.085
 export TILE_PIN_MAX = 2.5
 
-# Timing is repaired once, after the tree, with margins for the routes: at
-# global route, setup lost 0.75 ns on the res_ready paths and hold 0.12 ns.
+# Clock wires in the estimates, per um (the kit's and Metal5's halfway)
+export CLOCK_WIRE_RES = 1.585E-03
+export CLOCK_WIRE_CAP = 1.15E-04
+
+# Hold is repaired once, after the tree, with margin for the routes, which
+# took 0.12 ns of it. Setup is repaired after the tree and again at global
+# route.
 export SETUP_MARGIN = 0.5
 export HOLD_MARGIN = 0.15
+export ROUTE_SETUP_MARGIN = 0.3
+
+# Electrical repair at global route, with margins (percent) for sign-off's
+# slow corner, whose extraction takes 1.12 times the nominal capacitance
+export ROUTE_SLEW_MARGIN = 50
+export ROUTE_CAP_MARGIN = 30
+LEVEL_CTS_VARS = TILE_PIN_MAX CLOCK_WIRE_RES CLOCK_WIRE_CAP
+LEVEL_GRT_VARS = ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN
 
 # Routing. Global routing leaves Metal1 to the detailed router. The tile's
 # adjustments (0.65, 0.5 and 0.15) left 1,520 overflow in the SRAM channels,
@@ -106,4 +119,7 @@ SCAN_LENGTHS = $$(awk 'FNR == 1 {file++} file == 1 {tile[$$1]++} file == 2 {top[
 # Layout: the SRAMs' GDS from the kit, the tile's from its own flow
 export MACRO_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 export BLOCK_GDS = build/corr_tile/6_final.gds
-export BLOCK_CELLS = ^corr_tile$$
+# Cells that the stream leaves empty: the tile, filled from its own GDS
+# afterwards, and the SRAMs' layout-less filler cells, as the kit's platform
+# lists them
+export STREAM_EMPTY_CELLS = ^corr_tile$$|RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

@@ -10,6 +10,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 set_max_fanout 8 [current_design]
 
+# The kit's clock wire estimate put the routed tile pins up to 0.4 ns later
+# than extraction did, since the long clock nets run on Metal4 and Metal5.
+# Halfway between that estimate and Metal5 matched the extracted arrivals at
+# the tile pins and SRAMs within 0.05 ns.
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
+
 # The builder reads each tile's insertion delay from its Liberty (the clock
 # tree path of its clk pin), hangs the tile pin on a tree of its own under the
 # tile's root gate, and delays the register tree beside it to match. The SRAMs
@@ -257,6 +263,15 @@ puts "balance: $removed delay buffers removed, $inserted buffers added"
 slack_summary "after the tree"
 report_checks -path_delay max -corner slow -group_path_count 3 -digits 3
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
+
+# In shift mode rst_n reaches the reset synchronizer's own reset pins as an
+# input on clk with no hold exception, while the functional constraints leave
+# it free for hold, so repair never sees it. The synchronizer sits on the
+# late free-running branch, and removal missed by 0.04 ns at fast: a delay
+# cell goes ahead of its two reset pins.
+insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 \
+  -load_pins [get_pins {u_rst_sync.sync_meta$_DFF_PN0_/RESET_B u_rst_sync.sync_q$_DFF_PN0_/RESET_B}] \
+  -buffer_name reset_sync_delay -net_name reset_sync_delay_net
 
 report_design_area
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

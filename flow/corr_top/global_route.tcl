@@ -1,6 +1,7 @@
 # Antenna diodes at the tiles, global routing and antenna repair of the top
 source $::env(FLOW_DIR)/corr_top/platform.tcl
 source $::env(FLOW_DIR)/common/slack.tcl
+source $::env(FLOW_DIR)/corr_top/macro_sides.tcl
 read_db $::env(BUILD)/5_1_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -8,6 +9,7 @@ source $::env(FLOW_DIR)/corr_top/scan_pins.tcl
 set_propagated_clock [all_clocks]
 source $::env(SET_RC)
 set_dont_use $::env(DONT_USE_CELLS)
+set_max_fanout 8 [current_design]
 
 # The tile's abstract has no antenna values, so check_antennas can't see the
 # metal that a net gathers on either side of the tile's edge. Each tile input
@@ -64,9 +66,22 @@ slack_summary "global route"
 report_checks -path_delay max -corner slow -group_path_count 3 -digits 3
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
 
-# No repair here. The clock tree stage repairs with margins that cover what
-# the routes' parasitics take, because rerouting after a repair at this
-# stage (incrementally or afresh) put a dozen nets straight across an SRAM.
+# Setup and the electrical limits are repaired again on the routes'
+# parasitics, which see the detours round the SRAM stacks that placement's
+# estimate misses (the res_ready paths lost 0.9 ns). Without margins, the
+# extracted top at sign-off's slow corner still had slews of 4 ns against
+# 2.5 and loads of 410 fF against 300, and missed setup by 0.02 ns. Hold was
+# repaired after the tree with margin, because after a hold repair here (108
+# endpoints) the incremental router ran for over 25 minutes.
+global_route -start_incremental
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+move_off_macros
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(BUILD)/5_2_global_route.repair.congestion.rpt
+estimate_parasitics -global_routing
+slack_summary "after repair"
 
 # Diodes where a gate sees too much metal, with margin, since the detailed
 # router's wires differ from the global ones

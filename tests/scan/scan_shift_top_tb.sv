@@ -60,7 +60,7 @@ module scan_shift_top_tb;
   always #(PERIOD / 2) clk = ~clk;
   always #(PERIOD / 2) hclk = ~hclk;
 
-  int length [CHAINS];
+  int chain_length [CHAINS];
   int errors [CHAINS];
   bit sent [CHAINS][$];
 
@@ -69,11 +69,16 @@ module scan_shift_top_tb;
     int failed;
     void'($urandom(1));
 
+    // Each length is read into a scalar first: Verilator wrote nothing into
+    // the array element here, although the plusarg was found
     cycles = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!$value$plusargs($sformatf("chain%0d=%%d", chain), length[chain]) || length[chain] < 1)
+      int value;
+      value = 0;
+      if (!$value$plusargs($sformatf("chain%0d=%%d", chain), value) || value < 1)
         $fatal(1, "no length for chain %0d (+chain%0d=N)", chain, chain);
-      cycles = (length[chain] > cycles) ? length[chain] : cycles;
+      chain_length[chain] = value;
+      cycles = (value > cycles) ? value : cycles;
     end
     cycles += PATTERN;
 
@@ -90,7 +95,7 @@ module scan_shift_top_tb;
       @(negedge clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
         bit expected;
-        expected = (cycle >= length[chain]) ? sent[chain][cycle - length[chain]] : 1'b0;
+        expected = (cycle >= chain_length[chain]) ? sent[chain][cycle - chain_length[chain]] : 1'b0;
         if (scan_out[chain] !== expected) begin
           if (errors[chain] < 5)
             $display("chain %0d cycle %0d: scan_out %b, expected %b", chain, cycle, scan_out[chain], expected);
@@ -103,7 +108,7 @@ module scan_shift_top_tb;
 
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("chain %0d: %0d flops, %0d bits shifted, %0d wrong", chain, length[chain], cycles, errors[chain]);
+      $display("chain %0d: %0d flops, %0d bits shifted, %0d wrong", chain, chain_length[chain], cycles, errors[chain]);
       if (errors[chain] != 0) failed++;
     end
     if (failed != 0) $fatal(1, "SCAN FAIL: %0d of %0d chains", failed, CHAINS);
