@@ -20,10 +20,11 @@ stacks and the code banks in the spine along the south (run corr_top_place_1).
 The design is not signed off. The tile signs off: `signoff run
 signoff/corr_tile.toml` gives SIGNOFF PASS on the routed tile, DRC and LVS
 included (runs record corr_tile_signoff_1, commit 9df38f9). The top is routed
-to GDS with no router violation, but misses setup by 0.78 ns, has one antenna
-violation and 10 ps too much skew across the hierarchy (runs record
-corr_top_route_1), and its full sign-off run and hand-off views are the open
-work. The RTL is frozen at 6a07ff4.
+to GDS and its full sign-off run gives SIGNOFF FAIL (commit dfbf1de): DRC,
+LVS, routing, antenna, grid, IR and power pass, and the misses in
+signoff/pending are a wrong clock on the hclk scan chain's ports in the SDCs,
+sample-bus capacitance and slew, hclk leaf clock slew, unlisted crossings, one
+unread input and the hresetn entry of the design description. The RTL is frozen at 6a07ff4.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
@@ -32,10 +33,10 @@ work. The RTL is frozen at 6a07ff4.
 | latency, sample pins to accumulator | at most 6 cycles, equal for all receivers | 5 register stages for every receiver | specification, Pipeline |
 | tile setup, slow corner, 5% OCV | 7.52 ns met | +1.19 ns (signoff, routed, extracted) | corr_tile_signoff_1, 9df38f9 |
 | tile hold, fast corner | met | +0.037 ns (signoff, routed, extracted) | corr_tile_signoff_1, 9df38f9 |
-| top setup, slow corner, 5% OCV | 7.52 ns met | -0.78 ns (flow's report, routed and extracted), res_ready paths | corr_top_route_1 |
-| top hold, fast corner | met | -0.006 ns (flow's report, routed) | corr_top_route_1 |
+| top setup, slow corner, 5% OCV | 7.52 ns met | -0.575 ns at sign-off, only on scan_in[9] (wrong clock in the SDC); res_ready +0.21 ns | corr_top_route_1, dfbf1de |
+| top hold, fast corner | met | +0.039 ns (flow's report, routed) | corr_top_route_1, dfbf1de |
 | tile insertion and skew | 1.8 ns budget inside the tile | 1.77 ns, 0.30 ns skew (slow, routed) | corr_tile_route_1, 651ff12 |
-| insertion / skew across the hierarchy | at most 4.6 ns / 0.6 ns | 3.93 ns / 0.61 ns (slow, routed) | corr_top_route_1 |
+| insertion / skew across the hierarchy | at most 4.6 ns / 0.6 ns | 3.80 ns / 0.54 ns (slow, routed) | corr_top_route_1, dfbf1de |
 | flops behind clock gates | at least 90% at each level | tile 97.3%, top 94.4% | `make check-gated-flops`, 4dcb4c0 |
 | tile utilization | 50% | 50.0% at the floorplan | corr_tile_place_2, f946cc0 |
 | top aspect and utilization | 1.5:1, 52% outside the tiles | 1.50:1, 52.2% at the floorplan | corr_top_place_1, 5ffe261 |
@@ -52,9 +53,7 @@ work. The RTL is frozen at 6a07ff4.
   flat timing, the clock tree across the hierarchy, IR drop and current
   density of the top, and TopMetal2 spacing on the routed top. Until that run
   has been made, its misses are not listed in signoff/pending.
-- Top setup misses by 0.78 ns on the res_ready paths, which need a registered
-  ready with a skid buffer in the RTL; one antenna net is left; skew across
-  the hierarchy is 0.61 ns against 0.6.
+- The top's sign-off misses listed in signoff/pending.
 - Seven mutants survive. None changes a result at the ports (they hold a
   clock gate open, read an SRAM while its data is not used, or move a
   register copy within a window that the interface leaves free), as the
