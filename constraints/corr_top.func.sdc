@@ -57,12 +57,17 @@ set bus_outputs [get_ports {hreadyout hrdata* hresp irq}]
 set_output_delay {*}$hclk_outside -max [expr {0.45 * $hclk_period}] $bus_outputs
 set_output_delay {*}$hclk_outside -min 0 $bus_outputs
 
-# Test ports
-set test_inputs [get_ports {scan_in* scan_en test_mode}]
+# Test ports. Chain 9 runs through the hclk flops, so its pins are on hclk.
+set test_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_en test_mode}]
 set_input_delay {*}$clk_outside -max [expr {0.50 * $clk_period}] $test_inputs
 set_input_delay {*}$clk_outside -min 0 $test_inputs
-set_output_delay {*}$clk_outside -max [expr {0.45 * $clk_period}] [get_ports scan_out*]
-set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]
+set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_output_delay {*}$clk_outside -max [expr {0.45 * $clk_period}] $test_outputs
+set_output_delay {*}$clk_outside -min 0 $test_outputs
+set_input_delay {*}$hclk_outside -max [expr {0.50 * $hclk_period}] [get_ports {scan_in[9]}]
+set_input_delay {*}$hclk_outside -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$hclk_outside -max [expr {0.45 * $hclk_period}] [get_ports {scan_out[9]}]
+set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[9]}]
 
 # Asynchronous reset
 # rst_n comes from outside with no timing and reaches only the reset

@@ -32,19 +32,21 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set hclk_outside [at_mean_arrival hclk]
 
-# Bus ports and the bus reset, on hclk
-set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn}]
+# Bus ports, the bus reset and chain 9, on hclk
+set bus_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn scan_in[9]}]
 set_input_delay {*}$hclk_outside -max [expr {0.50 * $hclk_period}] $bus_inputs
 set_input_delay {*}$hclk_outside -min 0 $bus_inputs
-set bus_outputs [get_ports {hreadyout hrdata* hresp irq}]
+set bus_outputs [get_ports {hreadyout hrdata* hresp irq scan_out[9]}]
 set_output_delay {*}$hclk_outside -max [expr {0.45 * $hclk_period}] $bus_outputs
 set_output_delay {*}$hclk_outside -min 0 $bus_outputs
 
 # Every other port, on clk. The tester drives rst_n in step with clk.
-set inputs [get_ports {rst_n rx0_* rx1_* rx2_* rx3_* frame_sync res_ready scan_in* scan_en test_mode}]
+set chain_inputs {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}
+set inputs [get_ports [list rst_n rx0_* rx1_* rx2_* rx3_* frame_sync res_ready scan_en test_mode {*}$chain_inputs]]
 set_input_delay {*}$clk_outside -max [expr {0.50 * $clk_period}] $inputs
 set_input_delay {*}$clk_outside -min 0 $inputs
-set outputs [get_ports {res_data* res_valid res_last res_rx* res_period* res_frame* scan_out*}]
+set chain_outputs {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}
+set outputs [get_ports [list res_data* res_valid res_last res_rx* res_period* res_frame* {*}$chain_outputs]]
 set_output_delay {*}$clk_outside -max [expr {0.45 * $clk_period}] $outputs
 set_output_delay {*}$clk_outside -min 0 $outputs
 
