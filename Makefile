@@ -176,7 +176,9 @@ $(BUILD)/5_route.odb: $(BUILD)/5_2_global_route.odb $(call stage,detail_route.tc
 	$(OPENROAD) $(call stage,detail_route.tcl) > $(BUILD)/5_route.log 2>&1 || (tail -20 $(BUILD)/5_route.log; exit 1)
 	@grep -E 'DRT-0199|ANT-000' $(BUILD)/5_route.log | tail -3
 
-$(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(call stage,final.tcl) $(STAGE_COMMON) $(BUILD)/vars/final.txt
+# A level with an ECO stage after routing names it in FINAL_SOURCE
+export FINAL_SOURCE ?= 5_route
+$(BUILD)/6_final.odb: $(BUILD)/$(FINAL_SOURCE).odb $(call stage,final.tcl) $(STAGE_COMMON) $(BUILD)/vars/final.txt
 	$(OPENROAD) $(call stage,final.tcl) > $(BUILD)/6_final.log 2>&1 || (tail -20 $(BUILD)/6_final.log; exit 1)
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
 
@@ -322,6 +324,30 @@ $(eval $(call stage_vars,cts_level,$(LEVEL_CTS_VARS)))
 $(eval $(call stage_vars,grt_level,$(LEVEL_GRT_VARS)))
 $(BUILD)/5_1_cts.odb: $(if $(LEVEL_CTS_VARS),$(BUILD)/vars/cts_level.txt)
 $(BUILD)/5_2_global_route.odb: $(if $(LEVEL_GRT_VARS),$(BUILD)/vars/grt_level.txt)
+
+# The top's antenna rounds after detailed routing, and its ECO on the routed
+# database
+ANTENNA_ROUNDS = $(wildcard $(FLOW_DIR)/$(LEVEL)/antenna_rounds.tcl)
+$(BUILD)/5_route.odb: $(ANTENNA_ROUNDS)
+$(eval $(call stage_vars,eco,$(ECO_VARS)))
+ECO_PARTS = $(FLOW_DIR)/$(LEVEL)/eco.tcl $(ANTENNA_ROUNDS) $(LEVEL_STAGE_PARTS) $(COMMON)/slack.tcl $(FUNC_SDC) \
+  $(STAGE_COMMON) $(BUILD)/vars/eco.txt
+eco_round = ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) $(FLOW_DIR)/$(LEVEL)/eco.tcl > $(BUILD)/$(2).log 2>&1 \
+  || (tail -20 $(BUILD)/$(2).log; exit 1); \
+  grep -E '^(routed|after the ECO|clock buffers|nets routed|nets with a corner|before:.*limit|after:.*limit)' $(BUILD)/$(2).log
+.PHONY: eco
+eco: $(BUILD)/$(FINAL_SOURCE).odb
+$(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(COMMON)/extract.tcl
+	EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) $(COMMON)/extract.tcl > $(BUILD)/5_route.extract.log 2>&1 \
+	  || (tail -20 $(BUILD)/5_route.extract.log; exit 1)
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(ECO_PARTS)
+	@$(call eco_round,5_route,5_3_eco)
+$(BUILD)/5_3_eco.spef: $(BUILD)/5_3_eco.odb
+$(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef $(ECO_PARTS)
+	@$(call eco_round,5_3_eco,5_4_eco)
+$(BUILD)/5_4_eco.spef: $(BUILD)/5_4_eco.odb
+$(BUILD)/5_5_eco.odb: $(BUILD)/5_4_eco.odb $(BUILD)/5_4_eco.spef $(ECO_PARTS)
+	@$(call eco_round,5_4_eco,5_5_eco)
 
 # Own sign-off checks of what the signoff command leaves out, on the final
 # databases unless the inputs are given. Each script prints one PASS or FAIL

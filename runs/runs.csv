@@ -8,3 +8,5 @@ corr_tile_route_1,corr_tile,final,1.478,0.000,0.044,0.0000,0,434017,extracted no
 corr_top_route_1,corr_top,cts,0.569,0.000,0.089,,,237717,placement parasitics after the tree and repair; 1220 hold buffers; clk insertion 3.80 and skew 0.54 ns at slow once routed
 corr_top_route_1,corr_top,global_route,0.147,0.000,-0.081,0.0000,,,after repair on the global routes and antenna repair; global-route parasitics; hold is repaired after the tree
 corr_top_route_1,corr_top,final,-0.656,-0.656,0.039,0.0000,0,246172,extracted; the one miss is scan_in[9] into the hclk chain (constraints); res_ready +0.209; clk skew across the hierarchy 0.535 ns at slow; area is cells without SRAMs
+corr_top_eco_1,corr_top,eco,0.218,0.000,0.101,,0,,three ECO rounds on the routed top of corr_top_route_1: clock sink buffers; repair and driver buffers on the extraction; hold margin 0.1 ns; flow's nominal extraction
+corr_top_eco_1,corr_top,final,0.148,0.000,0.072,0.0000,0,248511,signoff PASS with --record (slow setup; fast hold); clock slew 144 ps at typical; skew across the hierarchy 0.519 ns (own check); area is cells without SRAMs

@@ -1,6 +1,6 @@
 # Fill, supplies and the hand-off files
 source $::env(FLOW_DIR)/common/platform.tcl
-read_db $::env(BUILD)/5_route.odb
+read_db $::env(BUILD)/$::env(FINAL_SOURCE).odb
 
 # Plain fill only, because the kit's decap cells break M1.b
 filler_placement $::env(FILL_CELLS)

@@ -101,6 +101,26 @@ export GRT_ADJUST_ABOVE = 0.1
 export ANTENNA_MARGIN = 30
 export DROUTE_END_ITER = 64
 
+# ECO on the routed top, whose extraction is nominal. Sign-off's slow corner
+# takes about 1.12 times its capacitance, and its clock sinks are judged at
+# the typical corner, where they read 0.8 to 0.9 times the slow slew. Hold
+# after the ECO's route read 0.025 ns better in the flow than at sign-off,
+# with a margin of 0.05.
+export FINAL_SOURCE = 5_5_eco
+export CLOCK_SINK_SLEW = 0.13
+# A buffer on the SRAM read-side flops, the latest on clk at 0.165 ns and
+# under the limit at typical, took the skew across the hierarchy from 0.556
+# to 0.594 ns
+export CLOCK_SINK_SLEW_CLK = 0.17
+export ECO_CLOCK_BUFFER = sg13g2_buf_8
+export ECO_DRIVER_BUFFER = sg13g2_buf_8
+export ECO_SLEW_MARGIN = 20
+export ECO_CAP_MARGIN = 20
+export ECO_HOLD_MARGIN = 0.1
+export ECO_SETUP_MARGIN = 0.1
+ECO_VARS = CLOCK_SINK_SLEW CLOCK_SINK_SLEW_CLK ECO_CLOCK_BUFFER ECO_DRIVER_BUFFER ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN \
+  DROUTE_END_ITER DONT_USE_CELLS
+
 # Fill, without decap cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 

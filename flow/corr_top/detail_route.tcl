@@ -12,65 +12,8 @@ set route_args [list \
   -verbose 1]
 detailed_route {*}$route_args
 
-# Antennas on the real wires. Diodes did not mend the last few here: the
-# router joined them to the net only above the layer at fault (Metal3 at a
-# ratio of 240 against 200). A gate that still sees too much metal gets an
-# sg13g2_buf_8 beside it instead, so that the long wire ends at the buffer's
-# input, whose gate is three times a flop's D. Its nets are routed again.
-proc violating_pins {report} {
-  set in [open $report]
-  set pins {}
-  set pin ""
-  foreach line [split [read $in] \n] {
-    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
-      set pin [string map {\\ ""} $name]
-    } elseif {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $pins} {
-      lappend pins $pin
-    }
-  }
-  close $in
-  return $pins
-}
-
-set report $::env(BUILD)/5_route.antenna.rpt
-set buffers 0
-for {set round 1} {$round <= 3} {incr round} {
-  check_antennas -report_file $report
-  set pins [violating_pins $report]
-  puts "antenna round $round: [llength $pins] gates over the ratio"
-  if {![llength $pins]} break
-  global_route -start_incremental
-  set block [ord::get_db_block]
-  foreach name $pins {
-    set pin [get_pins $name]
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    incr buffers
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
-      -buffer_name antenna_buffer_$buffers -net_name antenna_net_$buffers
-    foreach changed [list $net [[sta::sta_to_db_pin $pin] getNet]] {
-      if {[$changed getWire] ne "NULL"} {
-        odb::dbWire_destroy [$changed getWire]
-      }
-    }
-  }
-  # Only the new buffers move in legalization, since every other cell's
-  # wires are already drawn
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match antenna_buffer_* [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  global_connect
-  global_route -end_incremental
-  detailed_route {*}$route_args
-}
-puts "antenna buffers: $buffers"
+source $::env(FLOW_DIR)/corr_top/antenna_rounds.tcl
+antenna_rounds $::env(BUILD)/5_route.antenna.rpt $route_args antenna_buffer
 
 if {![design_is_routed]} {
   error "nets remain unrouted"

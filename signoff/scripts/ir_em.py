@@ -98,10 +98,16 @@ for net_name in args.nets.split():
     for swire in net.getSWires():
         for box in swire.getWires():
             if box.isVia():
+                # A via's metal on each side is also where the analysis
+                # puts short segments of a via stack
                 cuts = defaultdict(int)
                 for shape in box.getViaBoxes([]):
                     if shape.getTechLayer().getType() == "CUT":
                         cuts[shape.getTechLayer().getName()] += 1
+                    else:
+                        metal = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                        for key in buckets(*metal):
+                            wires[shape.getTechLayer().getName(), key].append(metal)
                 entry = (box.xMin(), box.yMin(), box.xMax(), box.yMax(), cuts)
                 for key in buckets(*entry[:4]):
                     vias[key].append(entry)

@@ -1,0 +1,376 @@
+# Routed top: clock sink slew, electrical limits and hold, as an ECO round.
+# A round's estimate of a new net misses its detour round the SRAM stacks
+# (a sample bus net split by an sg13g2_buf_1 carried 381 fF at sign-off on
+# its far half), so a second round repairs on the first one's extraction.
+source $::env(FLOW_DIR)/corr_top/platform.tcl
+source $::env(FLOW_DIR)/common/slack.tcl
+source $::env(FLOW_DIR)/corr_top/macro_sides.tcl
+source $::env(FLOW_DIR)/corr_top/antenna_rounds.tcl
+read_db $::env(BUILD)/$::env(ECO_INPUT).odb
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(SET_RC)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+set_max_fanout 8 [current_design]
+
+# Shift paths stay in view, as in the earlier stages, but chain 9's pins are
+# timed on hclk from here on
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en test_mode}]
+
+# Extracted parasitics
+read_spef -corner slow $::env(BUILD)/$::env(ECO_INPUT).spef
+read_spef -corner fast $::env(BUILD)/$::env(ECO_INPUT).spef
+slack_summary "routed"
+report_check_types -max_slew -max_capacitance -violators
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc tree_cell {inst} {
+  regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
+}
+
+proc sta_pin {term} {
+  get_pins -quiet [string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+}
+
+# Clock sinks whose slew at the slow corner is over CLOCK_SINK_SLEW, which
+# keeps sign-off's limit at the typical corner (150 ps) with margin. Slow
+# read 1.1 to 1.2 times typical at the routed top's sinks. clk sinks have a
+# limit of their own (CLOCK_SINK_SLEW_CLK), because clk carries the skew
+# budget across the hierarchy.
+proc slow_sinks {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal] || [tree_cell [$term getInst]]} continue
+      set pin [sta_pin $term]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      set limit $::env(CLOCK_SINK_SLEW)
+      if {[get_full_name [get_property $pin clocks]] eq "clk"} {
+        set limit $::env(CLOCK_SINK_SLEW_CLK)
+      }
+      if {$slew > $limit} {
+        dict lappend found [$net getName] [list $term $slew]
+      }
+    }
+  }
+  return $found
+}
+
+proc report_sinks {title sinks} {
+  set count 0
+  dict for {net list} $sinks {
+    foreach entry $list {
+      incr count
+      lassign $entry term slew
+      puts [format "%s: %.3f ns at %s/%s (%s)" $title $slew [[$term getInst] getName] [[$term getMTerm] getName] $net]
+    }
+  }
+  puts "$title: $count clock sinks over their limit at slow"
+}
+
+# Connections before the edits, to find the nets whose wires must go
+proc connections {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    dict set found [$net getName] [lsort [lmap term [$net getITerms] {
+      list [[$term getInst] getName] [[$term getMTerm] getName]
+    }]]
+  }
+  return $found
+}
+set before [connections]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# The router reads some of the stored wires at SRAM pins and ports as
+# diagonal (DRT-1010), and stops. It takes two short paths on one layer that
+# meet at a corner, one of them ending in an extended point, as a single
+# segment. Every such net loses its wires and is routed again from its
+# guides, and any that the router still rejects goes the same way.
+proc cornered_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set points {}
+    set extended {}
+    set layer ""
+    set previous {}
+    while {1} {
+      set op [$decoder next]
+      if {$op in [list $odb::dbWireDecoder_END_DECODE $odb::dbWireDecoder_PATH \
+                  $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+        if {[llength $points] >= 2} {
+          set path [list $layer [lindex $points 0] [lindex $points end] $extended]
+          if {[llength $previous]} {
+            lassign $previous last_layer last_first last_end last_extended
+            lassign $path - first end
+            set shared [lmap point [list $first $end] {
+              if {$point ni [list $last_first $last_end]} continue
+              set point
+            }]
+            set across [expr {([lindex $last_first 1] == [lindex $last_end 1]) != ([lindex $first 1] == [lindex $end 1])}]
+            if {$last_layer eq $layer && $across && [llength $shared] && [llength [concat $extended $last_extended]]} {
+              dict set found [$net getName] 1
+            }
+          }
+          set previous $path
+        }
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        set points {}
+        set extended {}
+        set layer [[$decoder getLayer] getName]
+      } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        lappend points [lrange [$decoder getPoint] 0 1]
+        if {$op == $odb::dbWireDecoder_POINT_EXT} {
+          lappend extended [lrange [$decoder getPoint] 0 1]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+set cornered [cornered_nets]
+
+global_route -start_incremental
+
+# Clock sinks over the limit. The CTS leaves some small gated trees with a
+# leaf buffer beside the root gate and its flops 600 to 900 um away, and
+# hangs SRAM clock pins on one buffer across a whole stack. The far loads of
+# such a net are grouped by place, and each group with a sink over the limit
+# gets its own buffer at its loads. A first try put the buffers halfway,
+# where an sg13g2_buf_8 drove the far half worse than the tree's
+# sg13g2_buf_16 had driven the whole net.
+set sinks [slow_sinks]
+report_sinks "before" $sinks
+set clock_buffers 0
+dict for {net_name list} $sinks {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set slow_terms [lmap entry $list {lindex $entry 0}]
+
+  set groups {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [$term getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < 100 * $dbu} continue
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex [lindex $groups $i] 0] first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) < 150 * $dbu} {
+        set group [lindex $groups $i]
+        lappend group [list $x $y $term]
+        lset groups $i $group
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list [list $x $y $term]]
+    }
+  }
+
+  foreach group $groups {
+    set terms [lmap load $group {lindex $load 2}]
+    set over 0
+    foreach term $terms {
+      if {$term in $slow_terms} {
+        set over 1
+      }
+    }
+    if {!$over} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    incr clock_buffers
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) \
+      -load_pins [lmap term $terms {sta_pin $term}] \
+      -buffer_name clock_eco_ -net_name clock_eco_net_]]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    puts [format "%s: %d loads of %s, at (%.1f, %.1f)" [$buffer getName] [llength $terms] $net_name \
+      [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  }
+}
+puts "clock buffers: $clock_buffers"
+
+# Electrical limits, with margin for sign-off's slow extraction, which
+# takes about 1.12 times the nominal capacitance
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+# Drivers that repair leaves over their limit. Repair buffers along its own
+# estimate of a wire, which can miss what the extraction sees: a hold delay
+# cell driving 815 um kept 295 fF. Such a driver gets a buffer beside it.
+proc load_limits {} {
+  set limits {}
+  foreach lib [concat [list $::env(SLOW_LIB)] $::env(MACRO_SLOW_LIBS)] {
+    set in [open $lib]
+    set cell ""
+    set pin ""
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+        set pin ""
+      } elseif {[regexp {^\s*(pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> kind pin]} {
+      } elseif {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.]+)} $line -> value]
+                && ![dict exists $limits default]} {
+        dict set limits default $value
+      } elseif {[regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> value] && $cell ne "" && $pin ne ""} {
+        dict set limits $cell/$pin $value
+      }
+    }
+    close $in
+  }
+  return $limits
+}
+set limits [load_limits]
+set scene [sta::find_scene slow]
+set driver_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver eq ""} continue
+  set master [[$driver getInst] getMaster]
+  set pin_name [[$driver getMTerm] getName]
+  regsub {\[[0-9]+\]$} $pin_name {} bus_name
+  set limit [dict get $limits default]
+  foreach key [list [$master getName]/$bus_name [$master getName]/$pin_name] {
+    if {[dict exists $limits $key]} {
+      set limit [dict get $limits $key]
+    }
+  }
+  set sta_net [get_nets -quiet [string map {\\ {}} [$net getName]]]
+  if {$sta_net eq ""} continue
+  set load [sta::capacitance_sta_ui [sta::Net_capacitance $sta_net $scene max]]
+  if {$load <= $limit * (1 - $::env(ECO_CAP_MARGIN) / 100.0)} continue
+  lassign [$driver getAvgXY] found x y
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(ECO_DRIVER_BUFFER) -net $sta_net \
+    -buffer_name driver_eco_ -net_name driver_eco_net_]]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr driver_buffers
+  puts [format "%s: %s/%s drove %.3f pF (limit %.3f)" [$buffer getName] [[$driver getInst] getName] $pin_name $load $limit]
+}
+puts "driver buffers: $driver_buffers"
+
+# Hold and setup on the new clock arrivals, with the extraction still in
+# place for every net that has not changed
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+
+# Only new and resized cells move, since every other cell's wires are drawn
+proc legalize_new {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $::masters $name] && [dict get $::masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  move_off_macros
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+}
+legalize_new
+
+# Every net whose pins changed or moved is routed again
+set after [connections]
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL"} {
+        dict set moved [[$term getNet] getName] 1
+      }
+    }
+  }
+}
+set rerouted 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins && ![dict exists $moved $name]} continue
+  set net [$block findNet $name]
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "nets routed again: $rerouted"
+global_route -end_incremental
+
+set route_args [list \
+  -output_drc $::env(BUILD)/$::env(ECO_OUTPUT).drc.rpt \
+  -output_maze $::env(BUILD)/$::env(ECO_OUTPUT).maze.log \
+  -droute_end_iter $::env(DROUTE_END_ITER) \
+  -save_guide_updates \
+  -verbose 1]
+
+foreach name $cornered {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "nets with a corner the router misreads: [llength $cornered], routed again"
+
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} break
+  set matches [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $route_log]
+  set broken [lsort -unique [lmap {match name} $matches {set name}]]
+  if {$attempt > 3 || ![llength $broken]} {
+    error $message
+  }
+  foreach name $broken {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "route attempt $attempt: wires of [llength $broken] nets read as diagonal, routed again"
+}
+antenna_rounds $::env(BUILD)/$::env(ECO_OUTPUT).antenna.rpt $route_args eco_antenna
+
+if {![design_is_routed]} {
+  error "nets remain unrouted"
+}
+report_design_area
+write_db $::env(BUILD)/$::env(ECO_OUTPUT).odb
+
+# Result on the new wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(BUILD)/$::env(ECO_OUTPUT).spef
+read_spef -corner slow $::env(BUILD)/$::env(ECO_OUTPUT).spef
+read_spef -corner fast $::env(BUILD)/$::env(ECO_OUTPUT).spef
+slack_summary "after the ECO"
+report_check_types -max_slew -max_capacitance -violators
+report_sinks "after" [slow_sinks]
