@@ -110,7 +110,8 @@ Ports of corr_top
      -
      - scan chains. Chains 0 to 7 run through the tiles (two each), chain 8
        through the top's ``clk`` logic and chain 9 through its ``hclk``
-       logic. In functional mode each output shows the last flop of its
+       logic. Chain 9's two pins are timed on ``hclk``, the others on
+       ``clk``. In functional mode each output shows the last flop of its
        chain and must be ignored. The RTL drives them low, because the
        chains are stitched after placement.
 

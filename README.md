@@ -10,21 +10,16 @@ tiles from two double-buffered code banks, keeps eight periods of range
 profiles per receiver in SRAM, streams them to the radar DSP over a 64-bit
 valid/ready port, and is set up over AHB-Lite on the 50 MHz fabric clock.
 
-![corr_top after placement](runs/corr_top_place.png)
-
-The top after placement: the four tiles along the north, the result SRAM
-stacks and the code banks in the spine along the south (run corr_top_place_1).
-
 ## Status
 
-The design is not signed off. The tile signs off: `signoff run
-signoff/corr_tile.toml` gives SIGNOFF PASS on the routed tile, DRC and LVS
-included (runs record corr_tile_signoff_1, commit 9df38f9). The top is routed
-to GDS and its full sign-off run gives SIGNOFF FAIL (commit dfbf1de): DRC,
-LVS, routing, antenna, grid, IR and power pass, and the misses in
-signoff/pending are a wrong clock on the hclk scan chain's ports in the SDCs,
-sample-bus capacitance and slew, hclk leaf clock slew, unlisted crossings, one
-unread input and the hresetn entry of the design description. The RTL is frozen at 6a07ff4.
+Both levels sign off. `signoff run signoff/corr_tile.toml` gives SIGNOFF PASS
+on the routed tile (runs record corr_tile_signoff_1, commit 9df38f9, and the
+same figures again on the same layout at commit ad938c6), and
+`signoff run signoff/corr_top.toml` gives SIGNOFF PASS on the routed top with
+its ECO rounds, DRC and LVS included, with the figures recorded in
+runs/signoff.csv (runs record corr_top_eco_1, commit ad938c6). The project's
+own checks (`make checks`) pass on the final databases of that commit. The
+RTL is frozen at 6a07ff4. Nothing is listed in signoff/pending.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
@@ -33,33 +28,55 @@ unread input and the hresetn entry of the design description. The RTL is frozen 
 | latency, sample pins to accumulator | at most 6 cycles, equal for all receivers | 5 register stages for every receiver | specification, Pipeline |
 | tile setup, slow corner, 5% OCV | 7.52 ns met | +1.19 ns (signoff, routed, extracted) | corr_tile_signoff_1, 9df38f9 |
 | tile hold, fast corner | met | +0.037 ns (signoff, routed, extracted) | corr_tile_signoff_1, 9df38f9 |
-| top setup, slow corner, 5% OCV | 7.52 ns met | -0.575 ns at sign-off, only on scan_in[9] (wrong clock in the SDC); res_ready +0.21 ns | corr_top_route_1, dfbf1de |
-| top hold, fast corner | met | +0.039 ns (flow's report, routed) | corr_top_route_1, dfbf1de |
-| tile insertion and skew | 1.8 ns budget inside the tile | 1.77 ns, 0.30 ns skew (slow, routed) | corr_tile_route_1, 651ff12 |
-| insertion / skew across the hierarchy | at most 4.6 ns / 0.6 ns | 3.80 ns / 0.54 ns (slow, routed) | corr_top_route_1, dfbf1de |
-| flops behind clock gates | at least 90% at each level | tile 97.3%, top 94.4% | `make check-gated-flops`, 4dcb4c0 |
+| top setup, slow corner, 5% OCV | 7.52 ns met | +0.148 ns (signoff); +0.466 ns flat across both levels | corr_top_eco_1, ad938c6 |
+| top hold, fast corner | met | +0.072 ns (signoff); +0.022 ns flat across both levels | corr_top_eco_1, ad938c6 |
+| tile insertion and skew | 1.8 ns budget inside the tile | 1.77 ns, 0.30 ns skew (slow, routed) | `make check-clock-tree`, ad938c6 |
+| insertion / skew across the hierarchy | at most 4.6 ns / 0.6 ns, 2.6 ns to each tile pin | 3.80 ns / 0.52 ns, 2.03 ns to the tile pins (slow, routed, flat) | `make check-clock-tree`, ad938c6 |
+| clock sink slew | 150 ps at typical | 144 ps (signoff) | corr_top_eco_1, ad938c6 |
+| flops behind clock gates | at least 90% at each level | tile 97.3%, top 94.4% | `make check-gated-flops`, ad938c6 |
 | tile utilization | 50% | 50.0% at the floorplan | corr_tile_place_2, f946cc0 |
 | top aspect and utilization | 1.5:1, 52% outside the tiles | 1.50:1, 52.2% at the floorplan | corr_top_place_1, 5ffe261 |
 | channels between tiles | at most 25 um | 15.36 um | corr_top_place_1, 5ffe261 |
 | pin sides and routing layers | as the specification's Floorplan | pass (`make check-floorplan`) | CI |
-| idle / two-receiver power | at most 15% / 60% of full load | 0.3% / 50.7% (RTL activity on the routed tile and placed top) | `make check-power`, 4dcb4c0 |
-| tile static IR drop | 1.0% | within it (signoff `ir` passes) | corr_tile_signoff_1, 9df38f9 |
-| top static IR drop, current density | 2.0%, technology LEF limits | estimate 0.39% at placement, not measured routed | corr_top_place_1 |
-| bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% | 12 of 12 runs, 100% lines and 99.5% branches, 90% and 80% | signoff on the top, cdd8c89 |
+| idle / two-receiver power | at most 15% / 60% of full load | 0.9% / 53.1% (RTL activity on the final netlists) | `make check-power`, ad938c6 |
+| static IR drop | tile 1.0%, top 2.0%, both 3% | tile 0.03%, top 0.12%, both 0.15% | `make check-ir-em`, ad938c6 |
+| current density | technology LEF limits | worst segment at 58% of its limit | `make check-ir-em`, ad938c6 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 5.000 um closest | `make check-tm2`, ad938c6 |
+| bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% | 12 of 12 runs, 100% lines and 99.5% branches, 90% and 80% | signoff on the top, ad938c6 |
+
+![corr_top routed](runs/corr_top_final.png)
+
+The routed top: the four tiles along the north, the result SRAM stacks and
+the code banks along the south (run corr_top_eco_1).
 
 ## Open items
 
-- The top's final stage, GDS, views and full sign-off run, and with them
-  flat timing, the clock tree across the hierarchy, IR drop and current
-  density of the top, and TopMetal2 spacing on the routed top. Until that run
-  has been made, its misses are not listed in signoff/pending.
-- The top's sign-off misses listed in signoff/pending.
+- The stages of the top up to detailed routing were built before the
+  constraint change that put chain 9's pins on hclk, and were not run
+  again. Those stages leave both pins untimed, and a clean `make signoff`
+  would rebuild them. No clean rebuild of both levels has been run.
 - Seven mutants survive. None changes a result at the ports (they hold a
   clock gate open, read an SRAM while its data is not used, or move a
   register copy within a window that the interface leaves free), as the
   test plan in tb/README.rst explains for each.
 - Power is computed from RTL activity mapped by name onto the netlists, with
   about a quarter of the pins annotated and the rest propagated.
+- Hold margins are thin: the tile's at sign-off is +0.037 ns, and flat timing
+  across both levels gives +0.022 ns at the fast corner. The TopMetal2
+  spacing sits exactly at the 5 um rule.
+- The clock nets from the tile and ingress clock gates to their trees' roots
+  run up to 1.2 mm and have slews of up to 0.75 ns at typical, within the
+  Liberty limit. Only the sinks are held to the 150 ps limit.
+- The code feeder's `bank_wdata` register loads every clk cycle from the
+  held code access data. It is used only with the write enable of an access
+  that the request synchronizer started, so the crossing is listed as
+  qualified, but a strict crossing lint would flag it.
+- A swap committed just before the snapshot of `hresetn` arrives can race a
+  new request right after READY rises. The interface asks software to wait
+  1 us after `hresetn` before a swap request. This case is not simulated.
+- `flow/corr_top` holds copies of several common stage scripts (global
+  placement, timing report, picture, clock tree, stitching), because the
+  common platform script cannot load the macros' Liberty.
 
 ## Layout of the repository
 
