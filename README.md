@@ -51,10 +51,16 @@ the code banks along the south (run corr_top_eco_1).
 
 ## Open items
 
-- The stages of the top up to detailed routing were built before the
-  constraint change that put chain 9's pins on hclk, and were not run
-  again. Those stages leave both pins untimed, and a clean `make signoff`
-  would rebuild them. No clean rebuild of both levels has been run.
+- The figures above come from a build whose top stages up to detailed
+  routing were made before the constraint change that put chain 9's pins on
+  hclk, and were not run again. A clean `make signoff` on a fresh clone of
+  9e45345 rebuilt the tile exactly (final setup +1.478 ns, hold +0.044 ns,
+  SIGNOFF PASS) but gave a different routed top, and its sign-off of the top
+  is SIGNOFF FAIL: setup -0.061 ns at slow in both modes on two endpoints,
+  from `u_code_feeder.access_bank` to `code_resp[3]` (a crossing path bounded
+  by set_max_delay), while the ECO's own report read +0.364 ns. The ECO's
+  setup check does not yet hold that path with margin. This is the next
+  work; `make signoff` as committed does not reproduce the top's PASS.
 - Seven mutants survive. None changes a result at the ports (they hold a
   clock gate open, read an SRAM while its data is not used, or move a
   register copy within a window that the interface leaves free), as the
