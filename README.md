@@ -12,14 +12,18 @@ valid/ready port, and is set up over AHB-Lite on the 50 MHz fabric clock.
 
 ## Status
 
-Both levels sign off. `signoff run signoff/corr_tile.toml` gives SIGNOFF PASS
-on the routed tile (runs record corr_tile_signoff_1, commit 9df38f9, and the
-same figures again on the same layout at commit ad938c6), and
-`signoff run signoff/corr_top.toml` gives SIGNOFF PASS on the routed top with
-its ECO rounds, DRC and LVS included, with the figures recorded in
-runs/signoff.csv (runs record corr_top_eco_1, commit ad938c6). The project's
-own checks (`make checks`) pass on the final databases of that commit. The
-RTL is frozen at 6a07ff4. Nothing is listed in signoff/pending.
+The design is not signed off. A clean `make signoff` on a fresh clone of
+9e45345 gives SIGNOFF PASS on the tile (final setup +1.478 ns, hold
++0.044 ns) and SIGNOFF FAIL on the top: setup -0.061 ns at slow in the func
+and shift modes, on two endpoints from `u_code_feeder.access_bank` through
+the code bank's read mux to `code_resp[3]` (a clk to hclk crossing bounded by
+set_max_delay), and the record check, whose figures differ from the earlier
+build's. Both are listed in signoff/pending. The figures in the table below
+come from an earlier build (runs record corr_top_eco_1, commit ad938c6) whose
+top stages up to detailed routing were made before the constraint change
+that put chain 9 on hclk and were not run again; its top gave SIGNOFF PASS
+once, but the committed flow does not reproduce it. The RTL is frozen at
+6a07ff4.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
@@ -28,7 +32,7 @@ RTL is frozen at 6a07ff4. Nothing is listed in signoff/pending.
 | latency, sample pins to accumulator | at most 6 cycles, equal for all receivers | 5 register stages for every receiver | specification, Pipeline |
 | tile setup, slow corner, 5% OCV | 7.52 ns met | +1.19 ns (signoff, routed, extracted) | corr_tile_signoff_1, 9df38f9 |
 | tile hold, fast corner | met | +0.037 ns (signoff, routed, extracted) | corr_tile_signoff_1, 9df38f9 |
-| top setup, slow corner, 5% OCV | 7.52 ns met | +0.148 ns (signoff); +0.466 ns flat across both levels | corr_top_eco_1, ad938c6 |
+| top setup, slow corner, 5% OCV | 7.52 ns met | -0.061 ns (signoff, clean make signoff); +0.148 ns (signoff) and +0.466 ns flat on the earlier build made before the constraint change | clean make signoff, 9e45345; corr_top_eco_1, ad938c6 |
 | top hold, fast corner | met | +0.072 ns (signoff); +0.022 ns flat across both levels | corr_top_eco_1, ad938c6 |
 | tile insertion and skew | 1.8 ns budget inside the tile | 1.77 ns, 0.30 ns skew (slow, routed) | `make check-clock-tree`, ad938c6 |
 | insertion / skew across the hierarchy | at most 4.6 ns / 0.6 ns, 2.6 ns to each tile pin | 3.80 ns / 0.52 ns, 2.03 ns to the tile pins (slow, routed, flat) | `make check-clock-tree`, ad938c6 |
