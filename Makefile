@@ -135,6 +135,10 @@ runs/$(LEVEL)_place.png: $(BUILD)/4_place.odb $(call stage,picture_cells.py) $(c
 
 # Stages after placement: scan chains, clock tree, routing and the final files
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+# Capacitance scale of each flow corner's parasitics (max RC at slow, min RC
+# at fast), as sign-off's corners take them
+export RC_CORNER_SCALE = slow 1.12 fast 0.88
+RC_CORNER_FILES = $(1).spef $(1).slow.spef $(1).fast.spef
 CLOCK_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 .PHONY: stitch cts cts-report global_route route final final-report gds final-picture scan-sim scan-sim-fault
@@ -178,9 +182,9 @@ $(BUILD)/5_route.odb: $(BUILD)/5_2_global_route.odb $(call stage,detail_route.tc
 
 # A level with an ECO stage after routing names it in FINAL_SOURCE
 export FINAL_SOURCE ?= 5_route
-$(BUILD)/6_final.odb: $(BUILD)/$(FINAL_SOURCE).odb $(call stage,final.tcl) $(STAGE_COMMON) $(BUILD)/vars/final.txt
+$(BUILD)/6_final.odb: $(BUILD)/$(FINAL_SOURCE).odb $(call stage,final.tcl) $(COMMON)/rc_corners.tcl $(STAGE_COMMON) $(BUILD)/vars/final.txt
 	$(OPENROAD) $(call stage,final.tcl) > $(BUILD)/6_final.log 2>&1 || (tail -20 $(BUILD)/6_final.log; exit 1)
-$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(call RC_CORNER_FILES,$(BUILD)/6_final): $(BUILD)/6_final.odb
 
 $(BUILD)/6_final.timing.rpt: $(BUILD)/6_final.odb $(call stage,report_timing.tcl) $(FUNC_SDC) $(STAGE_COMMON)
 	REPORT_STAGE=6_final REPORT_SPEF=$(BUILD)/6_final.spef $(OPENROAD) $(call stage,report_timing.tcl) \
@@ -330,22 +334,22 @@ $(BUILD)/5_2_global_route.odb: $(if $(LEVEL_GRT_VARS),$(BUILD)/vars/grt_level.tx
 ANTENNA_ROUNDS = $(wildcard $(FLOW_DIR)/$(LEVEL)/antenna_rounds.tcl)
 $(BUILD)/5_route.odb: $(ANTENNA_ROUNDS)
 $(eval $(call stage_vars,eco,$(ECO_VARS)))
-ECO_PARTS = $(FLOW_DIR)/$(LEVEL)/eco.tcl $(ANTENNA_ROUNDS) $(LEVEL_STAGE_PARTS) $(COMMON)/slack.tcl $(FUNC_SDC) \
+ECO_PARTS = $(FLOW_DIR)/$(LEVEL)/eco.tcl $(COMMON)/rc_corners.tcl $(ANTENNA_ROUNDS) $(LEVEL_STAGE_PARTS) $(COMMON)/slack.tcl $(FUNC_SDC) \
   $(STAGE_COMMON) $(BUILD)/vars/eco.txt
 eco_round = ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) $(FLOW_DIR)/$(LEVEL)/eco.tcl > $(BUILD)/$(2).log 2>&1 \
   || (tail -20 $(BUILD)/$(2).log; exit 1); \
   grep -E '^(routed|after the ECO|clock buffers|nets routed|nets with a corner|before:.*limit|after:.*limit)' $(BUILD)/$(2).log
 .PHONY: eco
 eco: $(BUILD)/$(FINAL_SOURCE).odb
-$(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(COMMON)/extract.tcl
+$(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(COMMON)/extract.tcl $(COMMON)/rc_corners.tcl
 	EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) $(COMMON)/extract.tcl > $(BUILD)/5_route.extract.log 2>&1 \
 	  || (tail -20 $(BUILD)/5_route.extract.log; exit 1)
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(ECO_PARTS)
 	@$(call eco_round,5_route,5_3_eco)
-$(BUILD)/5_3_eco.spef: $(BUILD)/5_3_eco.odb
+$(call RC_CORNER_FILES,$(BUILD)/5_3_eco): $(BUILD)/5_3_eco.odb
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef $(ECO_PARTS)
 	@$(call eco_round,5_3_eco,5_4_eco)
-$(BUILD)/5_4_eco.spef: $(BUILD)/5_4_eco.odb
+$(call RC_CORNER_FILES,$(BUILD)/5_4_eco): $(BUILD)/5_4_eco.odb
 $(BUILD)/5_5_eco.odb: $(BUILD)/5_4_eco.odb $(BUILD)/5_4_eco.spef $(ECO_PARTS)
 	@$(call eco_round,5_4_eco,5_5_eco)
 

@@ -12,6 +12,12 @@ create_clock -name hclk -period $hclk_period [get_ports hclk]
 set_clock_uncertainty -setup [expr {0.03 * $hclk_period}] [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 
+# Clock slew
+# Every pin of the clock trees stays within 0.4 ns, the slow-corner output
+# transition of the kit's sg13g2_buf_8 at a fifth of its load limit, so that
+# no weak cell on a trunk sets the insertion delay
+set_max_transition -clock_path 0.4 [all_clocks]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -9,7 +9,8 @@ set_propagated_clock [all_clocks]
 source $::env(SET_RC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 if {[info exists ::env(CLOCK_SPEF)]} {
-  read_spef $::env(CLOCK_SPEF)
+  source $::env(FLOW_DIR)/common/rc_corners.tcl
+  read_spef [corner_spef $::env(CLOCK_SPEF) $::env(CLOCK_CORNER)]
 } else {
   estimate_parasitics -placement
 }

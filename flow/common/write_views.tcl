@@ -40,7 +40,8 @@ read_sdc $sdc
 source $::env(SET_RC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 if {[info exists ::env(VIEW_SPEF)]} {
-  read_spef $::env(VIEW_SPEF)
+  source $::env(FLOW_DIR)/common/rc_corners.tcl
+  read_spef [corner_spef $::env(VIEW_SPEF) $corner]
 } else {
   estimate_parasitics -placement
 }

@@ -4,6 +4,7 @@
 # its far half), so a second round repairs on the first one's extraction.
 source $::env(FLOW_DIR)/corr_top/platform.tcl
 source $::env(FLOW_DIR)/common/slack.tcl
+source $::env(FLOW_DIR)/common/rc_corners.tcl
 source $::env(FLOW_DIR)/corr_top/macro_sides.tcl
 source $::env(FLOW_DIR)/corr_top/antenna_rounds.tcl
 read_db $::env(BUILD)/$::env(ECO_INPUT).odb
@@ -21,8 +22,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 
 # Extracted parasitics
-read_spef -corner slow $::env(BUILD)/$::env(ECO_INPUT).spef
-read_spef -corner fast $::env(BUILD)/$::env(ECO_INPUT).spef
+read_corner_spefs $::env(BUILD)/$::env(ECO_INPUT).spef
 slack_summary "routed"
 report_check_types -max_slew -max_capacitance -violators
 
@@ -369,8 +369,8 @@ write_db $::env(BUILD)/$::env(ECO_OUTPUT).odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(BUILD)/$::env(ECO_OUTPUT).spef
-read_spef -corner slow $::env(BUILD)/$::env(ECO_OUTPUT).spef
-read_spef -corner fast $::env(BUILD)/$::env(ECO_OUTPUT).spef
+write_corner_spefs $::env(BUILD)/$::env(ECO_OUTPUT).spef
+read_corner_spefs $::env(BUILD)/$::env(ECO_OUTPUT).spef
 slack_summary "after the ECO"
 report_check_types -max_slew -max_capacitance -violators
 report_sinks "after" [slow_sinks]

@@ -16,8 +16,8 @@ if {$stage ne "4_place"} {
 source $::env(SET_RC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 if {[info exists ::env(REPORT_SPEF)]} {
-  read_spef -corner slow $::env(REPORT_SPEF)
-  read_spef -corner fast $::env(REPORT_SPEF)
+  source $::env(FLOW_DIR)/common/rc_corners.tcl
+  read_corner_spefs $::env(REPORT_SPEF)
 } else {
   estimate_parasitics -placement
 }
