@@ -83,13 +83,17 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Crossings between clk and hclk
-# Every clk to hclk crossing passes a handshake or synchronizer, so its
-# delay is bounded to one clk period
+# Levels, requests and acknowledges cross into two-flop synchronizers, and
+# the data launched with their request or acknowledge are copied two hclk
+# edges after the first stage takes it. One clk period on both therefore
+# leaves the data at least 32 ns to spare at hclk.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # The clk to hclk synchronizers take any arrival, so hold is not checked
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-# Every hclk to clk crossing passes a handshake or synchronizer, so its
-# delay is bounded to one clk period
+# The same holds with clk capturing. The data are copied two clk edges after
+# the first stage takes their request, so they have at least one full clk
+# period more than the request, and one clk period on both is enough. The
+# clocks are asynchronous, so both bounds ignore their latencies.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # The hclk to clk synchronizers take any arrival, so hold is not checked
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -57,13 +57,14 @@ set_output_delay {*}$clk_outside -max [expr {0.45 * $clk_period}] $outputs
 set_output_delay {*}$clk_outside -min 0 $outputs
 
 # Crossings between clk and hclk
-# Functional crossings pass handshakes or synchronizers and the chains stay
-# within one clock, so clk to hclk is bounded as in functional mode
+# The chains stay within one clock, so only the functional crossings meet
+# here, on the same wires. They keep the functional bound of one clk period,
+# which covers the data behind the two-flop synchronizers in both directions.
 set_max_delay 7.52 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # The clk to hclk synchronizers take any arrival, so hold is not checked
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-# Functional crossings pass handshakes or synchronizers and the chains stay
-# within one clock, so hclk to clk is bounded as in functional mode
+# Likewise from hclk to clk, where the data are copied two clk edges after
+# the first stage takes their request
 set_max_delay 7.52 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # The hclk to clk synchronizers take any arrival, so hold is not checked
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

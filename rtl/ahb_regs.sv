@@ -3,7 +3,8 @@
 // value. Code memory accesses cross to the correlator domain and hold the bus
 // until the answer is back. Writes to RX_EN, CODE_SEQ, PERIODS and BANK are
 // forwarded in a control snapshot, and status snapshots from the correlator
-// set the STATUS bits and the BANK levels.
+// set the STATUS bits and the BANK levels. Both answers from the correlator
+// are used from hclk copies, one cycle after they arrive.
 module ahb_regs
   import corr_pkg::*;
 (
@@ -41,7 +42,7 @@ module ahb_regs
   output logic code_abort,
   output logic [41:0] code_data,
 
-  // Status snapshot
+  // Status snapshot, the hclk copy
   input  logic status_arrival,
   input  logic [9:0] status_data
 );
@@ -61,6 +62,7 @@ module ahb_regs
   logic [9:0] periods;
   logic [6:0] irq_en;
   logic [6:0] status;
+  logic status_arrived;
   logic bank_pending;
   logic bank_active;
   logic frame_busy;
@@ -135,7 +137,7 @@ module ahb_regs
   assign write_status = dphase_write & (write_index == REG_STATUS);
   assign write_irq_en = dphase_write & (write_index == REG_IRQ_EN);
   assign swap_request = write_bank & hwdata[0] & ready & ~bank_pending;
-  assign status_gate_en = write_status | status_arrival;
+  assign status_gate_en = write_status | status_arrived;
 
   // Register file, each register on a gate opened by its writes
   logic rx_en_clk;
@@ -212,7 +214,7 @@ module ahb_regs
     end
   end
 
-  assign status_next = (status & ~(write_status ? hwdata[6:0] : 7'h00)) | (status_arrival ? status_data[6:0] : 7'h00);
+  assign status_next = (status & ~(write_status ? hwdata[6:0] : 7'h00)) | (status_arrived ? status_data[6:0] : 7'h00);
 
   always_ff @(posedge status_clk or negedge hresetn) begin
     if (!hresetn) begin
@@ -235,11 +237,12 @@ module ahb_regs
   assign ctrl_send = ctrl_due & ~ctrl_busy & ready;
   assign ctrl_abort = ~ready;
   assign ctrl_data = {bank_pending, swap_unsent, periods, code_seq, rx_en};
-  assign bank_pending_next = ready & (swap_request | (bank_pending & ~(status_arrival & status_data[7])));
+  assign bank_pending_next = ready & (swap_request | (bank_pending & ~(status_arrived & status_data[7])));
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       ready_q <= 1'b0;
+      status_arrived <= 1'b0;
       ctrl_due <= 1'b1;
       swap_unsent <= 1'b0;
       bank_pending <= 1'b0;
@@ -248,13 +251,14 @@ module ahb_regs
       irq <= 1'b0;
     end else begin
       ready_q <= ready;
+      status_arrived <= status_arrival;
       ctrl_due <= ctrl_change | (ctrl_due & ~ctrl_send);
       swap_unsent <= ready & (swap_request | (swap_unsent & ~ctrl_send));
       bank_pending <= bank_pending_next;
       if (!ready) begin
         bank_active <= 1'b0;
         frame_busy <= 1'b0;
-      end else if (status_arrival) begin
+      end else if (status_arrived) begin
         bank_active <= status_data[8];
         frame_busy <= status_data[9];
       end
@@ -295,13 +299,37 @@ module ahb_regs
     endcase
   end
 
-  // Read data, on a gate opened by reads and code answers
+  // Code answer, copied on its own gate when it arrives and sent on the bus
+  // from the copy in the next cycle
   logic code_wait;
   logic code_sent;
+  logic reply_take;
+  logic reply_clk;
+  logic reply_due;
+  logic [32:0] code_reply;
+
+  assign reply_take = code_wait & ready & code_done;
+
+  clock_gate u_reply_gate (
+    .clk         (hclk),
+    .enable      (reply_take),
+    .test_enable (test_enable),
+    .gated_clk   (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      code_reply <= '0;
+    end else begin
+      code_reply <= code_resp;
+    end
+  end
+
+  // Read data, on a gate opened by reads and code answers
   logic rdata_clk;
   logic rdata_load;
 
-  assign rdata_load = read_start | (code_wait & code_done);
+  assign rdata_load = read_start | reply_due;
 
   clock_gate u_rdata_gate (
     .clk         (hclk),
@@ -313,8 +341,8 @@ module ahb_regs
   always_ff @(posedge rdata_clk or negedge hresetn) begin
     if (!hresetn) begin
       hrdata <= '0;
-    end else if (code_wait) begin
-      hrdata <= code_resp[31:0];
+    end else if (reply_due) begin
+      hrdata <= code_reply[31:0];
     end else begin
       hrdata <= (reg_region & ~access_bad) ? read_value : '0;
     end
@@ -337,10 +365,15 @@ module ahb_regs
       dphase_write <= 1'b0;
       code_wait <= 1'b0;
       code_sent <= 1'b0;
+      reply_due <= 1'b0;
     end else begin
       dphase_write <= reg_write_start;
+      reply_due <= reply_take;
       if (error_first) begin
         hreadyout <= 1'b1;
+      end else if (reply_due) begin
+        hresp <= code_reply[32];
+        hreadyout <= ~code_reply[32];
       end else if (code_wait) begin
         if (code_send) begin
           code_sent <= 1'b1;
@@ -349,8 +382,6 @@ module ahb_regs
           hresp <= 1'b1;
           code_wait <= 1'b0;
         end else if (code_done) begin
-          hresp <= code_resp[32];
-          hreadyout <= ~code_resp[32];
           code_wait <= 1'b0;
         end
       end else begin

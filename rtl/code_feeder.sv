@@ -2,8 +2,9 @@
 // three-word buffer, and the chip window shifts down by one byte of that buffer
 // per cycle, so it runs across period boundaries without a break. Window 0 is
 // loaded in parallel from words 62, 63 and 0 of period 0's code, which the
-// lead reads first. The other bank serves code accesses from AHB, checked
-// against the active bank in the cycle in which they use the memory.
+// lead reads first. The other bank serves code accesses from AHB. We take the
+// access fields into our own registers when the request arrives, and check
+// them against the active bank in the cycle in which they use the memory.
 module code_feeder
   import corr_pkg::*;
 (
@@ -72,8 +73,9 @@ module code_feeder
   end
 
   // Code access
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     ACCESS_IDLE,
+    ACCESS_TAKE,
     ACCESS_USE,
     ACCESS_WAIT,
     ACCESS_DONE
@@ -81,12 +83,36 @@ module code_feeder
 
   access_state_t access_state;
   logic access_error;
+  logic access_start;
   logic access_allowed;
   logic access_issue;
 
-  assign access_allowed = (access_bank != active_bank) & ~(access_write & swap_pending);
-  assign access_issue = (access_state == ACCESS_IDLE) & access_request & access_allowed;
+  assign access_start = (access_state == ACCESS_IDLE) & access_request;
   assign access_busy = access_state != ACCESS_IDLE;
+
+  // The access fields come straight from hclk registers, so only these copies
+  // read them, loaded on the synchronized request and nothing else
+  logic take_bank;
+  logic [7:0] take_addr;
+  logic take_write;
+  logic [31:0] bank_wdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_bank <= 1'b0;
+      take_addr <= '0;
+      take_write <= 1'b0;
+      bank_wdata <= '0;
+    end else if (access_start) begin
+      take_bank <= access_bank;
+      take_addr <= access_addr;
+      take_write <= access_write;
+      bank_wdata <= access_wdata;
+    end
+  end
+
+  assign access_allowed = (take_bank != active_bank) & ~(take_write & swap_pending);
+  assign access_issue = (access_state == ACCESS_TAKE) & access_allowed;
 
   // A swap committed just before the memory cycle turns the access into an
   // error. The read still happens, on a bank the feeder does not read before
@@ -99,13 +125,16 @@ module code_feeder
       case (access_state)
         ACCESS_IDLE: begin
           if (access_request) begin
-            access_state <= ACCESS_USE;
-            access_error <= ~access_allowed;
+            access_state <= ACCESS_TAKE;
           end
+        end
+        ACCESS_TAKE: begin
+          access_state <= ACCESS_USE;
+          access_error <= ~access_allowed;
         end
         ACCESS_USE: begin
           access_state <= ACCESS_WAIT;
-          access_error <= access_error | (access_bank == active_bank);
+          access_error <= access_error | (take_bank == active_bank);
         end
         ACCESS_WAIT: begin
           access_state <= ACCESS_DONE;
@@ -124,11 +153,10 @@ module code_feeder
   logic [1:0] bank_wen;
   logic [1:0] bank_ren;
   logic [1:0][7:0] bank_addr;
-  logic [31:0] bank_wdata;
   logic [1:0][31:0] bank_rdata;
 
   assign feed_select = {active_bank, ~active_bank} & {2{read_issue}};
-  assign access_select = {access_bank, ~access_bank} & {2{access_issue}};
+  assign access_select = {take_bank, ~take_bank} & {2{access_issue}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -136,14 +164,12 @@ module code_feeder
       bank_wen <= '0;
       bank_ren <= '0;
       bank_addr <= '0;
-      bank_wdata <= '0;
     end else begin
       bank_men <= feed_select | access_select;
-      bank_wen <= access_select & {2{access_write}};
-      bank_ren <= feed_select | (access_select & {2{~access_write}});
-      bank_addr[0] <= access_select[0] ? access_addr : read_addr;
-      bank_addr[1] <= access_select[1] ? access_addr : read_addr;
-      bank_wdata <= access_wdata;
+      bank_wen <= access_select & {2{take_write}};
+      bank_ren <= feed_select | (access_select & {2{~take_write}});
+      bank_addr[0] <= access_select[0] ? take_addr : read_addr;
+      bank_addr[1] <= access_select[1] ? take_addr : read_addr;
     end
   end
 
@@ -171,7 +197,7 @@ module code_feeder
 
   assign access_respond = access_state == ACCESS_DONE;
   assign access_resp[32] = access_error;
-  assign access_resp[31:0] = (access_error | access_write) ? '0 : bank_rdata[access_bank];
+  assign access_resp[31:0] = (access_error | take_write) ? '0 : bank_rdata[take_bank];
 
   // Word buffer
   logic [31:0] word_a;

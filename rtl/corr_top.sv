@@ -136,7 +136,6 @@ module corr_top
   logic [23:0] ctrl_data;
   logic ctrl_busy;
   logic ctrl_arrival;
-  logic [23:0] ctrl_raw;
   logic [23:0] ctrl_held;
 
   logic code_send;
@@ -155,7 +154,7 @@ module corr_top
   logic [9:0] status_data;
   logic status_busy;
   logic status_arrival;
-  logic [9:0] status_raw;
+  logic [9:0] status_held;
 
   logic ready;
   logic ready_sync;
@@ -177,7 +176,7 @@ module corr_top
     .dst_clk     (clk),
     .dst_rst_n   (clk_rst_n),
     .dst_request (ctrl_arrival),
-    .dst_data    (ctrl_raw),
+    .dst_data    (),
     .dst_held    (ctrl_held),
     .dst_respond (1'b1),
     .dst_resp    (1'b0)
@@ -208,7 +207,8 @@ module corr_top
   );
 
   cdc_handshake #(
-    .DATA_BITS (10)
+    .DATA_BITS (10),
+    .CAPTURE   (1'b1)
   ) u_status_cdc (
     .test_enable (test_enable),
     .src_clk     (clk),
@@ -222,8 +222,8 @@ module corr_top
     .dst_clk     (hclk),
     .dst_rst_n   (hresetn),
     .dst_request (status_arrival),
-    .dst_data    (status_raw),
-    .dst_held    (),
+    .dst_data    (),
+    .dst_held    (status_held),
     .dst_respond (1'b1),
     .dst_resp    (1'b0)
   );
@@ -259,8 +259,8 @@ module corr_top
     .frame_sync          (frame_sync_q),
     .smp_valid           (smp_valid),
     .ctrl_arrival        (ctrl_arrival),
-    .ctrl_swap           (ctrl_raw[22]),
-    .ctrl_pending        (ctrl_raw[23]),
+    .ctrl_swap           (ctrl_held[22]),
+    .ctrl_pending        (ctrl_held[23]),
     .ctrl_rx_en          (ctrl_held[3:0]),
     .ctrl_code_seq       (ctrl_held[11:4]),
     .ctrl_periods        (ctrl_held[21:12]),
@@ -475,7 +475,7 @@ module corr_top
     .code_abort     (code_abort),
     .code_data      (code_data),
     .status_arrival (status_arrival),
-    .status_data    (status_raw)
+    .status_data    (status_held)
   );
 
 endmodule

@@ -128,9 +128,19 @@ module frame_ctrl
   // is how hresetn reaches this side. Only the one-shot request bit arms a
   // swap, so a snapshot sent after a commit that the fabric side has not seen
   // yet still reads PENDING set but never arms it again.
+  //
+  // The swap bits come from the clk copy of the snapshot, which is loaded at
+  // the end of the arrival cycle, as the settings are. swap_held keeps the
+  // swap state without the snapshot just copied, and swap_armed applies it,
+  // so a frame_sync sees the swap and the settings of one snapshot together.
+  logic ctrl_arrived;
+  logic swap_held;
   logic swap_keep;
+  logic swap_armed;
 
-  assign swap_keep = ~ctrl_arrival | ctrl_pending;
+  assign swap_keep = ~ctrl_arrived | ctrl_pending;
+  assign swap_armed = (swap_held | (ctrl_arrived & ctrl_swap)) & swap_keep;
+  assign swap_pending = swap_armed;
 
   // Settings and bank swap at an accepted frame_sync
   always_ff @(posedge clk or negedge rst_n) begin
@@ -140,7 +150,8 @@ module frame_ctrl
       last_period <= '0;
       frame_number <= 4'hF;
       active_bank <= 1'b0;
-      swap_pending <= 1'b0;
+      ctrl_arrived <= 1'b0;
+      swap_held <= 1'b0;
     end else begin
       if (accept) begin
         rx_en <= ctrl_rx_en;
@@ -148,8 +159,9 @@ module frame_ctrl
         last_period <= ctrl_periods - 1'b1;
         frame_number <= frame_number + 1'b1;
       end
-      active_bank <= active_bank ^ (accept & swap_pending);
-      swap_pending <= ((swap_pending & ~accept) | (ctrl_arrival & ctrl_swap)) & swap_keep;
+      active_bank <= active_bank ^ (accept & swap_armed);
+      ctrl_arrived <= ctrl_arrival;
+      swap_held <= swap_armed & ~accept;
     end
   end
 
@@ -220,7 +232,7 @@ module frame_ctrl
   assign events_new[4] = overflow_event;
   assign events_new[5] = frame_sync & running;
   assign events_new[6] = frame_written_event | (accept & frame_empty);
-  assign events_new[7] = accept & swap_pending;
+  assign events_new[7] = accept & swap_armed;
   assign levels = {running, active_bank};
   assign status_send = ~status_busy & ((events_held != '0) | (levels != levels_sent) | status_refresh);
   assign status_data = {levels, events_held};

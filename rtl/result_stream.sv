@@ -57,7 +57,9 @@ module result_stream
 
   // Reads in flight and FIFO
   logic [2:0] stage_valid;
-  word_tag_t stage_tag [3];
+  // Packed, because Icarus 13 aborts on a struct member read from an element
+  // of an unpacked array
+  word_tag_t [2:0] stage_tag;
   logic [63:0] fifo_word [FIFO_DEPTH];
   word_tag_t fifo_tag [FIFO_DEPTH];
   logic [1:0] fifo_rd;

@@ -71,23 +71,23 @@ reason = "test mode bypass of the reset synchronizer, with rst_n driven by the t
 # control snapshot, hclk to clk
 [[crossing]]
 scheme = "qualified"
-from = ["ctrl_raw", "u_frame_ctrl.ctrl_swap", "u_frame_ctrl.ctrl_pending"]
-reason = "held by u_ctrl_cdc while its request is up, and taken only while ctrl_arrival, from the request synchronizer, is high"
+from = ["u_ctrl_cdc.dst_data"]
+reason = "held by u_ctrl_cdc while its request is up, and copied into ctrl_held on a clock gate that only ctrl_arrival, from the request synchronizer, opens. frame_ctrl reads the copy alone"
 
 # code access, hclk to clk
 [[crossing]]
 scheme = "qualified"
 from = ["code_access", "u_code_feeder.access_bank", "u_code_feeder.access_write"]
-reason = "held by u_code_cdc while its request is up, and used by the feeder only once code_request, from the request synchronizer, starts an access. bank_wdata loads every cycle, but the SRAM takes it only with the write enable registered from that access"
+reason = "held by u_code_cdc while its request is up, and copied into the feeder's take registers and bank_wdata with a load enable from code_request, from the request synchronizer. The access logic, bank select and read mux use the copies alone"
 
 # code answer, clk to hclk
 [[crossing]]
 scheme = "qualified"
 from = ["code_resp"]
-reason = "held by u_code_cdc until the request falls, and taken into hrdata, hresp and hreadyout only at code_done, from the acknowledge synchronizer"
+reason = "held by u_code_cdc until the request falls, and copied into u_ahb.code_reply on a clock gate opened by code_done, from the acknowledge synchronizer. hrdata, hresp and hreadyout load from the copy a cycle later"
 
 # status snapshot, clk to hclk
 [[crossing]]
 scheme = "qualified"
-from = ["status_raw"]
-reason = "held by u_status_cdc while its request is up, and read only while status_arrival, from the request synchronizer, is high"
+from = ["u_status_cdc.dst_data"]
+reason = "held by u_status_cdc while its request is up, and copied into status_held on a clock gate that only status_arrival, from the request synchronizer, opens. STATUS and the BANK levels read the copy alone"

@@ -26,31 +26,14 @@ sram = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref
 models = [f"{sram}/RM_IHPSG13_1P_core_behavioral_bm_bist.v", f"{sram}/RM_IHPSG13_1P_256x32_c2_bm_bist.v",
           f"{sram}/RM_IHPSG13_1P_256x64_c2_bm_bist.v", args.gate_model]
 
-# Icarus 13 stops on a member of a struct taken from an unpacked array
-# (elab_expr.cc assertion), so the copy that it reads declares that array
-# packed. Each patch must apply exactly once, or the run fails.
-patches = {"rtl/result_stream.sv": [("word_tag_t stage_tag [3];", "word_tag_t [2:0] stage_tag;")]}
-
 try:
-    files = json.load(open(args.design))["files"]
+    sources = json.load(open(args.design))["files"]
 except (OSError, KeyError, ValueError) as error:
     fail(f"cannot read the file list of {args.design} ({error})")
-os.makedirs(f"{args.out}/rtl", exist_ok=True)
-sources = []
-for path in files:
-    try:
-        text = open(path).read()
-    except OSError as error:
-        fail(f"cannot read {path} ({error})")
-    for old, new in patches.get(path, []):
-        if text.count(old) != 1:
-            fail(f"the Icarus patch of {path} no longer applies ('{old}')")
-        text = text.replace(old, new)
-    copy = f"{args.out}/{path}"
-    os.makedirs(os.path.dirname(copy), exist_ok=True)
-    with open(copy, "w") as handle:
-        handle.write(text)
-    sources.append(copy)
+missing = [path for path in sources if not os.path.isfile(path)]
+if missing:
+    fail(f"cannot read {missing[0]}")
+os.makedirs(args.out, exist_ok=True)
 
 simulation = f"{args.out}/four_state.vvp"
 command = ["iverilog", "-g2012", "-gsupported-assertions", "-DFUNCTIONAL", "-s", "four_state_tb", "-o", simulation]
