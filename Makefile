@@ -1,7 +1,10 @@
 # Redstart-CORR implementation flow
 
 LEVEL ?= corr_tile
-THREADS ?= 4
+
+# Placement, routing and repair repeat exactly only at one thread count, so
+# every stage runs on four whatever the caller asks
+override THREADS := 4
 
 export LEVEL THREADS
 export FLOW_DIR = flow
@@ -17,7 +20,8 @@ export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export FAST_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-export SET_RC = $(PLATFORM_DIR)/setRC.tcl
+export KIT_SET_RC = $(PLATFORM_DIR)/setRC.tcl
+export SET_RC = $(FLOW_DIR)/common/set_rc.tcl
 
 # Synthesis
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
@@ -40,20 +44,23 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON = openroad -python -no_splash -threads $(THREADS)
 
 COMMON = $(FLOW_DIR)/common
-STAGE_COMMON = $(COMMON)/platform.tcl $(wildcard $(FLOW_DIR)/$(LEVEL)/platform.tcl)
+STAGE_COMMON = $(COMMON)/platform.tcl $(COMMON)/set_rc.tcl $(BUILD)/vars/platform.txt
 
-# A level's own copy of a stage script takes the common one's place. The top
-# has its own, which read the tile and SRAM views.
+# A level's own copy of a stage script takes the common one's place. The
+# other stages are common, and a level differs in their settings or in a file
+# of its own that the common script sources.
 stage = $(firstword $(wildcard $(FLOW_DIR)/$(LEVEL)/$(1)) $(COMMON)/$(1))
+$(BUILD)/4_2_stitch.odb: $(FLOW_DIR)/$(LEVEL)/scan_order.tcl
 
 # Each stage's settings land in a file that changes only with them, so make
 # restarts from the stage whose settings moved.
-SYNTH_VARS = TOP RTL_FILES CLOCK_PERIOD DONT_USE_CELLS ABC_DRIVER_CELL ABC_LOAD_PF
+PLATFORM_VARS = SLOW_LIB FAST_LIB MACRO_LEFS MACRO_SLOW_LIBS MACRO_FAST_LIBS
+SYNTH_VARS = TOP RTL_FILES CLOCK_PERIOD DONT_USE_CELLS ABC_DRIVER_CELL ABC_LOAD_PF HARDENED_RTL MACRO_SLOW_LIBS
 FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PIN_LAYER PIN_SIDES \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_STRAP_OFFSET
 PDN_VARS = PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_STRAP_OFFSET
-PLACE_VARS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-STITCH_VARS = SCAN_BAND_ROWS
+PLACE_VARS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROOT_CLOCK_GATES HARDENED_MACROS
+STITCH_VARS = SCAN_BAND_ROWS SCAN_CLOCKS HARDENED_MACROS
 CTS_VARS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BALANCE_CELL CTS_BALANCE_STEP \
   SETUP_MARGIN HOLD_MARGIN DONT_USE_CELLS
 GRT_VARS = GRT_BOTTOM_LAYER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_ABOVE ANTENNA_MARGIN HOLD_MARGIN
@@ -65,6 +72,7 @@ $(BUILD)/vars/$(1).txt: FORCE
 	@mkdir -p $$(@D)
 	@echo '$$(foreach v,$(2),$$(v)=$$($$(v)))' | cmp -s - $$@ || echo '$$(foreach v,$(2),$$(v)=$$($$(v)))' > $$@
 endef
+$(eval $(call stage_vars,platform,$(PLATFORM_VARS)))
 $(eval $(call stage_vars,synth,$(SYNTH_VARS)))
 $(eval $(call stage_vars,floorplan,$(FLOORPLAN_VARS)))
 $(eval $(call stage_vars,pdn,$(PDN_VARS)))
@@ -258,6 +266,7 @@ scan-sim-fault: $(SCAN_SIM)/cut/scan_shift
 # routed tile's views carry its clock tree and its extracted parasitics.
 TILE_VIEW_DB ?= build/corr_tile/6_final.odb
 TILE_VIEW_ROUTED = $(if $(filter %6_final.odb,$(TILE_VIEW_DB)),VIEW_PROPAGATED=1 VIEW_SPEF=$(TILE_VIEW_DB:.odb=.spef))
+TILE_VIEW_SPEFS = $(if $(TILE_VIEW_ROUTED),$(call RC_CORNER_FILES,$(TILE_VIEW_DB:.odb=)) $(COMMON)/rc_corners.tcl)
 TILE_VIEW_DIR = build/corr_tile/views
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
@@ -269,14 +278,13 @@ $(TILE_VIEW_DIR)/corr_tile.lef: $(TILE_VIEW_DB) $(COMMON)/write_views.tcl
 	VIEW_DB=$< VIEW_DIR=$(@D) VIEW_TOP=corr_tile $(OPENROAD) $(COMMON)/write_views.tcl \
 	  > $(@D)/corr_tile.lef.log 2>&1 || (tail -20 $(@D)/corr_tile.lef.log; exit 1)
 
-$(TILE_VIEW_DIR)/corr_tile_%.lib: $(TILE_VIEW_DB) $(COMMON)/write_views.tcl constraints/corr_tile.func.sdc
+$(TILE_VIEW_DIR)/corr_tile_%.lib: $(TILE_VIEW_DB) $(TILE_VIEW_SPEFS) $(COMMON)/write_views.tcl constraints/corr_tile.func.sdc
 	@mkdir -p $(@D)
 	VIEW_DB=$< VIEW_DIR=$(@D) VIEW_TOP=corr_tile VIEW_CORNER=$* VIEW_SDC=constraints/corr_tile.func.sdc \
 	  $(TILE_VIEW_ROUTED) $(OPENROAD) $(COMMON)/write_views.tcl > $(@D)/corr_tile_$*.log 2>&1 || (tail -20 $(@D)/corr_tile_$*.log; exit 1)
 
-# The top reads the tile's and the SRAMs' views from synthesis on, and its
-# synthesis script wraps the common one
-$(BUILD)/1_synth.v: $(COMMON)/synth.tcl $(MACRO_VIEWS)
+# The top reads the tile's and the SRAMs' views from synthesis on
+$(BUILD)/1_synth.v: $(MACRO_VIEWS)
 $(BUILD)/2_1_scan.odb: $(MACRO_VIEWS)
 
 # Floorplan and scan targets
@@ -337,8 +345,8 @@ $(eval $(call stage_vars,eco,$(ECO_VARS)))
 ECO_PARTS = $(FLOW_DIR)/$(LEVEL)/eco.tcl $(COMMON)/rc_corners.tcl $(ANTENNA_ROUNDS) $(LEVEL_STAGE_PARTS) $(COMMON)/slack.tcl $(FUNC_SDC) \
   $(STAGE_COMMON) $(BUILD)/vars/eco.txt
 eco_round = ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) $(FLOW_DIR)/$(LEVEL)/eco.tcl > $(BUILD)/$(2).log 2>&1 \
-  || (tail -20 $(BUILD)/$(2).log; exit 1); \
-  grep -E '^(routed|after the ECO|clock buffers|nets routed|nets with a corner|before:.*limit|after:.*limit)' $(BUILD)/$(2).log
+  || { tail -20 $(BUILD)/$(2).log; exit 1; }; \
+  grep -E '^(routed|input|after the ECO|clock buffers|nets routed|nets with a corner|before:.*limit|after:.*limit)' $(BUILD)/$(2).log
 .PHONY: eco
 eco: $(BUILD)/$(FINAL_SOURCE).odb
 $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(COMMON)/extract.tcl $(COMMON)/rc_corners.tcl
@@ -352,6 +360,12 @@ $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef $(ECO_PARTS)
 $(call RC_CORNER_FILES,$(BUILD)/5_4_eco): $(BUILD)/5_4_eco.odb
 $(BUILD)/5_5_eco.odb: $(BUILD)/5_4_eco.odb $(BUILD)/5_4_eco.spef $(ECO_PARTS)
 	@$(call eco_round,5_4_eco,5_5_eco)
+$(call RC_CORNER_FILES,$(BUILD)/5_5_eco): $(BUILD)/5_5_eco.odb
+$(BUILD)/5_6_eco.odb: $(BUILD)/5_5_eco.odb $(BUILD)/5_5_eco.spef $(ECO_PARTS)
+	@$(call eco_round,5_5_eco,5_6_eco)
+$(call RC_CORNER_FILES,$(BUILD)/5_6_eco): $(BUILD)/5_6_eco.odb
+$(BUILD)/5_7_eco.odb: $(BUILD)/5_6_eco.odb $(BUILD)/5_6_eco.spef $(ECO_PARTS)
+	@$(call eco_round,5_6_eco,5_7_eco)
 
 # Own sign-off checks of what the signoff command leaves out, on the final
 # databases unless the inputs are given. Each script prints one PASS or FAIL
@@ -374,7 +388,8 @@ CHECK_ENV = PDK_ROOT=$(or $(PDK_ROOT),/opt/pdk) PLATFORM_DIR=$(PLATFORM_DIR) \
   FLAT_TILE_SPEF=$(CHECK_TILE_SPEF) FLAT_TOP_SPEF=$(CHECK_TOP_SPEF)
 STA = sta -no_splash -exit
 OPENROAD_CHECK = openroad -python -no_splash -threads $(THREADS) -exit
-CHECK_TARGETS = check-flat-timing check-clock-tree check-gated-flops check-power check-ir-em check-tm2 \
+CHECK_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+CHECK_TARGETS = check-flat-timing check-clock-tree check-clock-slew check-gated-flops check-power check-ir-em check-tm2 \
   check-four-state check-outline
 
 .PHONY: checks checks-selftest $(CHECK_TARGETS)
@@ -402,27 +417,71 @@ check-clock-tree:
 	  grep -E '^(PASS|FAIL)' $(CHECKS)/clock/$$level.log || { tail -5 $(CHECKS)/clock/$$level.log; status=1; }; \
 	done; exit $$status
 
+# Clock-path slew of the tile alone and of the flat block, one level, corner
+# and mode a session
+check-clock-slew:
+	@mkdir -p $(CHECKS)/clock_slew
+	@status=0; for level in corr_tile flat; do for corner in $(CHECK_CORNERS); do for mode in func shift; do \
+	  run=$(CHECKS)/clock_slew/$${level}_$${mode}_$$corner; \
+	  $(CHECK_ENV) CLOCK_LEVEL=$$level FLAT_CORNER=$$corner FLAT_MODE=$$mode CLOCK_SLEW_REPORT=$$run.rpt \
+	    $(STA) $(CHECK_SCRIPTS)/clock_slew.tcl > $$run.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $$run.log || { tail -5 $$run.log; status=1; }; \
+	done; done; done; exit $$status
+
 # Each level's own netlist: the top's holds the tiles as cells
 check-gated-flops:
 	@status=0; for netlist in $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST); do \
 	  python3 -B $(CHECK_SCRIPTS)/gated_flops.py $$netlist --liberty $(TYP_LIB) || status=1; \
 	done; exit $$status
 
-# Power from RTL activity: the bench is built once with SAIF tracing and the
-# window module bound in
+# Power from simulation of the final netlists. The testbench drives the top's
+# netlist with the tile's netlist in each of its four instances, the kit's
+# cells written out from the Liberty, our model of the clock gate and the
+# SRAMs' models. Each run's report is made at one corner with the parasitics
+# of both levels, and check-power judges the three reports.
+POWER = $(CHECKS)/power
+POWER_CORNER = typ_1p20V_25C
+POWER_RUNS = workload partial idle
+POWER_TILE_NETLIST ?= build/corr_tile/6_final.v
+POWER_TOP_NETLIST ?= build/corr_top/6_final.v
+POWER_TILE_SPEF ?= build/corr_tile/6_final.spef
+POWER_TOP_SPEF ?= build/corr_top/6_final.spef
+POWER_REPORTS = $(foreach run,$(POWER_RUNS),$(POWER)/$(run).rpt)
 SRAM_MODELS = $(addprefix $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v)
-POWER_BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("designs/corr_top.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+POWER_BENCH_FILES = rtl/corr_pkg.sv \
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/corr_top.json"))["bench"]["files"]))')
+POWER_SOURCES = $(SRAM_MODELS) tests/scan/sg13g2_slgcp_1.v $(POWER)/cells.v $(POWER_TILE_NETLIST) $(POWER_TOP_NETLIST) \
+  $(POWER_BENCH_FILES) $(CHECK_SCRIPTS)/power_window.sv
+POWER_ENV = PDK_ROOT=$(or $(PDK_ROOT),/opt/pdk) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=$(POWER_CORNER) \
+  FLAT_TILE_NETLIST=$(POWER_TILE_NETLIST) FLAT_TOP_NETLIST=$(POWER_TOP_NETLIST) \
+  FLAT_TILE_SPEF=$(POWER_TILE_SPEF) FLAT_TOP_SPEF=$(POWER_TOP_SPEF)
 
-$(CHECKS)/power/obj/bench: $(POWER_BENCH_FILES) $(CHECK_SCRIPTS)/power_window.sv tests/scan/sg13g2_slgcp_1.v
+.PHONY: power-reports
+
+$(POWER)/cells.v: $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(POWER_CORNER).lib
 	@mkdir -p $(@D)
-	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --trace-saif --trace-underscore --top-module corr_tb \
-	  --Mdir $(@D) -o bench $(SRAM_MODELS) tests/scan/sg13g2_slgcp_1.v $(POWER_BENCH_FILES) \
-	  $(CHECK_SCRIPTS)/power_window.sv > $(CHECKS)/power/build.log 2>&1 || (tail -20 $(CHECKS)/power/build.log; exit 1)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" > $(POWER)/cells.log 2>&1 \
+	  || (tail -20 $(POWER)/cells.log; exit 1)
 
-check-power: $(CHECKS)/power/obj/bench
-	@$(CHECK_ENV) python3 -B $(CHECK_SCRIPTS)/power.py --out $(CHECKS)/power --bench $< --liberty $(TYP_LIB)
+# Every flop, latch and SRAM word starts from a random value
+# (+verilator+rand+reset+2 in power.py), not from zero
+$(POWER)/obj/bench: $(POWER_SOURCES)
+	@mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --trace-saif --trace-underscore \
+	  --top-module corr_tb --Mdir $(@D) -o bench $(POWER_SOURCES) > $(POWER)/build.log 2>&1 \
+	  || (tail -20 $(POWER)/build.log; exit 1)
+
+$(POWER_REPORTS): $(POWER)/%.rpt: $(POWER)/obj/bench $(CHECK_SCRIPTS)/power.py $(CHECK_SCRIPTS)/power.tcl \
+    $(CHECK_SCRIPTS)/flat_design.tcl $(POWER_TILE_SPEF) $(POWER_TOP_SPEF)
+	@$(POWER_ENV) python3 -B $(CHECK_SCRIPTS)/power.py --out $(POWER) --bench $< --run $*
+
+power-reports: $(POWER_REPORTS)
+
+check-power: power-reports
+	@python3 -B $(CHECK_SCRIPTS)/power.py --out $(POWER) --reports $(POWER)/idle.rpt $(POWER)/partial.rpt \
+	  $(POWER)/workload.rpt
 
 # IR drop and current density from sign-off's files, the tile first, whose
 # drop adds to the top's
@@ -463,9 +522,9 @@ check-outline:
 	  > $(CHECKS)/outline/corr_top.log 2>&1 || status=1; \
 	grep -hE '^(PASS|FAIL)' $(CHECKS)/outline/corr_tile.log $(CHECKS)/outline/corr_top.log; exit $$status
 
-# Faulty inputs. The tile's clock gets 1 ns of source latency, the power
-# reports of idle and full load are swapped, and the current file is taken
-# from SELFTEST_IR.
+# Faulty inputs. The tile's clock gets 1 ns of source latency, the buffer on
+# its heaviest clock net becomes an sg13g2_buf_1, the power reports of idle
+# and full load are swapped, and the current file is taken from SELFTEST_IR.
 SELFTEST = $(CHECKS)/selftest
 SELFTEST_IR ?= $(CHECK_TILE_IR)
 SELFTEST_TM2_AT = 200 722
@@ -486,39 +545,116 @@ checks-selftest:
 	@echo 'set_clock_latency -source 1.0 [get_clocks clk]' > $(SELFTEST)/late.sdc
 	@$(call expect_fail,$(CHECK_ENV) CLOCK_LEVEL=corr_tile CLOCK_EXTRA_SDC=$(SELFTEST)/late.sdc \
 	  $(STA) $(CHECK_SCRIPTS)/clock_tree.tcl,clock_tree,^FAIL.*over: tile insertion)
+	@python3 -B $(CHECK_SCRIPTS)/bad_inputs.py weak-clock-buffer $(CHECK_TILE_NETLIST) $(CHECK_TILE_SPEF) \
+	  $(SELFTEST)/weak_buffer.v > $(SELFTEST)/weak_buffer.txt
+	@$(call expect_fail,$(CHECK_ENV) FLAT_TILE_NETLIST=$(SELFTEST)/weak_buffer.v CLOCK_LEVEL=corr_tile \
+	  FLAT_CORNER=slow_1p08V_125C FLAT_MODE=func CLOCK_SLEW_REPORT=$(SELFTEST)/clock_slew.rpt \
+	  $(STA) $(CHECK_SCRIPTS)/clock_slew.tcl,clock_slew,^FAIL clock_slew)
+	@pin=$$(cut -d ' ' -f 1 $(SELFTEST)/weak_buffer.txt); \
+	awk -v pin="$$pin" '$$3 == pin && $$1 > $$2 {over = 1} END {exit !over}' $(SELFTEST)/clock_slew.rpt \
+	  || { echo "selftest: clock_slew did not find $$pin over its limit"; exit 1; }
 	@$(call expect_fail,python3 -B $(CHECK_SCRIPTS)/four_state.py --out $(SELFTEST)/four_state --define INJECT_X,four_state,^FAIL.*irq x)
 	@$(call expect_fail,python3 -B $(CHECK_SCRIPTS)/power.py --out $(SELFTEST)/power \
-	  --reports $(CHECKS)/power/workload.rpt $(CHECKS)/power/partial.rpt $(CHECKS)/power/idle.rpt,power,^FAIL.*over: idle)
+	  --reports $(POWER)/workload.rpt $(POWER)/partial.rpt $(POWER)/idle.rpt,power,^FAIL.*over: idle)
 	@echo "checks-selftest: every check failed on its faulty input"
 
 # Hand-off views of a level, from its routed database and extracted
-# parasitics, one corner a session, and the files that the level above reads
-BLOCK_VIEW_DIR = $(BUILD)/block_views
-BLOCK_VIEWS = $(BLOCK_VIEW_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BLOCK_VIEW_DIR)/$(TOP)_$(corner).lib)
-HANDOFF_DIR = build/handoff
+# parasitics, one corner a session. The tile hands off the views that the top
+# is built from. The top's are written the same way, with the tile's and the
+# SRAMs' Liberty of the same corner.
+LEVEL_VIEW_DIR = $(if $(filter corr_tile,$(LEVEL)),$(TILE_VIEW_DIR),$(BUILD)/block_views)
+LEVEL_VIEWS = $(LEVEL_VIEW_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(LEVEL_VIEW_DIR)/$(TOP)_$(corner).lib)
+corner_kind = $(if $(filter slow%,$(1)),SLOW,$(if $(filter fast%,$(1)),FAST,TYP))
 
-.PHONY: block-views handoff
-block-views: $(BLOCK_VIEWS)
+# The typical corner takes the nominal extraction
+corner_spef = $(1)$(foreach name,$(filter $(firstword $(subst _, ,$(2))),slow fast),.$(name)).spef
 
-$(BLOCK_VIEW_DIR)/$(TOP).lef: $(BUILD)/6_final.odb $(call stage,write_views.tcl)
+.PHONY: block-views handoff handoff-level handoff-manifest model-compare
+block-views: $(LEVEL_VIEWS)
+
+$(BUILD)/block_views/$(TOP).lef: $(BUILD)/6_final.odb $(COMMON)/write_views.tcl
 	@mkdir -p $(@D)
-	VIEW_DB=$< VIEW_DIR=$(@D) VIEW_TOP=$(TOP) $(OPENROAD) $(call stage,write_views.tcl) \
+	VIEW_DB=$< VIEW_DIR=$(@D) VIEW_TOP=$(TOP) $(OPENROAD) $(COMMON)/write_views.tcl \
 	  > $(@D)/$(TOP).lef.log 2>&1 || (tail -20 $(@D)/$(TOP).lef.log; exit 1)
 
-$(BLOCK_VIEW_DIR)/$(TOP)_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(call stage,write_views.tcl) $(FUNC_SDC)
+$(BUILD)/block_views/$(TOP)_%.lib: $(BUILD)/6_final.odb $(call RC_CORNER_FILES,$(BUILD)/6_final) $(COMMON)/write_views.tcl \
+    $(COMMON)/rc_corners.tcl $(FUNC_SDC) $(MACRO_SLOW_LIBS) $(MACRO_TYP_LIBS) $(MACRO_FAST_LIBS)
 	@mkdir -p $(@D)
 	VIEW_DB=$< VIEW_DIR=$(@D) VIEW_TOP=$(TOP) VIEW_CORNER=$* VIEW_SDC=$(FUNC_SDC) VIEW_SPEF=$(BUILD)/6_final.spef \
-	  VIEW_PROPAGATED=1 $(OPENROAD) $(call stage,write_views.tcl) > $(@D)/$(TOP)_$*.log 2>&1 || (tail -20 $(@D)/$(TOP)_$*.log; exit 1)
+	  VIEW_PROPAGATED=1 VIEW_MACRO_LIBS='$(MACRO_$(call corner_kind,$*)_LIBS)' $(OPENROAD) $(COMMON)/write_views.tcl \
+	  > $(@D)/$(TOP)_$*.log 2>&1 || (tail -20 $(@D)/$(TOP)_$*.log; exit 1)
 
-handoff: $(BUILD)/6_final.gds $(BLOCK_VIEWS) $(BUILD)/6_final.v $(BUILD)/6_final.spef $(FUNC_SDC)
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
-	cp $(BUILD)/6_final.v $(HANDOFF_DIR)/$(TOP).v
-	cp $(BUILD)/6_final.spef $(HANDOFF_DIR)/$(TOP).spef
-	cp $(BLOCK_VIEWS) $(HANDOFF_DIR)/
-	cp $(foreach corner,$(VIEW_CORNERS),$(BLOCK_VIEW_DIR)/$(TOP)_$(corner).sdc) $(HANDOFF_DIR)/
-	cp $(FUNC_SDC) $(HANDOFF_DIR)/$(TOP).sdc
-	@ls -l $(HANDOFF_DIR)
+# Hand-off files of both levels, one folder a level, each file named with
+# its level, corner and mode. Entries are NAME:KIND:CORNER:MODE, and a
+# Liberty view is timed in the functional mode.
+HANDOFF_DIR = build/handoff
+HANDOFF_LEVELS = corr_tile corr_top
+HANDOFF_MODES = func shift
+handoff_files = $(1).gds:gds:all:all $(1).lef:lef:all:all \
+  $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib:liberty:$(corner):func) $(1).v:netlist:all:all \
+  $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).spef:spef:$(corner):all) \
+  $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc:sdc:all:$(mode))
+field = $(word $(1),$(subst :, ,$(2)))
+
+# Source of each kind, given its corner and mode
+handoff_gds = $(BUILD)/6_final.gds
+handoff_lef = $(LEVEL_VIEW_DIR)/$(TOP).lef
+handoff_liberty = $(LEVEL_VIEW_DIR)/$(TOP)_$(1).lib
+handoff_netlist = $(BUILD)/6_final.v
+handoff_spef = $(call corner_spef,$(BUILD)/6_final,$(1))
+handoff_sdc = constraints/$(TOP).$(2).sdc
+
+define handoff_copy
+$(HANDOFF_DIR)/$(TOP)/$(call field,1,$(1)): $(call handoff_$(call field,2,$(1)),$(call field,3,$(1)),$(call field,4,$(1)))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach file,$(call handoff_files,$(TOP)),$(eval $(call handoff_copy,$(file))))
+
+handoff-level: $(foreach file,$(call handoff_files,$(TOP)),$(HANDOFF_DIR)/$(TOP)/$(call field,1,$(file)))
+
+# The tile goes first, because the top is built from its views and layout
+handoff:
+	$(MAKE) LEVEL=corr_tile handoff-level
+	$(MAKE) LEVEL=corr_top handoff-level
+	@$(MAKE) --no-print-directory handoff-manifest
+
+# The manifest fails on a missing file, and on a file in a level's folder
+# that it does not list
+handoff-manifest:
+	@{ echo "# Generated by make handoff-manifest: file, kind, corner, mode, SHA-256"; \
+	  $(foreach level,$(HANDOFF_LEVELS), \
+	    for path in $(HANDOFF_DIR)/$(level)/*; do \
+	      echo " $(foreach file,$(call handoff_files,$(level)),$(call field,1,$(file))) " | grep -qF " $${path##*/} " \
+	        || { echo "handoff-manifest: $$path is not a hand-off file" >&2; exit 1; }; \
+	    done; \
+	    $(foreach file,$(call handoff_files,$(level)), \
+	      sum=$$(sha256sum < $(HANDOFF_DIR)/$(level)/$(call field,1,$(file))) || exit 1; \
+	      printf '%-40s %-8s %-16s %-6s %s\n' $(level)/$(call field,1,$(file)) $(call field,2,$(file)) \
+	        $(call field,3,$(file)) $(call field,4,$(file)) $${sum%% *};)) \
+	} > $(HANDOFF_DIR)/MANIFEST.new
+	@mv $(HANDOFF_DIR)/MANIFEST.new $(HANDOFF_DIR)/MANIFEST
+	@cat $(HANDOFF_DIR)/MANIFEST
+
+# The top timed with the tiles as their views and flat, at slow and fast in
+# each mode, and the worst slack of each path group side by side
+COMPARE_DIR ?= build/model_compare
+COMPARE_TILE ?= build/corr_tile/6_final
+COMPARE_TOP ?= build/corr_top/6_final
+COMPARE_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+compare_run = COMPARE_VIEW=$(1) COMPARE_MODE=$(2) COMPARE_CORNER=$(3) PDK_ROOT=$(or $(PDK_ROOT),/opt/pdk) \
+  PLATFORM_DIR=$(PLATFORM_DIR) COMPARE_TILE_LIB=$(TILE_VIEW_DIR)/corr_tile_$(3).lib \
+  COMPARE_TILE_NETLIST=$(COMPARE_TILE).v COMPARE_TILE_SPEF=$(call corner_spef,$(COMPARE_TILE),$(3)) \
+  COMPARE_TOP_NETLIST=$(COMPARE_TOP).v COMPARE_TOP_SPEF=$(call corner_spef,$(COMPARE_TOP),$(3)) \
+  $(STA) $(COMMON)/model_timing.tcl > $(COMPARE_DIR)/$(1).$(2).$(3).log 2>&1 \
+  || { tail -5 $(COMPARE_DIR)/$(1).$(2).$(3).log; status=1; };
+
+model-compare:
+	@mkdir -p $(COMPARE_DIR)
+	@status=0; $(foreach view,models flat,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(COMPARE_CORNERS), \
+	  $(call compare_run,$(view),$(mode),$(corner))))) \
+	[ $$status = 0 ] && python3 -B $(COMMON)/model_compare.py $(COMPARE_DIR) > $(COMPARE_DIR)/table.rst \
+	  && cat $(COMPARE_DIR)/table.rst
 
 # Full sign-off: every level from a clean checkout to GDS, the signoff command
 # at each level, then the project's own checks. Every step runs, and the
@@ -536,6 +672,9 @@ signoff-tile:
 	$(MAKE) LEVEL=corr_tile final gds views scan-sim scan-sim-fault
 	signoff run signoff/corr_tile.toml -j $(SIGNOFF_JOBS)
 
+# The hand-off runs from this level, so that the tile's make sees none of
+# the top's settings
 signoff-top:
-	$(MAKE) LEVEL=corr_top final gds handoff scan-sim
+	$(MAKE) LEVEL=corr_top final gds scan-sim
+	$(MAKE) handoff
 	signoff run signoff/corr_top.toml -j $(SIGNOFF_JOBS)

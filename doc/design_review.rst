@@ -148,3 +148,97 @@ and the last column names the testbench run (``test=NAME`` of
      - ``hresetn`` is released synchronously to ``hclk``, as AHB requires, is
        timed as an input, and resets the ``hclk`` domain directly.
      - ``test=resets``
+
+Implementation review
+---------------------
+
+A review of the first signed-off layout and of the clean rebuild that failed
+after it gave the findings below. They changed the RTL of the crossings, the
+flow's parasitics and clock trunks, and the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A clean rebuild missed setup at slow by 0.061 ns from the ``hclk``
+       register holding the access bank, through the code bank's read mux,
+       into the ``clk`` register of the code answer. Every crossing had logic
+       of the launching domain in front of the first register of the
+       capturing one, so its ``set_max_delay`` bound a logic path.
+     - high
+     - Each crossing is copied into a plain register of the capturing domain
+       on the synchronized request or acknowledge, and only the copy feeds
+       logic. The constraints give the reason for the one-period bound.
+     - runs record corr_top_crossings_1; signoff's crossings and slack
+       checks
+   * - C2
+     - ``bank_wdata`` loaded the held access data in every ``clk`` cycle, so
+       a strict crossing check would flag it, and it toggled for nothing.
+     - low
+     - It loads only with the access copy.
+     - runs record corr_top_crossings_1
+   * - F1
+     - The ECO and the final stage timed both corners on the nominal
+       extraction, while sign-off takes max RC at slow and min RC at fast.
+       The ECO read +0.364 ns where sign-off read -0.061 ns.
+     - high
+     - Every extraction also writes a slow and a fast SPEF with the
+       capacitance scaled by 1.12 and 0.88, and each stage reads the file of
+       its corner. The estimates before routing scale the layer RC the same
+       way, and the ECO repairs setup with 0.1 ns of margin.
+     - runs record corr_top_closure_1
+   * - F2
+     - The signed-off top had its stages up to detailed routing made before
+       a constraint change and never rebuilt, so a clean rebuild gave another
+       layout.
+     - high
+     - Every stage runs on four threads whatever the caller asks, and a
+       release is built only from a clean checkout. Two clean builds gave
+       the same routed figures.
+     - runs record corr_top_closure_1
+   * - F3
+     - Repair before routing estimated a new net along a straight wire, so
+       the sample buses' detours round the SRAM stacks were missed, and the
+       ECO buffered every driver within 20% of its load limit.
+     - medium
+     - The global-route stage repairs again on the new nets' global routes
+       until none is over a limit, and the ECO's repair buffers drive
+       1.2 pF at least. The blanket rule is gone.
+     - runs record corr_top_closure_1
+   * - F4
+     - ``flow/corr_top`` held copies of five common stage scripts.
+     - low
+     - The common platform script reads the macros' Liberty as a setting,
+       and each stage has one script.
+     - identical DEFs of both levels at every stage through stitching
+   * - K1
+     - The nets from the tile and ingress clock gates to their trees' roots
+       ran up to 1.3 mm from an ``sg13g2_slgcp_1`` with slews up to 1.27 ns
+       at slow.
+     - high
+     - A 0.4 ns clock-path slew limit in every mode, and a buffer beside
+       each gate whose net runs over 200 um with a repeater every 500 um.
+       ``make check-clock-slew`` reads every clock-tree pin at each corner
+       and mode.
+     - runs records clock_checks_1 and corr_top_closure_1
+   * - K2
+     - Sign-off's ``clock_skew_ns`` (0.636 ns) spans the top's own flops of
+       the worst clock, while the project's check (0.519 ns) covered only
+       part of the ``clk`` sinks.
+     - medium
+     - The project's check takes every ``clk`` sink: top flops, SRAM clock
+       pins and each tile's flops through its own arrivals.
+     - runs record clock_checks_1
+   * - T2
+     - The four-state simulation ran on a patched copy of
+       ``result_stream``, because Icarus aborts on one declaration.
+     - low
+     - The declaration is packed, proved equal to the old one, and the check
+       runs on the committed files.
+     - runs record corr_top_crossings_1

@@ -149,6 +149,14 @@ frames: the first word of a frame can come 17 cycles after the last word of
 the previous frame at the earliest. The profiles of a frame's last period are
 still being written while the next frame starts, which is allowed.
 
+For example, with the last sample word of a frame at the pins in cycle e, a
+``frame_sync`` in cycle e is ignored, and one in cycle e + 1 is accepted and
+has its first word in cycle e + 17. A frame that runs periods is running from
+the cycle after its accepted ``frame_sync``, so a second pulse within its
+16-cycle lead is ignored as well. An ignored ``frame_sync`` changes nothing
+but SYNC_IGNORED. It latches no settings, commits no swap and is not counted
+in ``res_frame``.
+
 Correlation
 -----------
 
@@ -199,14 +207,32 @@ receiver order, skipping receivers that did not take part. A profile is
 counts accepted ``frame_sync`` pulses, including frames that run no period,
 and starts at 0 for the first frame after reset. Once ``res_valid`` is high,
 it stays high and the word and sideband stay unchanged until the word is
-taken.
+taken. While ``res_valid`` is low, ``res_data`` and the sideband carry no
+meaning.
 
 The results of a period are kept in one of eight slots until the stream has
-sent them. When a period ends while all eight slots are still held, its
-profiles are dropped for every receiver, and STATUS.OVERFLOW is set. The DSP
-sees the missing period as a step in ``res_period``. With ``res_ready`` held
-high, the stream sends the ``4 * LAGS / 2`` words of a period within the next
-period, so no slot is ever held long.
+read them out of the result memory. When a period ends while all eight slots
+are still held, its profiles are dropped for every receiver, and
+STATUS.OVERFLOW is set. The DSP sees the missing period as a step in
+``res_period``. With ``res_ready`` held high, the stream sends the
+``4 * LAGS / 2`` words of a period within the next period, so no slot is ever
+held long. A DSP that takes fewer words than that per 256 cycles on average,
+with all four receivers in the frame, will see drops once the eight slots are
+full.
+
+Back-pressure never reaches the front end. The frame goes on while slots are
+full, later periods are kept as soon as a slot is free, and FRAME_DONE is set
+as usual. With ``res_ready`` held low from an empty store, the first eight
+periods to end are kept and every later one is dropped. Once ``res_ready``
+rises, the kept periods leave in order, starting with the word that was held
+on the port.
+
+A slot is freed when the stream has read its last word from memory, a few
+cycles before that word leaves the port. So a period is kept if the DSP has
+taken the last word of the oldest held period (``res_last`` of its last
+receiver) no later than the cycle in which the ending period's last sample
+word is at the pins. If the DSP takes that word later, the period may be kept
+or dropped, and that order is free.
 
 Register map
 ------------
@@ -247,7 +273,6 @@ addresses read as 0 and ignore writes, with an OKAY response.
      - read: 0 ACTIVE (0 for bank A, 1 for bank B), 1 PENDING, 2 READY
        (the correlator domain is out of reset), 3 BUSY (a frame is in its
        lead or its sample words). Write 1 to bit 0 to request a bank swap.
-       A request while PENDING is set or READY is low is ignored.
    * - 0x014
      - STATUS
      - RW1C
@@ -266,17 +291,119 @@ addresses read as 0 and ignore writes, with an OKAY response.
      - RW
      - word (haddr - 0x800) / 4
 
+Register reads and writes complete with no wait state. A read returns every
+write that completed before it, including a write in the transfer just ahead
+of it. Writes to ID, and to any bit of BANK other than bit 0, are ignored
+with an OKAY response.
+
 FRAME_DONE is set when a frame has written all its results into the slots
 (or when its last period is dropped), or at once for a frame that runs no
-period. STATUS events reach the register a
-few cycles after they happen. ``irq`` is registered and follows STATUS and
-IRQ_EN one ``hclk`` cycle later.
+period. STATUS events reach the register within the bound given in Crossing
+times. ``irq`` is registered and follows STATUS and IRQ_EN one ``hclk`` cycle
+later. An event that reaches STATUS in the same ``hclk`` cycle as a write
+that clears its bit leaves the bit set, so a clear never loses an event.
+Because events take time to cross, one that happened shortly before the
+clearing write (within that bound) can set the bit again after it. Repeated
+events of one kind before a clear show as one set bit.
 
-Register reads and writes complete with no wait state. A write to RX_EN,
-CODE_SEQ, PERIODS or a swap request is sent to the correlator domain. A write
-that completes at least 500 ns before the ``frame_sync`` pulse applies to
-that frame. One that completes later may apply to that frame or to the next,
-and that order is free.
+A swap request is taken when bit 0 of BANK is written as 1 while PENDING is
+clear and READY is set. A request while PENDING is set is ignored, also in
+the ``hclk`` cycle in which the commit clears PENDING. Two requests back to
+back therefore give one swap, and software requests a swap only after it has
+read PENDING clear. Writing 0 to bit 0 does nothing, and a pending swap is
+withdrawn only by a reset. A BANK read returns PENDING with the request or
+commit of the same cycle already applied, but ACTIVE and BUSY as they stood
+at the start of that cycle. So a read in the very cycle of a commit can show
+PENDING clear with the old ACTIVE, and software that has just seen PENDING
+clear reads BANK once more before it relies on ACTIVE.
+
+When a write takes effect
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each write to RX_EN, CODE_SEQ, PERIODS or BANK sends a control snapshot to
+the correlator domain. The snapshot carries the current value of all three
+settings and any swap request not yet sent, and the correlator domain
+latches the settings at every accepted ``frame_sync``. A write that completes
+(its data phase ends) at least 500 ns before the ``frame_sync`` pulse
+applies to the frame that the pulse starts. One that completes later may
+apply to that frame or to the next, and that order is free. The 500 ns cover
+the settings bound in Crossing times with margin.
+
+Within those 500 ns the following still holds:
+
+* Writes take effect in the order in which they completed. A frame that takes
+  a write also takes every earlier one, settings and swap requests alike.
+* The last value written to each register always reaches the correlator
+  domain, so a frame whose ``frame_sync`` comes 500 ns after the last write
+  runs with every value written.
+* A swap request in the window is committed either by that ``frame_sync`` or
+  by the next accepted one. BANK shows which, because PENDING clears and
+  ACTIVE changes with the commit.
+
+Writes made while READY is low are sent once it is set again (see Resets).
+
+Crossing times
+--------------
+
+Every path between the two clock domains is a four-phase handshake or a
+two-flop synchronizer. A level that crosses is held by the second flop at most
+three cycles of the receiving clock after it changes (one cycle to the first
+sampling edge, one more when that edge resolves late, and the second stage),
+and the logic behind it acts at the next edge. We count one further cycle for
+a register that captures the crossing's data on the receiving side. So each
+phase of a handshake takes at most five cycles of the clock that receives it,
+and a whole exchange, with two phases each way, at most 10 ``clk`` + 10
+``hclk`` cycles (275 ns). A new transfer waits for at most one exchange that
+is already on its way. The bounds below follow from this, with ``clk`` at
+7.52 ns and ``hclk`` at 20 ns, and hold while neither domain is in reset.
+Exact cycle counts within them are not defined.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 18 30
+
+   * - from
+     - to
+     - at most
+     - made up of
+   * - a write to RX_EN, CODE_SEQ, PERIODS or BANK completes
+     - the correlator domain uses it
+     - 15 ``clk`` + 11 ``hclk`` (333 ns)
+     - one exchange, launch, request phase
+   * - the cause of a status event at the pins
+     - the bit is set in STATUS, and the BANK levels are updated
+     - 14 ``clk`` + 15 ``hclk`` (405 ns)
+     - up to three ``clk`` cycles to gather the event, one exchange, launch,
+       request phase
+   * - end of a code access's address phase
+     - end of its data phase
+     - 15 ``clk`` + 12 ``hclk`` (353 ns)
+     - end of the previous exchange, launch, request phase, clock gate and
+       memory (five ``clk``), answer and end of the data phase (six ``hclk``)
+   * - ``rst_n`` falls
+     - READY falls in the ``hclk`` domain
+     - 3 ``hclk`` (60 ns)
+     - synchronizer
+   * - ``rst_n`` rises
+     - READY reads 1
+     - 3 ``clk`` + 3 ``hclk`` (83 ns)
+     - release through ``reset_sync``, synchronizer
+   * - ``hresetn`` rises
+     - a swap that is not committed is dropped in the correlator domain
+     - 3 ``hclk`` + 5 ``clk`` (98 ns)
+     - READY through its synchronizer again, launch, request phase
+   * - ``hresetn`` rises
+     - BANK.ACTIVE and BUSY are valid again
+     - 18 ``hclk`` + 16 ``clk`` (480 ns)
+     - the row above, one status exchange, launch, request phase
+
+The cause of GAP is the sample word with its valid flag low, of
+SYNC_IGNORED the ignored ``frame_sync``, and of OVERFLOW the last sample word
+of the dropped period. For FRAME_DONE it is the write of the frame's last
+profile, which comes at most LAGS / 2 + 8 ``clk`` cycles after the frame's
+last sample word, or the ``frame_sync`` of a frame that runs no period. A
+change of ACTIVE or BUSY counts from the accepted ``frame_sync`` or from the
+frame's last sample word.
 
 Code memory
 -----------
@@ -288,8 +415,8 @@ BANK.PENDING is set by the request and clears at the commit, and ACTIVE then
 changes.
 
 A code memory access crosses to the correlator domain and holds the bus with
-wait states until it has been done there, typically 5 to 10 ``hclk`` cycles.
-The outcome of each access is fixed as follows.
+wait states until it has been done there, at most for the bound given in
+Crossing times. The outcome of each access is fixed as follows.
 
 .. list-table::
    :header-rows: 1
@@ -309,17 +436,31 @@ The outcome of each access is fixed as follows.
      - ERROR
    * - the correlator domain is reset while the access waits
      - ERROR, the write may or may not have been done. An access whose
-       answer was already on its way back may still end OKAY, with the right
-       data, up to three ``hclk`` cycles after ``rst_n`` falls.
+       answer arrives before READY falls in the ``hclk`` domain (at most
+       three ``hclk`` cycles after ``rst_n`` falls) may still end OKAY, with
+       the right data.
    * - ``hresetn`` cuts the access
      - no response (the master is reset too). A cut write may or may not have
        been done.
+
+A read that gets ERROR returns 0 on ``hrdata``. Software writes again any
+word whose write was cut by a reset. After ``hresetn`` the next code access
+gets its own answer, never the answer of the access that was cut.
 
 The check against the active bank is made in the correlator domain in the
 cycle in which the access would use the memory, so the feeder, which reads
 only the active bank, never meets an AHB access on the same memory. An access
 that reaches that cycle after the commit of a swap is checked against the new
-active bank. A read that gets ERROR returns 0 on ``hrdata``.
+active bank and gets ERROR. Near the commit either can happen, and that order
+is free. Once an access to a bank has been refused because that bank became
+active, every later access to it is refused until another swap makes it
+inactive. A write that ends OKAY is in the bank before any frame reads it.
+
+The ``hclk`` side sets PENDING at the end of the swap request's data phase,
+so a code write in the transfer right behind the request is not yet refused
+there. It is either done with OKAY or refused with ERROR in the correlator
+domain, and that order is free too. Every later write gets ERROR until the
+commit.
 
 After reset bank A is active, so the first code is written into bank B and
 made active by a swap and a ``frame_sync``.
@@ -341,9 +482,14 @@ frame counter, returns the code feeder to bank A with no swap pending, and
 puts the correlator side of every crossing in its idle state. Code memory
 contents are kept. The AHB side sees READY fall, answers every code access
 with ERROR until READY is set again, and forgets a pending swap
-(BANK.PENDING clears). Register values in the ``hclk`` domain are kept and
-are sent again to the correlator domain once it leaves reset. Until then, a
-``frame_sync`` latches the reset values (RX_EN 0), so the frame runs no period.
+(BANK.PENDING clears). A swap request is forgotten whatever it had reached
+when ``rst_n`` fell, and one made before READY is set again is ignored, so no
+frame after the reset commits it. Software requests it again once READY is
+set. Register values in the ``hclk`` domain are kept and are sent again to
+the correlator domain once it leaves reset. Until then, a ``frame_sync``
+latches the reset values (RX_EN 0), so the frame runs no period. A
+``frame_sync`` that comes at least 500 ns after ``rst_n`` rises runs with the
+values held in the ``hclk`` domain.
 
 ``rst_n`` is asynchronous. It must be low for at least 100 ns (five ``hclk``
 cycles, 14 ``clk`` cycles), which lets the ``hclk`` side see READY fall and
@@ -356,18 +502,22 @@ rising edge on, and are ignored before.
 its reset value, STATUS and ``irq``, and the ``hclk`` side of every crossing. A
 running frame and the result stream go on. The register reset values are sent
 to the correlator domain after the reset and apply to the next frame, and a
-swap that was requested but not committed is dropped. The drop reaches the correlator
-domain with the reset values, so a ``frame_sync`` accepted while ``hresetn`` is
-low, or within about 120 ns after it rises, can still commit a swap whose
-request had already crossed. Software should wait 1 us after ``hresetn``
-before it requests a swap. BANK.ACTIVE and BUSY
-read 0 until the correlator domain has sent its state again, a few cycles
-after the reset. A status event that happens within 1 us before ``hresetn``
-rises may show in STATUS after the reset. ``hresetn`` is asserted asynchronously and released
-synchronously to ``hclk``, as AHB requires, and must be low for at least three
-``hclk`` cycles (60 ns). The slave takes a transfer whose address phase is in
-the first ``hclk`` cycle after the release. While ``hresetn`` is low,
-``hreadyout`` is high and ``hresp`` is OKAY.
+swap that was requested but not committed is dropped. The drop reaches the
+correlator domain with the reset values, so a ``frame_sync`` accepted while
+``hresetn`` is low, or within the bound of Crossing times after it rises, can
+still commit a swap whose request had already crossed. Such a commit is
+reported back through the status crossing and clears PENDING on arrival, so
+software waits 1 us after ``hresetn`` before it requests a swap, to avoid a
+new request whose PENDING that report would clear. BANK.ACTIVE and BUSY read
+0 until the correlator domain has sent its state again, within the bound of
+Crossing times. A status event that happens within 1 us before ``hresetn``
+rises may show in STATUS after the reset.
+
+``hresetn`` is asserted asynchronously and released synchronously to
+``hclk``, as AHB requires, and must be low for at least three ``hclk`` cycles
+(60 ns). The slave takes a transfer whose address phase is in the first
+``hclk`` cycle after the release. While ``hresetn`` is low, ``hreadyout`` is
+high and ``hresp`` is OKAY.
 
 Both resets may be asserted together, in either order, each for its own
 minimum length.

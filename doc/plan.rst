@@ -244,7 +244,9 @@ The two clocks are asynchronous. The chip idles between frames most of the
 time, so the idle power target (15% of full load) is met by gating near the
 clock root. A few ``clk`` flops stay on the free-running clock: the
 ``frame_sync`` input register, ``frame_ctrl``, the reset synchronizer and the
-``clk`` side of every crossing. One root gate feeds the rest of the top's
+``clk`` side of every crossing, except the copy of the code access fields,
+which sits in the feeder behind the top root gate that a code request opens.
+One root gate feeds the rest of the top's
 correlator logic and the SRAM clocks. It is enabled during a frame and its
 lead and unload, while the stream holds a word or a written slot, while a
 crossing request is pending, and until the feeder has finished a code access
@@ -321,7 +323,14 @@ Crossings
 
 The handshakes are built from ``cdc_handshake``, whose request and
 acknowledge cross through ``sync_2ff``, and whose data are held stable while
-the request is high, so the data cross as a qualified group. The control
+the request is high, so the data cross as a qualified group. On the receiving
+side the data are first copied into a plain register of that domain, loaded
+at the synchronized request (for the code answer, at the synchronized
+acknowledge), and only the copy feeds logic: ``ctrl_held``, the feeder's
+``take_bank``, ``take_addr``, ``take_write`` and ``bank_wdata``,
+``u_ahb.code_reply`` and ``status_held``. Every crossing path then runs from
+a register to a register, and its ``set_max_delay`` of one ``clk`` period is
+met with room to spare. The control
 snapshot is sent after every write to RX_EN, CODE_SEQ, PERIODS or BANK, after
 ``hresetn`` and when READY rises. A register written while a snapshot is on
 its way is sent in the next one.
@@ -441,6 +450,18 @@ SRAM clock pins and tile flops are balanced. The path from ``frame_ctrl`` to the
 flops' clock arrives late against the gates' own clock pins, which sit near
 the root. The path loses most of the insertion delay, so the gate enables
 come straight from flops with no logic after them.
+
+Every pin of the clock trees is held to a slew of 0.4 ns at the slow corner
+(``set_max_transition -clock_path`` in each mode). That is the output
+transition of the kit's ``sg13g2_buf_8`` at about a fifth of its 2.4 pF load
+limit, and it maps to about 0.26 ns at typical by the 1.54 ratio of the
+kit's buffer tables, which leaves the 150 ps sink limit to the leaf nets. A
+clock gate, ``sg13g2_slgcp_1``, reaches 0.4 ns with only 65 fF, about
+300 um of wire. The top's root gates sit together in the band, up to 1.3 mm
+from the trees they feed, so each gate whose net runs further than 200 um
+gets an ``sg13g2_buf_16`` beside it and a repeater every 500 um on the way.
+Without them the tile gates' nets reached 1.27 ns at slow, and the late
+arrival of a weak trunk moved the insertion delay of a whole branch.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~

@@ -1,5 +1,6 @@
-# Placement picture, drawn by KLayout without a display: flops coloured by
-# lag group, other cells grey, the Metal4 and Metal5 straps and the pins
+# Placement picture, drawn by KLayout without a display: hardened blocks and
+# SRAMs outlined, flops coloured by lag group or dark, other cells grey,
+# keep-outs and the Metal4 and Metal5 straps hatched, and the pins
 import os
 import sys
 
@@ -10,9 +11,12 @@ table, picture = sys.argv[1:3]
 height = int(os.environ.get("PICTURE_HEIGHT", "800"))
 
 colors = {
+    "block": "#c6dbef",
+    "sram": "#fdd0a2",
+    "keepout": "#e0e0e0",
     "logic": "#d4d4d4",
     "buffer": "#a0a0a0",
-    "edge": "#303030",
+    "flop": "#303030",
     "group0": "#1f77b4", "group1": "#ff7f0e", "group2": "#2ca02c", "group3": "#d62728",
     "group4": "#9467bd", "group5": "#8c564b", "group6": "#e377c2", "group7": "#17becf",
     "clock_gate": "#000000",
@@ -25,17 +29,22 @@ layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("picture")
 layers = {name: layout.layer(index + 1, 0, name) for index, name in enumerate(colors)}
-die = None
+shapes = []
 with open(table) as rows:
-    for row in rows:
-        name, *corners = row.split("\t")
-        box = db.DBox(*(float(value) for value in corners))
-        if name == "die":
-            die = box
-            continue
-        if name == "pin":
-            box = box.enlarged(1.0, 2.0)
-        top.shapes(layers[name]).insert(box)
+    for line in rows:
+        name, *corners = line.split("\t")
+        shapes.append((name, db.DBox(*(float(value) for value in corners))))
+die = next(box for name, box in shapes if name == "die")
+
+# Pins are drawn two pixels larger on every side, so that they show at any
+# die size
+pixel = die.height() / height
+for name, box in shapes:
+    if name == "die":
+        continue
+    if name == "pin":
+        box = box.enlarged(2 * pixel, 2 * pixel)
+    top.shapes(layers[name]).insert(box)
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -46,11 +55,14 @@ view.select_cell(view.cellview(index).layout().top_cell().cell_index(), index)
 view.add_missing_layers()
 view.max_hier()
 for layer in view.each_layer():
-    color = int(colors[layer.source_name.split(" ")[0]][1:], 16)
-    layer.fill_color = layer.frame_color = color
+    name = layer.source_name.split(" ")[0]
+    layer.fill_color = layer.frame_color = int(colors[name][1:], 16)
     layer.dither_pattern = 0
     layer.width = 0
-    if layer.source_name.startswith(("Metal4", "Metal5")):
+    if name in ("block", "sram"):
+        layer.frame_color = 0x404040
+        layer.width = 1
+    if name in ("keepout", "Metal4", "Metal5"):
         layer.dither_pattern = 9
         layer.transparent = True
 

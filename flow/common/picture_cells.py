@@ -1,4 +1,6 @@
-# Placed cells, straps and pins of a database as a table for the picture
+# Macros, placed cells, keep-outs, straps and pins of a database as a table
+# for the picture
+import os
 import re
 import sys
 
@@ -10,41 +12,46 @@ design = Design(tech)
 design.readDb(database)
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
+hardened = set(os.environ.get("HARDENED_MACROS", "").split())
 
 
 def kind(inst):
-    master = inst.getMaster().getName()
+    master = inst.getMaster()
+    name = master.getName()
     group = re.match(r"^g_group\\?\[(\d+)\\?\]", inst.getName())
-    if "gcp" in master:
+    if name in hardened:
+        return "block"
+    if master.isBlock():
+        return "sram"
+    if "gcp" in name:
         return "clock_gate"
-    if group and "df" in master:
-        return f"group{group.group(1)}"
-    if "df" in master:
-        return "edge"
-    if master.startswith("sg13g2_buf") or master.startswith("sg13g2_inv"):
+    if name.startswith(("sg13g2_sdf", "sg13g2_df")):
+        return f"group{group.group(1)}" if group else "flop"
+    if name.startswith(("sg13g2_buf", "sg13g2_inv")):
         return "buffer"
     return "logic"
 
 
+def row(out, name, box):
+    out.write(f"{name}\t{box.xMin() / dbu}\t{box.yMin() / dbu}\t{box.xMax() / dbu}\t{box.yMax() / dbu}\n")
+
+
 with open(table, "w") as out:
-    die = block.getDieArea()
-    out.write(f"die\t{die.xMin() / dbu}\t{die.yMin() / dbu}\t{die.xMax() / dbu}\t{die.yMax() / dbu}\n")
+    row(out, "die", block.getDieArea())
+    for blockage in block.getBlockages():
+        row(out, "keepout", blockage.getBBox())
     for inst in block.getInsts():
-        box = inst.getBBox()
-        out.write(f"{kind(inst)}\t{box.xMin() / dbu}\t{box.yMin() / dbu}\t{box.xMax() / dbu}\t{box.yMax() / dbu}\n")
+        row(out, kind(inst), inst.getBBox())
     for net in block.getNets():
         if not net.isSpecial():
             continue
         for wire in net.getSWires():
             for shape in wire.getWires():
-                if shape.isVia():
-                    continue
-                layer = shape.getTechLayer().getName()
-                if layer in ("Metal4", "Metal5"):
-                    out.write(f"{layer}\t{shape.xMin() / dbu}\t{shape.yMin() / dbu}\t"
-                              f"{shape.xMax() / dbu}\t{shape.yMax() / dbu}\n")
+                if not shape.isVia() and shape.getTechLayer().getName() in ("Metal4", "Metal5"):
+                    row(out, shape.getTechLayer().getName(), shape)
     for term in block.getBTerms():
+        if term.getSigType() in ("POWER", "GROUND"):
+            continue
         for pin in term.getBPins():
             for box in pin.getBoxes():
-                if term.getSigType() not in ("POWER", "GROUND"):
-                    out.write(f"pin\t{box.xMin() / dbu}\t{box.yMin() / dbu}\t{box.xMax() / dbu}\t{box.yMax() / dbu}\n")
+                row(out, "pin", box)

@@ -23,6 +23,19 @@ if {[info exists ::env(REPORT_SPEF)]} {
 
 set report $::env(BUILD)/$stage.timing.rpt
 set details $::env(BUILD)/$stage.paths.rpt
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Placed location of a path's pin, in um
+proc location {pin} {
+  if {[get_property $pin is_port]} {
+    set box [[sta::sta_to_db_port [get_ports [get_full_name $pin]]] getBBox]
+  } else {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
 
 # Logic depth, and the path's delay split into cells and wires
 proc path_figures {path} {
@@ -47,39 +60,50 @@ proc path_figures {path} {
   return [list [expr {max($cells - 1, 0)}] $cell_delay $wire_delay]
 }
 
+proc path_rows {out paths} {
+  puts $out [format "%-50s %-50s %8s %5s %7s %7s %17s %17s" startpoint endpoint slack depth cells \
+    wires "from (um)" "to (um)"]
+  foreach path $paths {
+    lassign [path_figures $path] depth cell_delay wire_delay
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    puts $out [format "%-50s %-50s %8.3f %5d %7.3f %7.3f %17s %17s" \
+      [get_full_name $start] [get_full_name $end] [get_property $path slack] $depth $cell_delay \
+      $wire_delay [format "%.0f,%.0f" {*}[location $start]] [format "%.0f,%.0f" {*}[location $end]]]
+  }
+}
+
+# Utilization as the plan counts it: cells and SRAMs over the core outside
+# the hardened blocks
+set hardened [expr {[info exists ::env(HARDENED_MACROS)] ? $::env(HARDENED_MACROS) : ""}]
+set own 0
+set blocks 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master getName] in $hardened} {
+    set blocks [expr {$blocks + $area}]
+  } else {
+    set own [expr {$own + $area}]
+  }
+}
+set core [$block getCoreArea]
+
 set out [open $report w]
 puts $out "Summary"
 puts $out [format "setup WNS (slow)  %8.3f ns" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
 puts $out [format "setup TNS (slow)  %8.3f ns" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]]
 puts $out [format "hold WNS (fast)   %8.3f ns" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
 puts $out [format "hold TNS (fast)   %8.3f ns" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene fast] min]]]
-set block [ord::get_db_block]
-set area 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER"} continue
-  set area [expr {$area + [$master getWidth] * [$master getHeight]}]
-}
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-puts $out [format "cell area         %8.0f um2" [expr {$area / $dbu / $dbu}]]
-puts $out [format "utilization       %8.3f" [expr {double($area) / [$core dx] / [$core dy]}]]
+puts $out [format "cell area         %8.0f um2" [expr {$own / $dbu / $dbu}]]
+puts $out [format "utilization       %8.3f" [expr {$own / ([$core area] - $blocks)}]]
 puts $out ""
 puts $out "Worst setup paths (slow corner)"
-puts $out [format "%-56s %-56s %8s %6s %8s %8s" startpoint endpoint slack depth cells wires]
-foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 10 -sort_by_slack] {
-  lassign [path_figures $path] depth cell_delay wire_delay
-  puts $out [format "%-56s %-56s %8.3f %6d %8.3f %8.3f" \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
-    [get_property $path slack] $depth $cell_delay $wire_delay]
-}
+path_rows $out [find_timing_paths -path_delay max -corner slow -group_path_count 10 -sort_by_slack]
 puts $out ""
 puts $out "Worst hold paths (fast corner)"
-foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 10 -sort_by_slack] {
-  puts $out [format "%-56s %-56s %8.3f" \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
-    [get_property $path slack]]
-}
+path_rows $out [find_timing_paths -path_delay min -corner fast -group_path_count 10 -sort_by_slack]
 puts $out ""
 close $out
 

@@ -3,6 +3,11 @@ source $::env(FLOW_DIR)/common/platform.tcl
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
+if {[info exists ::env(MACRO_LEFS)]} {
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+}
 read_verilog $::env(BUILD)/1_synth.v
 link_design $::env(TOP)
 
@@ -17,11 +22,13 @@ set scan_flops 0
 set plain_flops {}
 foreach cell [all_registers -cells] {
   set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
   set enable [$inst findITerm SCE]
   if {$enable ne "NULL" && [$inst findITerm SCD] ne "NULL"} {
     $enable connect $scan_enable
     incr scan_flops
-  } elseif {![string match *gcp* [[$inst getMaster] getName]]} {
+  } elseif {![string match *gcp* [$master getName]]} {
     lappend plain_flops [$inst getName]
   }
 }

@@ -16,31 +16,95 @@ if {$chains != [llength [get_ports scan_out*]]} {
   error "scan_in and scan_out differ in width"
 }
 
-# Scan flops by place
-set flops {}
-foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL"} continue
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  lappend flops [list $x $y $inst]
+# Chains through hardened blocks are wired by the RTL. Such a scan_in reaches
+# a block's scan input through its port buffer only, and the block's scan
+# output of the same chain reaches scan_out the same way. Every other chain
+# is the level's own and drives nothing yet.
+proc port_buffer {port direction} {
+  set net [[$::block findBTerm $port] getNet]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm [expr {$direction eq "in" ? "X" : "A"}]] getNet]
+    }
+  }
+  error "$port has no port buffer"
 }
-set flops [lsort -real -index 0 $flops]
+set own_chains {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  if {[[[$block findBTerm "scan_in\[$chain\]"] getNet] getITermCount] == 0} {
+    lappend own_chains $chain
+    continue
+  }
+  set through ""
+  foreach term [[port_buffer "scan_in\[$chain\]" in] getITerms] {
+    if {[[[$term getInst] getMaster] isBlock]
+        && [regexp {^scan_in\[(\d+)\]$} [[$term getMTerm] getName] -> bit]} {
+      set through [$term getInst]
+    }
+  }
+  if {$through eq ""} {
+    error "scan_in\[$chain\] reaches no block's scan input through its buffer"
+  }
+  set output [$through findITerm "scan_out\[$bit\]"]
+  if {[$output getNet] ne [port_buffer "scan_out\[$chain\]" out]} {
+    error "scan_out\[$chain\] is not reached from [$through getName]/scan_out\[$bit\] through its buffer"
+  }
+  puts "chain $chain: scan_in\[$chain\] to scan_out\[$chain\] through [$through getName] chain $bit"
+}
 
-# Bands of a few rows, walked west to east and back in turn
+# The own chains take the scan flops of the clocks in SCAN_CLOCKS, one clock
+# a chain in port order
+if {[llength $::env(SCAN_CLOCKS)] != [llength $own_chains]} {
+  error "SCAN_CLOCKS names [llength $::env(SCAN_CLOCKS)] clocks for the own chains $own_chains"
+}
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+proc scan_flops {clock} {
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst findITerm SCD] ne "NULL"} {
+      lappend flops [list {*}[center $inst] $inst]
+    }
+  }
+  return [lsort -real -index 0 $flops]
+}
+
+# Synchronizers' second stages. A second stage is the flop whose D reads a
+# first stage (sync_meta).
+set second_stage {}
+foreach inst [$block getInsts] {
+  if {![string match *sync_meta* [$inst getName]] || [$inst findITerm Q] eq "NULL"} continue
+  set next ""
+  foreach term [[[$inst findITerm Q] getNet] getITerms] {
+    if {[[$term getMTerm] getName] eq "D" && [[$term getInst] findITerm SCD] ne "NULL"} {
+      set next [$term getInst]
+    }
+  }
+  if {$next eq ""} {
+    error "[$inst getName] feeds no second stage"
+  }
+  dict set second_stage [$inst getName] $next
+}
+
+# Bands of a few rows, walked north or south, one way and back in turn
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 set band [expr {$::env(SCAN_BAND_ROWS) * $row_height}]
-proc serpentine {flops band upward} {
+proc serpentine {flops upward westward} {
   set bands {}
   foreach flop $flops {
-    dict lappend bands [expr {int([lindex $flop 1] / $band)}] $flop
+    dict lappend bands [expr {int([lindex $flop 1] / $::band)}] $flop
   }
   set keys [lsort -integer [dict keys $bands]]
   if {!$upward} {
     set keys [lreverse $keys]
   }
   set order {}
-  set turn 0
+  set turn $westward
   foreach key $keys {
     set row [lsort -real -index 0 [dict get $bands $key]]
     if {$turn} {
@@ -52,22 +116,55 @@ proc serpentine {flops band upward} {
   return $order
 }
 
-# Each chain takes an equal slice of the tile from west to east. It runs
-# north up the west half of its slice and back south down the east half, so
-# that it starts and ends near the south edge, where the scan pins are.
+# The level's walk through the flops of one chain (chain_order)
+source $::env(FLOW_DIR)/$::env(LEVEL)/scan_order.tcl
+
+# Each second stage follows its first stage, so that a synchronizer pair sits
+# whole inside a chain and no chain ends on a first stage
+proc pair_synchronizers {order} {
+  set seconds {}
+  dict for {first second} $::second_stage {
+    lappend seconds [$second getName]
+  }
+  set placed {}
+  foreach flop $order {
+    set name [[lindex $flop 2] getName]
+    if {$name in $seconds} continue
+    lappend placed $flop
+    if {[dict exists $::second_stage $name]} {
+      set second [dict get $::second_stage $name]
+      lappend placed [list {*}[center $second] $second]
+    }
+  }
+  if {[llength $placed] != [llength $order]} {
+    error "a synchronizer's stages are in different chains"
+  }
+  if {[string match *sync_meta* [[lindex $placed end 2] getName]]} {
+    error "a chain ends on a synchronizer's first stage"
+  }
+  return $placed
+}
+
+# Chains that share a clock take equal slices of its flops from west to east
 set report [open $::env(BUILD)/4_2_stitch.chains w]
-set count [llength $flops]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {$chain * $count / $chains}]
-  set last [expr {($chain + 1) * $count / $chains - 1}]
-  set slice [lrange $flops $first $last]
-  set middle [expr {[llength $slice] / 2}]
-  set order [concat [serpentine [lrange $slice 0 [expr {$middle - 1}]] $band 1] \
-    [serpentine [lrange $slice $middle end] $band 0]]
+set clock_flops {}
+foreach chain $own_chains clock $::env(SCAN_CLOCKS) {
+  if {![dict exists $clock_flops $clock]} {
+    dict set clock_flops $clock [scan_flops $clock]
+  }
+  set flops [dict get $clock_flops $clock]
+  set sharing [lsearch -all $::env(SCAN_CLOCKS) $clock]
+  set share [lsearch $sharing [lsearch $own_chains $chain]]
+  set count [llength $flops]
+  set first [expr {$share * $count / [llength $sharing]}]
+  set last [expr {($share + 1) * $count / [llength $sharing] - 1}]
+  set order [pair_synchronizers [chain_order [lrange $flops $first $last]]]
 
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0.0
   set x_previous ""
+  set position 0
+  set pairs {}
   foreach flop $order {
     lassign $flop x y inst
     set data [$inst findITerm SCD]
@@ -86,6 +183,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set x_previous $x
     set y_previous $y
+    if {[dict exists $second_stage [$inst getName]]} {
+      lappend pairs $position
+    }
+    incr position
     puts $report "$chain [$inst getName]"
   }
 
@@ -122,13 +223,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     odb::dbNet_destroy $tie_net
   }
 
-  puts [format "chain %d: scan_in\[%d\] to scan_out\[%d\], %d flops, %.0f um between flops" \
-    $chain $chain $chain [llength $order] $length]
+  set line [format "chain %d: scan_in\[%d\] to scan_out\[%d\], %d %s flops, %.0f um between flops" \
+    $chain $chain $chain [llength $order] $clock $length]
+  if {[llength $pairs]} {
+    append line ", synchronizers at [join $pairs ,]"
+  }
+  puts $line
 }
 close $report
 
-# A buffer beside each scan input, as at every other input
-for {set chain 0} {$chain < $chains} {incr chain} {
+# A buffer beside each own scan input, as at every other input
+foreach chain $own_chains {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [$net getName]] \
     -buffer_name scan_in_${chain}_port_buffer

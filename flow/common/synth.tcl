@@ -6,8 +6,25 @@ set build $::env(BUILD)
 set liberty $::env(SLOW_LIB)
 set dont_use $::env(DONT_USE_CELLS)
 
+# Hardened blocks and SRAMs are black boxes from their Liberty views
+if {[info exists ::env(MACRO_SLOW_LIBS)]} {
+  foreach lib $::env(MACRO_SLOW_LIBS) {
+    read_liberty -lib $lib
+  }
+}
 read_liberty -lib $liberty
-read_slang {*}$::env(RTL_FILES) --top $top
+
+# A hardened block's RTL stays in the design's file list. Left in, slang
+# would elaborate it in place of the Liberty view.
+set files {}
+foreach file $::env(RTL_FILES) {
+  if {![info exists ::env(HARDENED_RTL)] || $file ni $::env(HARDENED_RTL)} {
+    lappend files $file
+  }
+}
+
+# The units' concurrent assertions are for simulation only
+read_slang --ignore-assertions {*}$files --top $top
 hierarchy -check -top $top
 
 # Generic synthesis

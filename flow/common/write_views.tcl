@@ -1,14 +1,31 @@
-# Views of a placed level for the level above it
+# Views of a level for the level above it
 set_thread_count $::env(THREADS)
 set views $::env(VIEW_DIR)
 set top $::env(VIEW_TOP)
 file mkdir $views
 
 # One corner in the session. With several loaded, every Liberty view gets the
-# slow corner's clock-to-output.
+# slow corner's clock-to-output. A level with macros names their Liberty of
+# the same corner in VIEW_MACRO_LIBS.
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
 if {$corner ne ""} {
-  read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$corner.lib
+  set libs [list $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$corner.lib]
+  if {[info exists ::env(VIEW_MACRO_LIBS)]} {
+    lappend libs {*}$::env(VIEW_MACRO_LIBS)
+  }
+  foreach lib $libs {
+    puts "liberty $lib"
+    read_liberty $lib
+  }
+
+  # The SRAMs' fast corner is at -55 C, so libraries are matched on the
+  # process name alone
+  set process [lindex [split $corner _] 0]
+  foreach lib [get_libs *] {
+    if {![string match "*_${process}_*" [get_name $lib]]} {
+      error "library [get_name $lib] is not of corner $corner"
+    }
+  }
 }
 read_db $::env(VIEW_DB)
 
@@ -36,13 +53,20 @@ if {$propagated} {
 }
 read_sdc $sdc
 
-# A routed level brings its extracted parasitics
-source $::env(SET_RC)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# A routed level brings the extracted parasitics of this corner. The RC
+# script is sourced in a proc, because its loop variables would overwrite
+# this script's corner.
 if {[info exists ::env(VIEW_SPEF)]} {
   source $::env(FLOW_DIR)/common/rc_corners.tcl
-  read_spef [corner_spef $::env(VIEW_SPEF) $corner]
+  set spef [corner_spef $::env(VIEW_SPEF) $corner]
+  puts "parasitics $spef"
+  read_spef $spef
 } else {
+  proc set_rc {} {
+    source $::env(SET_RC)
+  }
+  set_rc
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   estimate_parasitics -placement
 }
 

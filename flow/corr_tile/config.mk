@@ -26,6 +26,9 @@ export PLACE_DENSITY = 0.60
 # Scan chains
 export SCAN_BAND_ROWS = 6
 
+# Clock of each chain. Both take the clk flops, in two slices.
+export SCAN_CLOCKS = clk clk
+
 # Clock tree. The kit's fanout limit of 8 sets the cluster size.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
@@ -33,7 +36,12 @@ export CTS_BUF_DISTANCE = 200
 export CTS_BALANCE_CELL = sg13g2_buf_2
 export CTS_BALANCE_STEP = 0.085
 export SETUP_MARGIN = 0.1
-export HOLD_MARGIN = 0.1
+# Hold at sign-off read 0.06 ns under the tree stage's estimate at the fast
+# corner (a scan link, 0.037 ns left of a 0.1 ns margin)
+export HOLD_MARGIN = 0.15
+
+# Final stage straight after routing
+export FINAL_SOURCE = 5_route
 
 # Routing. Global routing leaves Metal1 to the detailed router.
 export GRT_BOTTOM_LAYER = Metal2

@@ -57,8 +57,16 @@ export PDN_STRAP_OFFSET = 20.0
 # Placement
 export PLACE_DENSITY = 0.60
 
+# Root clock gates, placed by hand where the tree starts
+export ROOT_CLOCK_GATES = u_top_gate.u_icg u_ingress_gate.u_icg \
+  u_tile_gate0.u_icg u_tile_gate1.u_icg u_tile_gate2.u_icg u_tile_gate3.u_icg
+
 # Scan chains
 export SCAN_BAND_ROWS = 6
+
+# Clock of each of the top's own chains (8 and 9). Chains 0 to 7 run through
+# the tiles.
+export SCAN_CLOCKS = clk hclk
 
 # Clock tree. The kit's fanout limit of 8 sets the cluster size.
 export CTS_CLUSTER_SIZE = 8
@@ -70,6 +78,12 @@ export CTS_BUF_DISTANCE = 200
 export CTS_BALANCE_CELL = sg13g2_buf_2
 export CTS_BALANCE_STEP = 0.085
 export TILE_PIN_MAX = 2.5
+
+# Gated trunks: a buffer beside each clock gate whose net runs further than
+# TRUNK_LENGTH, and a repeater every TRUNK_BUFFER_DISTANCE on the way
+export TRUNK_BUFFER = sg13g2_buf_16
+export TRUNK_LENGTH = 200
+export TRUNK_BUFFER_DISTANCE = 500
 
 # Clock wires in the estimates, per um (the kit's and Metal5's halfway)
 export CLOCK_WIRE_RES = 1.585E-03
@@ -86,7 +100,7 @@ export ROUTE_SETUP_MARGIN = 0.3
 # slow corner, whose extraction takes 1.12 times the nominal capacitance
 export ROUTE_SLEW_MARGIN = 50
 export ROUTE_CAP_MARGIN = 30
-LEVEL_CTS_VARS = TILE_PIN_MAX CLOCK_WIRE_RES CLOCK_WIRE_CAP
+LEVEL_CTS_VARS = TILE_PIN_MAX CLOCK_WIRE_RES CLOCK_WIRE_CAP TRUNK_BUFFER TRUNK_LENGTH TRUNK_BUFFER_DISTANCE
 LEVEL_GRT_VARS = ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN
 
 # Routing. Global routing leaves Metal1 to the detailed router. The tile's
@@ -101,12 +115,12 @@ export GRT_ADJUST_ABOVE = 0.1
 export ANTENNA_MARGIN = 30
 export DROUTE_END_ITER = 64
 
-# ECO on the routed top, whose extraction is nominal. Sign-off's slow corner
-# takes about 1.12 times its capacitance, and its clock sinks are judged at
-# the typical corner, where they read 0.8 to 0.9 times the slow slew. Hold
-# after the ECO's route read 0.025 ns better in the flow than at sign-off,
-# with a margin of 0.05.
-export FINAL_SOURCE = 5_5_eco
+# ECO on the routed top, timed on the corner extractions. Sign-off judges
+# the clock sinks at the typical corner, where they read 0.8 to 0.9 times
+# the slow slew.
+# Up to five rounds. A round whose input is clean passes it on unchanged.
+export FINAL_SOURCE = 5_7_eco
+export ECO_CLEAN_MARGIN = 0.05
 export CLOCK_SINK_SLEW = 0.13
 # A buffer on the SRAM read-side flops, the latest on clk at 0.165 ns and
 # under the limit at typical, took the skew across the hierarchy from 0.556
@@ -118,7 +132,7 @@ export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 20
 export ECO_HOLD_MARGIN = 0.1
 export ECO_SETUP_MARGIN = 0.1
-ECO_VARS = CLOCK_SINK_SLEW CLOCK_SINK_SLEW_CLK ECO_CLOCK_BUFFER ECO_DRIVER_BUFFER ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN \
+ECO_VARS = ECO_CLEAN_MARGIN CLOCK_SINK_SLEW CLOCK_SINK_SLEW_CLK ECO_CLOCK_BUFFER ECO_DRIVER_BUFFER ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN \
   DROUTE_END_ITER DONT_USE_CELLS
 
 # Fill, without decap cells

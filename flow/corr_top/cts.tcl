@@ -1,5 +1,5 @@
 # Clock tree and timing repair of the top
-source $::env(FLOW_DIR)/corr_top/platform.tcl
+source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/common/slack.tcl
 source $::env(FLOW_DIR)/corr_top/macro_sides.tcl
 read_db $::env(BUILD)/4_2_stitch.odb
@@ -74,8 +74,68 @@ foreach net [$block getNets] {
   }
   puts "clock net [$net getName]: [llength $loads] loads split into $groups groups"
 }
+
 global_connect
 
+estimate_parasitics -placement
+move_off_macros
+detailed_placement
+
+# Gated trunks, once the tree's cells are legal. A clock gate
+# (sg13g2_slgcp_1) reaches the clock-path slew limit at slow with about 65 fF,
+# some 300 um of wire, and the builder puts the root of a gated tree at its
+# sinks, up to 1.3 mm from the gate. Each gate
+# whose output runs further than TRUNK_LENGTH gets a TRUNK_BUFFER beside it,
+# and each far load a repeater every TRUNK_BUFFER_DISTANCE on its way there.
+set trunk_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
+set trunk_buffers 0
+proc trunk_buffer {net x y} {
+  global block trunk_master trunk_buffers
+  incr trunk_buffers
+  set buffer [odb::dbInst_create $block $trunk_master trunk_buffer_$trunk_buffers]
+  set output [odb::dbNet_create $block trunk_net_$trunk_buffers]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(TRUNK_LENGTH) * $dbu}]
+set spacing [expr {$::env(TRUNK_BUFFER_DISTANCE) * $dbu}]
+foreach gate [$block getInsts] {
+  if {![string match *gcp* [[$gate getMaster] getName]]} continue
+  set net [[$gate findITerm GCLK] getNet]
+  lassign [[$gate findITerm GCLK] getAvgXY] found x0 y0
+  set loads {}
+  set far 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [$term getAvgXY] found x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    lappend loads [list $term $x $y $distance]
+    set far [expr {max($far, $distance)}]
+  }
+  if {$far <= $reach} continue
+  foreach load $loads {
+    [lindex $load 0] disconnect
+  }
+  set trunk [trunk_buffer $net $x0 $y0]
+  foreach load $loads {
+    lassign $load term x y distance
+    set feed $trunk
+    set repeaters [expr {int($distance / $spacing)}]
+    for {set i 1} {$i <= $repeaters} {incr i} {
+      set share [expr {double($i) / ($repeaters + 1)}]
+      set feed [trunk_buffer $feed [expr {$x0 + ($x - $x0) * $share}] [expr {$y0 + ($y - $y0) * $share}]]
+    }
+    $term connect $feed
+  }
+  puts [format "trunk of %s: %.0f um to its farthest load, %d loads" [$gate getName] [expr {$far / $dbu}] [llength $loads]]
+}
+puts "trunk buffers: $trunk_buffers"
+global_connect
 estimate_parasitics -placement
 move_off_macros
 detailed_placement

@@ -1,5 +1,5 @@
 # Detailed routing of the top
-source $::env(FLOW_DIR)/corr_top/platform.tcl
+source $::env(FLOW_DIR)/common/platform.tcl
 read_db $::env(BUILD)/5_2_global_route.odb
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -2,7 +2,7 @@
 # A round's estimate of a new net misses its detour round the SRAM stacks
 # (a sample bus net split by an sg13g2_buf_1 carried 381 fF at sign-off on
 # its far half), so a second round repairs on the first one's extraction.
-source $::env(FLOW_DIR)/corr_top/platform.tcl
+source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/common/slack.tcl
 source $::env(FLOW_DIR)/common/rc_corners.tcl
 source $::env(FLOW_DIR)/corr_top/macro_sides.tcl
@@ -73,6 +73,27 @@ proc report_sinks {title sinks} {
     }
   }
   puts "$title: $count clock sinks over their limit at slow"
+}
+
+# A round whose input is clean leaves the database as it is: no clock sink
+# or pin over its limit, and setup and hold with ECO_CLEAN_MARGIN. Each round
+# that edits reroutes its changes, whose slack only the next round's
+# extraction shows (0.175 ns before a round's last repairs, 0.045 ns after).
+set slow_scene [sta::find_scene slow]
+set fast_scene [sta::find_scene fast]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_scene $slow_scene max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_scene $fast_scene min]]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set initial_sinks [dict size [slow_sinks]]
+puts [format "input: %d clock nets with sinks over the limit, %d electrical violations, setup %.3f ns, hold %.3f ns" \
+  $initial_sinks $electrical $setup_slack $hold_slack]
+if {!$initial_sinks && !$electrical && $setup_slack >= $::env(ECO_CLEAN_MARGIN) && $hold_slack >= $::env(ECO_CLEAN_MARGIN)} {
+  puts "input is clean: database kept"
+  write_db $::env(BUILD)/$::env(ECO_OUTPUT).odb
+  foreach suffix {spef slow.spef fast.spef} {
+    file copy -force $::env(BUILD)/$::env(ECO_INPUT).$suffix $::env(BUILD)/$::env(ECO_OUTPUT).$suffix
+  }
+  exit
 }
 
 # Connections before the edits, to find the nets whose wires must go
@@ -212,13 +233,17 @@ dict for {net_name list} $sinks {
 }
 puts "clock buffers: $clock_buffers"
 
-# Electrical limits, with margin for sign-off's slow extraction, which
-# takes about 1.12 times the nominal capacitance
+# Electrical limits, with margin. Repair estimates a new net along its own
+# straight wire and misses the detour round the SRAM stacks, so an
+# sg13g2_buf_1 that it placed (0.3 pF limit) read 0.35 pF on the next
+# extraction. Its buffers here drive 1.2 pF at least.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 
-# Drivers that repair leaves over their limit. Repair buffers along its own
-# estimate of a wire, which can miss what the extraction sees: a hold delay
-# cell driving 815 um kept 295 fF. Such a driver gets a buffer beside it.
+# Drivers that repair leaves over their limit on the extraction, such as a
+# hold delay cell (0.31 pF against 0.3) that it did not touch in three
+# rounds, get a buffer beside them
 proc load_limits {} {
   set limits {}
   foreach lib [concat [list $::env(SLOW_LIB)] $::env(MACRO_SLOW_LIBS)] {
@@ -264,7 +289,7 @@ foreach net [$block getNets] {
   set sta_net [get_nets -quiet [string map {\\ {}} [$net getName]]]
   if {$sta_net eq ""} continue
   set load [sta::capacitance_sta_ui [sta::Net_capacitance $sta_net $scene max]]
-  if {$load <= $limit * (1 - $::env(ECO_CAP_MARGIN) / 100.0)} continue
+  if {$load <= $limit} continue
   lassign [$driver getAvgXY] found x y
   set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(ECO_DRIVER_BUFFER) -net $sta_net \
     -buffer_name driver_eco_ -net_name driver_eco_net_]]

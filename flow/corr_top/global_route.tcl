@@ -1,5 +1,5 @@
 # Antenna diodes at the tiles, global routing and antenna repair of the top
-source $::env(FLOW_DIR)/corr_top/platform.tcl
+source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/common/slack.tcl
 source $::env(FLOW_DIR)/corr_top/macro_sides.tcl
 read_db $::env(BUILD)/5_1_cts.odb
@@ -82,6 +82,24 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(BUILD)/5_2_global_route.repair.congestion.rpt
 estimate_parasitics -global_routing
 slack_summary "after repair"
+
+# Repair estimates a new net along its own straight wire, which misses the
+# detours round the SRAM stacks, so the limits are read again on the new
+# nets' global routes and repaired until none is left
+for {set round 1} {$round <= 3} {incr round} {
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  puts "electrical round $round: $slews slew and $loads capacitance violations on the global routes"
+  if {$slews + $loads == 0} break
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+  move_off_macros
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+slack_summary "after electrical rounds"
 
 # Diodes where a gate sees too much metal, with margin, since the detailed
 # router's wires differ from the global ones

@@ -16,6 +16,36 @@ if kind == "ungate":
     open(target, "w").write(text)
     print(f"removed clock gate {gate.group(1)}")
 
+elif kind == "weak-clock-buffer":
+    # The buffer on the clock tree net with the most capacitance becomes the
+    # kit's weakest. Its pins keep their names, so the SPEF still fits.
+    netlist, spef, target = sys.argv[2:5]
+    names = {}
+    totals = {}
+    drivers = {}
+    net = None
+    for line in open(spef):
+        fields = line.split()
+        if len(fields) == 2 and re.fullmatch(r"\*\d+", fields[0]):
+            names[fields[0]] = re.sub(r"\\(.)", r"\1", fields[1])
+        elif len(fields) == 3 and fields[0] == "*D_NET":
+            net = fields[1]
+            totals[net] = float(fields[2])
+        elif len(fields) >= 3 and fields[0] == "*I" and fields[2] == "O":
+            instance = fields[1].rsplit(":", 1)[0]
+            drivers[net] = names.get(instance, instance)
+    text = open(netlist).read()
+    clock_nets = sorted((net for net in drivers if names.get(net, net).startswith("clknet_")), key=totals.get, reverse=True)
+    for net in clock_nets:
+        pattern = r"^(\s*)(sg13g2_buf_(?!1\s)\d+)(\s+\\?" + re.escape(drivers[net]) + r"\s*\()"
+        buffer = re.search(pattern, text, re.M)
+        if buffer:
+            break
+    text = text[:buffer.start(2)] + "sg13g2_buf_1" + text[buffer.end(2):]
+    open(target, "w").write(text)
+    print(f"{drivers[net]}/X {buffer.group(2)} replaced by sg13g2_buf_1, driving {names.get(net, net)} "
+          f"({totals[net]:g} in the SPEF's capacitance unit)")
+
 elif kind == "current":
     # The segment with the most current carries a thousand times as much
     source, target = sys.argv[2:4]

@@ -9,9 +9,12 @@ set loaded [catch {
     read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$corner.lib
     read_verilog $::env(FLAT_TILE_NETLIST)
     link_design corr_tile
-    read_spef $::env(FLAT_TILE_SPEF)
+    source flow/common/rc_corners.tcl
+    set spef [corner_spef $::env(FLAT_TILE_SPEF) $corner]
+    read_spef $spef
     set ::clock_tree_built 1
     read_sdc constraints/corr_tile.func.sdc
+    set session "func $corner, [file tail $spef]"
   } else {
     set ::env(FLAT_CORNER) $corner
     set ::env(FLAT_MODE) func
@@ -48,13 +51,27 @@ proc arrival {pin} {
   return [sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]]
 }
 
-# Sinks: every register clock pin on clk, and the SRAMs' clock pins
+# Sinks: every register clock pin that clk reaches. Across the hierarchy
+# these are the top's flops, the SRAMs' clock pins and the flops of each
+# tile instance, so that no part of the block can show a larger skew.
 sta::worst_slack_cmd max
-set sinks [all_registers -clock clk -clock_pins]
-if {$level ne "corr_tile"} {
-  set sinks [concat $sinks [get_pins -hierarchical *u_macro/A_CLK]]
+set sinks {}
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  set names [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {![llength $names]} {
+    incr unclocked
+  } elseif {"clk" in $names} {
+    lappend sinks $pin
+  }
 }
+if {$unclocked} {
+  puts "FAIL clock_tree: $unclocked register clock pins have no clock"
+  exit 1
+}
+
 set times {}
+set groups {}
 set missing 0
 foreach pin $sinks {
   set time [arrival $pin]
@@ -62,7 +79,15 @@ foreach pin $sinks {
     incr missing
     continue
   }
-  dict set times [get_full_name $pin] $time
+  set name [get_full_name $pin]
+  dict set times $name $time
+  if {[regexp {^(u_tile\d+)/} $name -> tile]} {
+    dict incr groups $tile
+  } elseif {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} {
+    dict incr groups sram
+  } else {
+    dict incr groups top
+  }
 }
 if {![dict size $times] || $missing} {
   puts "FAIL clock_tree: $missing of [llength $sinks] clk sinks have no clock arrival"
@@ -71,20 +96,33 @@ if {![dict size $times] || $missing} {
 set values [dict values $times]
 set low [tcl::mathfunc::min {*}$values]
 set high [tcl::mathfunc::max {*}$values]
+set early [lindex [dict keys [dict filter $times value $low]] 0]
 set late [lindex [dict keys [dict filter $times value $high]] 0]
+set span [format "from %s at %.3f to %s at %.3f" $early $low $late $high]
+
 set problems {}
 
 if {$level eq "corr_tile"} {
-  set figure [format "tile insertion %.3f ns (limit %.1f) at %s, skew %.3f ns, %d sinks" \
-    $high [dict get $limits tile] $late [expr {$high - $low}] [dict size $times]]
+  set figure [format "tile insertion %.3f ns (limit %.1f), skew %.3f ns %s, %d sinks, %s" \
+    $high [dict get $limits tile] [expr {$high - $low}] $span [dict size $times] $session]
   if {$high > [dict get $limits tile]} {
     lappend problems "tile insertion"
   }
 } else {
+  # Each tile instance must add its own flops, and as many as the others
+  set found [lsort [lsearch -all -inline -glob [dict keys $groups] u_tile*]]
+  set counts [lsort -unique [lmap tile $found {dict get $groups $tile}]]
+  if {$found ne [lsort $tiles] || [llength $counts] != 1 || ![dict exists $groups sram] || ![dict exists $groups top]} {
+    puts "FAIL clock_tree: clk sinks by part are $groups, not the top's flops, the SRAMs and equal tile instances"
+    exit 1
+  }
+  set parts [format "%d top flops, %d SRAM clock pins, %d x %d tile flops" \
+    [dict get $groups top] [dict get $groups sram] [llength $tiles] $counts]
+
   # The tile's part counts from the first cells on its clock pin's net
   set tile_worst 0.0
   set top_worst 0.0
-  foreach tile {u_tile0 u_tile1 u_tile2 u_tile3} {
+  foreach tile $tiles {
     set entry ""
     foreach pin [get_pins -of_objects [get_nets $tile/clk]] {
       if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
@@ -102,10 +140,10 @@ if {$level eq "corr_tile"} {
     set tile_worst [expr {max($tile_worst, [tcl::mathfunc::max {*}$inside] - $entry)}]
     set top_worst [expr {max($top_worst, $entry)}]
   }
-  set figure [format "insertion %.3f ns (limit %.1f) at %s, skew %.3f ns (limit %.1f),\
-tile part %.3f ns (limit %.1f), top to the tile pins %.3f ns (limit %.1f), %d sinks" \
-    $high [dict get $limits insertion] $late [expr {$high - $low}] [dict get $limits skew] \
-    $tile_worst [dict get $limits tile] $top_worst [dict get $limits top] [dict size $times]]
+  set figure [format "insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f) %s,\
+tile part %.3f ns (limit %.1f), top to the tile pins %.3f ns (limit %.1f), %d clk sinks (%s)" \
+    $high [dict get $limits insertion] [expr {$high - $low}] [dict get $limits skew] $span \
+    $tile_worst [dict get $limits tile] $top_worst [dict get $limits top] [dict size $times] $parts]
   foreach {name value} [list insertion $high skew [expr {$high - $low}] tile $tile_worst top $top_worst] {
     if {$value > [dict get $limits $name]} {
       lappend problems $name

@@ -1,7 +1,6 @@
 # The whole block in one sta session: the top's and the tile's netlists, the
 # SRAMs by their Liberty, one corner, one mode, and each level's parasitics
-# (the tile's once for each of its four instances). A SPEF path may hold %,
-# which stands for the corner's name.
+# of that corner (the tile's once for each of its four instances)
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set platform $::env(PLATFORM_DIR)
@@ -25,17 +24,25 @@ foreach tile $tiles {
   }
 }
 
-# Without parasitics the run only proves the script, with ideal clocks
+# Each SPEF path names the nominal extraction, and the corner's own file
+# beside it is read. Without parasitics the run only proves the script, with
+# ideal clocks.
+source flow/common/rc_corners.tcl
 set parasitics {}
+set spef_files {}
 if {$::env(FLAT_TOP_SPEF) ne ""} {
-  read_spef [string map [list % $corner] $::env(FLAT_TOP_SPEF)]
+  set spef [corner_spef $::env(FLAT_TOP_SPEF) $corner]
+  read_spef $spef
   lappend parasitics top
+  lappend spef_files [file tail $spef]
 }
 if {$::env(FLAT_TILE_SPEF) ne ""} {
+  set spef [corner_spef $::env(FLAT_TILE_SPEF) $corner]
   foreach tile $tiles {
-    read_spef -path $tile [string map [list % $corner] $::env(FLAT_TILE_SPEF)]
+    read_spef -path $tile $spef
   }
   lappend parasitics tile
+  lappend spef_files [file tail $spef]
 }
 if {[llength $parasitics] == 2} {
   set ::clock_tree_built 1
@@ -49,4 +56,7 @@ if {[llength $parasitics] == 2} {
 set session "$mode $corner, [dict get {0 {no parasitics} 1 {parasitics of the} 2 {parasitics of both levels}} [llength $parasitics]]"
 if {[llength $parasitics] == 1} {
   append session " $parasitics only"
+}
+if {[llength $parasitics]} {
+  append session " ([join [lsort -unique $spef_files] {, }])"
 }

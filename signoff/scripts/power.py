@@ -1,21 +1,24 @@
 #!/usr/bin/env python3
-# Idle and two-receiver power against full load, from RTL activity of the
-# bench runs annotated by name on the block's netlists
+# Idle and two-receiver power against full load, from simulation of the final
+# netlists under the testbench
 import argparse
 import os
 import re
 import subprocess
 import sys
 
-import netlist
-
 RUNS = ("idle", "partial", "workload")
 LIMITS = {"idle": 0.15, "partial": 0.60}
+LEVELS = ("u_tile0", "u_tile1", "u_tile2", "u_tile3", "top", "all")
+GROUPS = ("clock_tree", "registers", "combinational", "leakage", "standard_cells", "srams")
+# Less annotation than this at any level points at a broken activity file
+LEAST_SHARE = 0.95
+BENCH_ARGS = ["+verilator+seed+1", "+verilator+rand+reset+2", "+period_ns=7.52"]
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--out", required=True)
-parser.add_argument("--bench", help="the bench binary built with power_window.sv and SAIF tracing")
-parser.add_argument("--liberty", help="Liberty for the buffers and inverters that carry activity on")
+parser.add_argument("--bench", help="the netlist bench built with power_window.sv and SAIF tracing")
+parser.add_argument("--run", choices=RUNS, help="simulate this run and write its report")
 parser.add_argument("--reports", nargs=3, metavar=("IDLE", "PARTIAL", "WORKLOAD"),
                     help="judge these reports of power.tcl and run nothing")
 args = parser.parse_args()
@@ -38,102 +41,88 @@ def run(command, log, **options):
     return result.stdout
 
 
-# SAIF as nested lists of tokens
-def parse_saif(text):
-    tokens = re.findall(r"\(|\)|[^\s()]+", re.sub(r"//.*", "", text))
-    stack = [[]]
-    for token in tokens:
-        if token == "(":
-            stack.append([])
-        elif token == ")":
-            done = stack.pop()
-            stack[-1].append(done)
-        else:
-            stack[-1].append(token)
-    return stack[0][0]
+# The reader takes a name only in this form. A '/' cannot be escaped in it.
+READABLE = re.compile(r"[A-Za-z_][A-Za-z0-9_$\[\]\\.]*$")
+RECORD = re.compile(r"\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\) \(TB (\d+)\) \(TC (\d+)\)\)$")
+HEADER = re.compile(r'\((SAIFVERSION|DIRECTION|PROGRAM_NAME) "[^"]*"\)$|\(DIVIDER / \)$')
+UNITS_NS = {"fs": 1e-6, "ps": 1e-3, "ns": 1.0, "us": 1e3}
 
 
-def child(node, name):
-    for item in node:
-        if isinstance(item, list) and item[:2] == ["INSTANCE", name]:
-            return item
-    fail(f"the SAIF has no instance {name}")
-
-
-# Nets below an instance, flattened to the netlist's dotted names. The tiles
-# stay instances of their own, as in the netlist.
-def flatten(node, prefix, nets, tiles):
-    for item in node[2:]:
-        if not isinstance(item, list):
-            continue
-        if item[0] == "NET":
-            for record in item[1:]:
-                name = prefix + record[0].replace("\\", "")
-                nets[name] = {field[0]: int(field[1]) for field in record[1:]}
-        elif item[0] == "INSTANCE":
-            if tiles is not None and re.fullmatch(r"u_tile[0-3]", item[1]):
-                tiles[item[1]] = {}
-                flatten(item, "", tiles[item[1]], None)
-            else:
-                flatten(item, f"{prefix}{item[1]}.", nets, tiles)
-
-
-# Nets that the netlist adds behind a buffer, an inverter or an assign (the
-# clock tree, repair buffers) take the activity of the named net before them
-def carry(nets, instances, alias, passing):
-    source = dict(alias)
-    for cell, _, pins in instances:
-        if cell in passing:
-            input_pin, output_pin, inverting = passing[cell]
-            source[pins.get(output_pin, "")] = ("!" if inverting else "") + pins.get(input_pin, "")
-    names = {net for _, _, pins in instances for net in pins.values()}
-    for name in names - nets.keys():
-        net, invert = name, False
-        for _ in range(200):
-            if net not in source:
-                break
-            net = source[net]
-            if net.startswith("!"):
-                net, invert = net[1:], not invert
-            if net in nets:
-                record = dict(nets[net])
-                if invert:
-                    record["T0"], record["T1"] = record["T1"], record["T0"]
-                nets[name] = record
-                break
-
-
-# The reader annotates pins of the instances that the SAIF names, so each
-# cell of the netlist gets its pins with the activity of their nets
-def write_saif(path, duration, levels):
-    def escape(name):
-        return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
-
-    def cells(nets, instances, indent):
-        lines = []
-        for _, name, pins in instances:
-            known = [(pin, nets[net]) for pin, net in pins.items() if net in nets]
-            if not known:
-                continue
-            lines.append(f"{indent}(INSTANCE {escape(name)}")
-            lines.append(f"{indent} (NET")
-            for pin, record in known:
-                fields = " ".join(f"({key} {value})" for key, value in record.items())
-                lines.append(f"{indent}  ({pin} {fields})")
-            lines.append(f"{indent} )")
-            lines.append(f"{indent})")
-        return lines
-
-    lines = ["(SAIFILE", '(SAIFVERSION "2.0")', '(DIRECTION "backward")', "(DIVIDER / )", "(TIMESCALE 1ps)",
-             f"(DURATION {duration})", "(INSTANCE corr_tb", " (INSTANCE dut"]
-    for name, (nets, instances) in levels.items():
-        if name == "top":
-            lines += cells(nets, instances, "  ")
-        else:
-            lines += [f"  (INSTANCE {name}"] + cells(nets, instances, "   ") + ["  )"]
-    lines += [" )", ")", ")"]
-    with open(path, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
+def cut_saif(raw_path, saif_path, start_ns, end_ns):
+    """Verilator's SAIF from the dump to the window's end, with the time
+    before the dump counted as T0 and the whole run as the duration, cut back
+    to the window. Only corr_tb is kept, because the reader takes one top
+    scope. Returns the counts and the clock toggles seen."""
+    counts = {"records": 0, "unreadable": 0, "held_high": 0}
+    clocks = {}
+    window = None
+    scopes, depth, skip = [], 0, None
+    with open(raw_path) as source, open(saif_path, "w") as target:
+        for number, line in enumerate(source, 1):
+            text = line.strip()
+            bare = re.sub(r"\\.", "", text)
+            opens, closes = bare.count("("), bare.count(")")
+            if skip is None and text and not text.startswith("//"):
+                record = RECORD.match(text)
+                if text.startswith("(TIMESCALE"):
+                    scale = re.fullmatch(r"\(TIMESCALE (1|10|100) ?(fs|ps|ns|us)\)", text)
+                    if not scale:
+                        fail(f"{raw_path}:{number}: timescale not understood")
+                    unit_ns = int(scale.group(1)) * UNITS_NS[scale.group(2)]
+                    window = round((end_ns - start_ns) / unit_ns)
+                elif text.startswith("(DURATION"):
+                    duration = re.fullmatch(r"\(DURATION (\d+)\)", text)
+                    if window is None or not duration:
+                        fail(f"{raw_path}:{number}: no timescale before the duration")
+                    if abs(int(duration.group(1)) * unit_ns - end_ns) > 1.0:
+                        fail(f"the dump ends at {int(duration.group(1)) * unit_ns:.0f} ns, not at {end_ns:.0f} ns")
+                    line = f"(DURATION {window})\n"
+                elif text.startswith("(INSTANCE"):
+                    name = text.split()[1]
+                    if not scopes[1:] and name != "corr_tb":
+                        skip = depth
+                    elif not READABLE.match(name):
+                        counts["unreadable"] += 1
+                        skip = depth
+                    else:
+                        scopes.append(name)
+                elif text.startswith("(SAIFILE") or text.startswith("(NET"):
+                    scopes.append(None)
+                elif text == ")":
+                    scopes.pop()
+                elif record:
+                    name = record.group(1)
+                    t1, tz, tx, toggles = (int(record.group(index)) for index in (3, 4, 5, 7))
+                    if not READABLE.match(name):
+                        counts["unreadable"] += 1
+                        line = ""
+                    else:
+                        # The dump's first sample counts as a toggle of a net
+                        # that is high then. Only a net held high all through
+                        # is set right, the others keep one toggle too many.
+                        if toggles == 1 and t1 == window:
+                            toggles = 0
+                            counts["held_high"] += 1
+                        high = t1 + tz + tx
+                        if high > window:
+                            fail(f"{raw_path}:{number}: {name} is high longer than the window")
+                        indent = line[:len(line) - len(line.lstrip())]
+                        line = (f"{indent}({name} (T0 {window - high}) (T1 {t1}) (TZ {tz}) (TX {tx}) (TB 0) "
+                                f"(TC {toggles}))\n")
+                        counts["records"] += 1
+                        scope = "/".join(filter(None, scopes[2:]))
+                        if name in ("clk", "hclk") and re.fullmatch(r"dut(/u_tile\d)?", scope):
+                            clocks[f"{scope}/{name}"] = toggles
+                elif not HEADER.match(text):
+                    fail(f"{raw_path}:{number}: line not understood: {text[:80]}")
+                if skip is None:
+                    target.write(line)
+            depth += opens - closes
+            if skip is not None and depth <= skip:
+                skip = None
+    if window is None or depth != 0:
+        fail(f"{raw_path} is cut short")
+    return counts, clocks
 
 
 def read_report(path):
@@ -141,76 +130,92 @@ def read_report(path):
         text = open(path).read()
     except OSError as error:
         fail(f"cannot read {path} ({error})")
-    cells = re.search(r"^standard_cells_mw (\S+)", text, re.M)
-    if not cells:
-        fail(f"{path} gives no standard-cell power")
-    return float(cells.group(1))
+    power = {}
+    for level in LEVELS:
+        row = re.search(rf"^power +{level} +" + r" +".join([r"(\S+)"] * len(GROUPS)) + r"$", text, re.M)
+        if not row:
+            fail(f"{path} has no power row for {level}")
+        power[level] = dict(zip(GROUPS, (float(value) for value in row.groups())))
+    shares = {}
+    for level in LEVELS:
+        row = re.search(rf"^annotation +{level} +(\d+) +(\d+) +\S+ +(\d+) +(\d+) +\S+$", text, re.M)
+        if not row:
+            fail(f"{path} has no annotation row for {level}")
+        pins, pins_done, nets, nets_done = (int(value) for value in row.groups())
+        if pins == 0 or nets == 0:
+            fail(f"{path} counts no pins or nets for {level}")
+        shares[level] = (pins_done / pins, nets_done / nets)
+    corner = re.search(r"^corner (\S+)", text, re.M)
+    if not corner:
+        fail(f"{path} names no corner")
+    return power, shares, corner.group(1)
 
 
 os.makedirs(args.out, exist_ok=True)
-notes = []
-if args.reports:
-    reports = dict(zip(RUNS, args.reports))
-else:
-    if not args.bench or not args.liberty:
-        fail("--bench and --liberty are needed to run the benches")
-    _, passing = netlist.cell_classes(open(args.liberty).read())
-    top_netlist = netlist.read(os.environ["FLAT_TOP_NETLIST"])
-    tile_netlist = netlist.read(os.environ["FLAT_TILE_NETLIST"])
-    reports = {}
-    for test in RUNS:
-        # The first run gives the window, the second dumps it and stops there
-        log = run([args.bench, f"+test={test}", "+verilator+seed+1", "+period_ns=7.52"], f"{args.out}/{test}.bench.log",
-                  timeout=600)
-        window = [re.search(rf"FIGURE power_{side}_ns (\S+)", log) for side in ("from", "to")]
-        if "BENCH PASS" not in log or not all(window):
-            fail(f"+test={test} did not pass with its power window, see {args.out}/{test}.bench.log")
-        start, end = (float(match.group(1)) for match in window)
-        raw = f"{args.out}/{test}.rtl.saif"
-        run([args.bench, f"+test={test}", "+verilator+seed+1", "+period_ns=7.52", f"+power_from_ns={start:.0f}",
-             f"+power_to_ns={end:.0f}", f"+power_dump={raw}"], f"{args.out}/{test}.dump.log", timeout=600)
 
-        # Verilator counts the time before the dump as T0 and the whole run
-        # as the duration, so both are cut back to the window
-        saif = parse_saif(open(raw).read())
-        duration = round((end - start) * 1000)
-        dut = child(child(saif, "corr_tb"), "dut")
-        top, tiles = {}, {}
-        flatten(dut, "", top, tiles)
-        for nets in [top] + list(tiles.values()):
-            for record in nets.values():
-                record["T0"] = max(0, duration - record.get("T1", 0) - record.get("TX", 0) - record.get("TZ", 0))
-        carry(top, *top_netlist, passing)
-        for nets in tiles.values():
-            carry(nets, *tile_netlist, passing)
-        levels = {"top": (top, top_netlist[0])}
-        levels.update((name, (nets, tile_netlist[0])) for name, nets in sorted(tiles.items()))
-        saif_path = f"{args.out}/{test}.saif"
-        write_saif(saif_path, duration, levels)
+if args.run:
+    if not args.bench:
+        fail("--bench is needed to simulate a run")
+    test = args.run
+    if os.path.exists(f"{args.out}/{test}.rpt"):
+        os.remove(f"{args.out}/{test}.rpt")
 
-        reports[test] = f"{args.out}/{test}.rpt"
-        environment = dict(os.environ, POWER_SAIF=saif_path, POWER_REPORT=reports[test])
-        run(["sta", "-no_splash", "-exit", os.path.join(os.path.dirname(__file__), "power.tcl")],
-            f"{args.out}/{test}.sta.log", env=environment, timeout=3600)
-        annotation = open(f"{reports[test]}.annotation").read()
-        annotated = re.search(r"^saif\s+(\d+)", annotation, re.M)
-        left = re.search(r"^unannotated\s+(\d+)", annotation, re.M)
-        if not annotated or not left:
-            fail(f"no annotation count in {reports[test]}.annotation")
-        share = int(annotated.group(1)) / (int(annotated.group(1)) + int(left.group(1)))
-        notes.append(f"{test} {share:.1%} of pins annotated")
+    # The first run gives the window, the second dumps it and stops there
+    log = run([args.bench, f"+test={test}"] + BENCH_ARGS, f"{args.out}/{test}.bench.log", timeout=900)
+    window = [re.search(rf"FIGURE power_{side}_ns (\S+)", log) for side in ("from", "to")]
+    if "BENCH PASS" not in log or not all(window):
+        fail(f"+test={test} did not pass with its power window, see {args.out}/{test}.bench.log")
+    start, end = (float(match.group(1)) for match in window)
+    raw = f"{args.out}/{test}.netlist.saif"
+    log = run([args.bench, f"+test={test}"] + BENCH_ARGS + [f"+power_from_ns={start:.0f}", f"+power_to_ns={end:.0f}",
+              f"+power_dump={raw}"], f"{args.out}/{test}.dump.log", timeout=900)
+    if "POWER WINDOW" not in log:
+        fail(f"+test={test} did not dump its window, see {args.out}/{test}.dump.log")
 
-power = {test: read_report(path) for test, path in reports.items()}
-if power["workload"] <= 0:
-    fail(f"full load gives {power['workload']} mW")
-ratios = {test: power[test] / power["workload"] for test in LIMITS}
-summary = (f"standard cells idle {power['idle']:.2f} mW ({ratios['idle']:.1%} of full load, limit 15%), "
-           f"two receivers {power['partial']:.2f} mW ({ratios['partial']:.1%}, limit 60%), "
-           f"full load {power['workload']:.2f} mW")
+    saif = f"{args.out}/{test}.saif"
+    counts, clocks = cut_saif(raw, saif, start, end)
+    os.remove(raw)
+
+    # The report takes its name only when complete, so make never finds half of one
+    report = f"{args.out}/{test}.rpt"
+    partial_report = f"{report}.part"
+    environment = dict(os.environ, POWER_SAIF=saif, POWER_REPORT=partial_report, POWER_RUN=test,
+                       POWER_WINDOW=f"{start:.0f} {end:.0f}", POWER_UNANNOTATED=f"{args.out}/{test}.unannotated")
+    run(["sta", "-no_splash", "-exit", os.path.join(os.path.dirname(os.path.abspath(__file__)), "power.tcl")],
+        f"{args.out}/{test}.sta.log", env=environment, timeout=3600)
+    power, shares, corner = read_report(partial_report)
+    with open(partial_report, "a") as handle:
+        handle.write(f"\nsaif {counts['records']} records, {counts['held_high']} held high all through, "
+                     f"{counts['unreadable']} names that read_saif cannot take left out\n")
+        handle.write("toggles " + ", ".join(f"{name} {value}" for name, value in sorted(clocks.items())) + "\n")
+    os.replace(partial_report, report)
+    print(f"power {test}: standard cells {power['all']['standard_cells']:.2f} mW, "
+          f"SRAMs {power['all']['srams']:.3f} mW at {corner}, window {start:.0f} to {end:.0f} ns, "
+          f"{shares['all'][0]:.1%} of pins and {shares['all'][1]:.1%} of nets annotated")
+    sys.exit(0)
+
+# Judge the three reports
+if not args.reports:
+    fail("give --run or --reports")
+found = {test: read_report(path) for test, path in zip(RUNS, args.reports)}
+corners = {corner for _, _, corner in found.values()}
+if len(corners) != 1:
+    fail(f"the reports are at different corners ({', '.join(sorted(corners))})")
+for test, (_, shares, _) in found.items():
+    for level, (pins, nets) in shares.items():
+        if min(pins, nets) < LEAST_SHARE:
+            fail(f"{test}: {level} has only {pins:.1%} of pins and {nets:.1%} of nets annotated")
+cells = {test: power["all"]["standard_cells"] for test, (power, _, _) in found.items()}
+srams = {test: power["all"]["srams"] for test, (power, _, _) in found.items()}
+if cells["workload"] <= 0:
+    fail(f"full load gives {cells['workload']} mW")
+ratios = {test: cells[test] / cells["workload"] for test in LIMITS}
+summary = (f"standard cells idle {cells['idle']:.2f} mW ({ratios['idle']:.1%} of full load, limit 15%), "
+           f"two receivers {cells['partial']:.2f} mW ({ratios['partial']:.1%}, limit 60%), "
+           f"full load {cells['workload']:.2f} mW at {corners.pop()}; "
+           f"SRAMs apart {srams['idle']:.3f} / {srams['partial']:.3f} / {srams['workload']:.3f} mW")
 with open(f"{args.out}/summary.txt", "w") as handle:
-    handle.write(summary + "\n" + "".join(f"{note}\n" for note in notes))
-if notes:
-    summary += "; " + ", ".join(notes)
+    handle.write(summary + "\n")
 over = [test for test, ratio in ratios.items() if ratio > LIMITS[test]]
 if over:
     print(f"FAIL power: {summary}; over: {', '.join(over)}")

@@ -1,0 +1,516 @@
+Redstart-CORR integration notes
+===============================
+
+Redstart-CORR is delivered as one hard macro, ``corr_top``. It takes the
+one-bit samples of four receivers on its west edge, sends range profiles to
+the radar DSP and talks to the fabric over AHB-Lite on its east edge, and has
+its clock, reset and test pins on the south edge. Inside, four instances of
+the hardened tile ``corr_tile`` stand in a row along the north, and the six
+SRAMs with the top's own logic form a spine along the south. What the block
+does at its pins is given in the Redstart-CORR interface document, and the
+design behind it in the Redstart-CORR specification. Here we collect what the
+chip needs to place, power, clock, reset and time the block.
+
+Outline
+-------
+
+The outline follows from the specification's floorplan targets (52%
+utilization outside the tiles, 1.5:1) and the measured areas. The top's own
+cells after scan (171,700 um2) and the six SRAMs (471,700 um2) need
+1,237,200 um2 of core at 52%, and the four tiles add 3,203,100 um2. A core of
+4,440,300 um2 at 1.5:1, with a margin of 30.24 um on every side (30 um
+rounded up to whole routing tracks both ways), gives the die below. These
+figures are those of the top's floorplan stage and the specification's Sizes
+section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - size
+     - where
+   * - ``corr_top`` outline
+     - 2,656.80 x 1,769.04 um
+     - the macro boundary, origin at the south-west corner
+   * - core
+     - 2,596.32 x 1,708.56 um
+     - 30.24 um inside the outline on every side
+   * - ``corr_tile`` outline
+     - 637.44 x 1,256.22 um
+     - four in a row, R0, against the north edge of the core
+   * - channels between tiles
+     - 15.36 um
+     - empty, no logic
+   * - band between tiles and SRAMs
+     - 121.88 um
+     - sample, window and profile buses
+   * - SRAM stacks
+     - two macros facing a 92.90 um channel
+     - result block A, code banks, result block B, west to east
+
+The block is built for R0, with the receivers to the west and the DSP and
+fabric to the east, and the pin order along each edge assumes it. Other
+orientations have not been checked.
+
+Pins
+----
+
+Every signal pin sits on the outline. The west and east pins lie beside the
+spine, from 10 um above the core's lower edge to 10 um below the tile row,
+at most 5.04 um apart. The south pins use only the stretches of the edge that
+no SRAM stack backs, at most 9.6 um apart. The north edge has no pins. Each
+bus is placed in bit order, bit 0 first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 58
+
+   * - edge
+     - layer
+     - pins
+     - ports, in order
+   * - west, north to south
+     - Metal3
+     - 69
+     - ``rx0_data``, ``rx0_valid``, ``rx1_data``, ``rx1_valid``,
+       ``frame_sync``, ``rx2_data``, ``rx2_valid``, ``rx3_data``,
+       ``rx3_valid``
+   * - east, north to south
+     - Metal3
+     - 172
+     - ``res_valid``, ``res_ready``, ``res_last``, ``res_rx``,
+       ``res_period``, ``res_frame``, ``res_data``, ``irq``, ``hreadyout``,
+       ``hresp``, ``hrdata``, ``hclk``, ``hresetn``, ``hsel``, ``hready``,
+       ``htrans``, ``hwrite``, ``hsize``, ``haddr``, ``hwdata``
+   * - south, west of result block A
+     - Metal4
+     - 8
+     - ``scan_in`` and ``scan_out`` of chains 0 to 3, in pairs
+   * - south, between result block A and the code banks
+     - Metal4
+     - 3
+     - ``rst_n``, ``test_mode``, ``scan_en``
+   * - south, between the code banks and result block B
+     - Metal4
+     - 1
+     - ``clk``
+   * - south, east of result block B
+     - Metal4
+     - 12
+     - ``scan_in`` and ``scan_out`` of chains 4 to 9, in pairs
+
+Signals inside the block route on Metal1 to Metal5 and cross the SRAMs on
+Metal5 only. TopMetal1 and TopMetal2 carry the power grid.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``. The SRAMs' array supply is
+joined to ``VDD`` inside the block. The top's grid has Metal1 rails, straps
+on TopMetal1 and TopMetal2, and a ring on both layers. Each tile's supply
+pins are its own Metal5 straps, which the top reaches from TopMetal1, so the
+tiles need nothing from the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - part
+     - geometry (the top's power grid settings)
+   * - straps
+     - TopMetal1 and TopMetal2, 6.0 um wide, every 100.8 um for each net,
+       ``VDD`` and ``VSS`` alternating at half that pitch, the first 20.0 um
+       from the core edge
+   * - ring
+     - TopMetal1 and TopMetal2, 8.0 um wide, 5.0 um between the two nets,
+       4.0 um outside the core
+   * - supply pins
+     - every TopMetal2 shape of the grid, that is the straps, which run east
+       to west across the block and end on the ring, and the ring's north and
+       south sides
+
+The outer edge of the ring lies 5.24 um inside the outline
+(30.24 - 4.0 - 8.0 - 5.0 - 8.0 um). TopMetal2 is the kit's top metal, so the
+chip cannot reach the block from above. Its grid meets the TopMetal2 pins
+from the side, at the strap ends on the west and east edges or along the
+ring on the north and south edges, with shapes that reach across those
+5.24 um. Where a chip TopMetal2 line runs beside one of the block's for over
+50 um and either is wider than 5 um, the two must stay 5 um apart (the kit's
+TM2.bR), as they do inside the block.
+
+The specification's static IR-drop limit of 3% per rail is shared out inside
+the block, 1.0% to the tile and 2.0% to the top. The chip's own drop up to the
+TopMetal2 pins comes on top of that and is the chip's to budget.
+
+Keep-outs
+---------
+
+Apart from those supply connections on TopMetal2, nothing of the chip may
+overlap the outline. The abstract view obstructs every layer that the block
+uses, Metal1 to TopMetal2, so a chip router cannot cross it. The block needs
+no halo of its own outside the outline, since its cells stay behind the ring.
+The chip should leave room in front of the west, east and south edges for the
+buffers and wires that reach the pins.
+
+Inside the block, these keep-outs are part of the layout that the chip gets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - keep-out
+     - place and reason
+   * - placement blockage
+     - the channels between the tiles, which stay empty
+   * - placement blockage, 40 um
+     - the halo west of result block A and east of result block B
+   * - placement blockage
+     - the whole gaps between the SRAM stacks (at least 80 um, two halos),
+       which are the ways into the stacks' channels
+   * - no cell rows
+     - under every macro and within 1 um of it
+   * - Metal4 routing blockage
+     - over every SRAM, except around its Metal4 supply pins, so that signals
+       cross the SRAMs on Metal5 only
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 18 14 26
+
+   * - clock
+     - pin
+     - functional
+     - scan shift
+     - uncertainty (setup, hold)
+   * - ``clk``
+     - south, east of the code banks
+     - 7.52 ns (133 MHz)
+     - 40 ns
+     - 3% of the period, 0.05 ns
+   * - ``hclk``
+     - east, among the AHB pins
+     - 20 ns (50 MHz)
+     - 40 ns
+     - 3% of the period, 0.05 ns
+
+The two clocks are asynchronous, and the chip need not relate them in any way.
+Every path between them inside the block passes a handshake or a
+synchronizer. The block's constraints bound each such path to one ``clk``
+period (7.52 ns) with ``set_max_delay`` and check no hold on it, in both
+directions and both modes. A chip constraint set that reads the block's
+constraints keeps these exceptions, and one written afresh must not time the
+crossings as synchronous paths.
+
+The block builds its own clock trees and gates them near the root, so the
+chip feeds it free-running clocks. The specification budgets 4.6 ns of
+insertion and 0.6 ns of skew from the ``clk`` pin across both levels. The
+Liberty models are written with the trees propagated and carry that insertion
+delay. The port budgets below count from the mean clock arrival at the
+block's registers, not from the clock pin. So a chip tree that balances the
+registers talking to the block against the block's insertion gives the ports
+the budgets the block was closed with.
+
+Both clocks must run while ``rst_n`` is low. Stopping either clock outside a
+reset is not specified and has not been simulated.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 20 32 20
+
+   * - reset
+     - domain
+     - assertion
+     - release
+     - minimum low
+   * - ``rst_n``
+     - ``clk``
+     - asynchronous, any source
+     - through the block's two-flop synchronizer. The domain leaves reset on
+       the second rising edge of ``clk`` after ``rst_n`` rises and takes
+       ``frame_sync`` and samples from the third.
+     - 100 ns, both clocks running
+   * - ``hresetn``
+     - ``hclk``
+     - asynchronous
+     - synchronous to ``hclk``, made by the chip's AHB reset logic. The block
+       has no synchronizer on it and takes a transfer in the first ``hclk``
+       cycle after the release.
+     - 60 ns (three ``hclk`` cycles)
+
+Either reset can be used alone, and both together in either order, each for
+its own minimum length. What each does is given in the interface document
+(Resets). In functional mode the path from the ``rst_n`` pin to its
+synchronizer is bounded to one ``clk`` period and has no hold check.
+``hresetn`` is timed as an ``hclk`` input with the AHB budget. In scan shift,
+``test_mode`` bypasses the synchronizer, and ``rst_n`` is timed as a ``clk``
+input that the tester drives.
+
+Port budgets
+------------
+
+An input delay is the share of the period used outside the block before the
+pin, and an output delay the share that the chip needs after it. Both count
+from the mean clock arrival at the block's registers. The minimum delay is 0
+for every port but ``rst_n``. The figures come from the top's functional and
+shift constraints, which also drive every input from an ``sg13g2_buf_4`` and
+load every output with 10 fF. The chip's real drivers and loads take their place
+in chip-level timing.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+   :widths: 46 10 22 22
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``rx*_data``, ``rx*_valid``
+     - ``clk``
+     - 50% (3.76 ns)
+     -
+   * - ``frame_sync``
+     - ``clk``
+     - 35% (2.63 ns)
+     -
+   * - ``res_ready``
+     - ``clk``
+     - 40% (3.01 ns)
+     -
+   * - ``res_data``, ``res_valid``, ``res_last``, ``res_rx``,
+       ``res_period``, ``res_frame``
+     - ``clk``
+     -
+     - 40% (3.01 ns)
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
+       ``hready``, ``hresetn``
+     - ``hclk``
+     - 45% (9.0 ns)
+     -
+   * - ``hreadyout``, ``hrdata``, ``hresp``, ``irq``
+     - ``hclk``
+     -
+     - 45% (9.0 ns)
+   * - ``scan_in[8:0]``, ``scan_en``, ``test_mode``, and ``scan_out[8:0]``
+     - ``clk``
+     - 50% (3.76 ns)
+     - 45% (3.38 ns)
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - ``hclk``
+     - 50% (10.0 ns)
+     - 45% (9.0 ns)
+   * - ``rst_n``
+     -
+     - at most 7.52 ns to the synchronizer
+     -
+
+.. list-table:: Scan shift, both clocks at 40 ns
+   :header-rows: 1
+   :widths: 46 10 22 22
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - AHB inputs, ``hresetn``, ``scan_in[9]``, and ``hreadyout``,
+       ``hrdata``, ``hresp``, ``irq``, ``scan_out[9]``
+     - ``hclk``
+     - 50% (20 ns)
+     - 45% (18 ns)
+   * - every other input and output, ``rst_n`` included
+     - ``clk``
+     - 50% (20 ns)
+     - 45% (18 ns)
+
+Every input is registered at the boundary and every output comes from a
+register, with two exceptions that the handshakes need (specification, Port
+registers). ``res_ready`` loads the stream's output register and moves its
+FIFO directly, and the AHB address and control inputs pass through the
+address decode into the address-phase registers. Both are held to the
+budgets above.
+
+The block's constraints set these delays through the SDC helper of the
+sign-off installation (``at_mean_arrival``), which they read from there. A
+chip flow without it must set the same fractions against the two clocks, with
+the block's clock arrival as the reference.
+
+Scan and test
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - functional
+     - 0
+     - 0
+     - ``clk`` 7.52 ns, ``hclk`` 20 ns
+   * - scan shift
+     - 1
+     - 1
+     - both 40 ns
+
+Either of ``scan_en`` and ``test_mode`` opens every clock gate. ``scan_en``
+also selects the scan inputs, and ``test_mode`` hands ``rst_n`` straight to
+the correlator flops, past their synchronizer. In functional use the chip
+holds both low. Only these two modes are constrained and timed at sign-off.
+No capture mode is constrained, so capture with ``scan_en`` low and
+``test_mode`` high has not been timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - run through
+     - clock
+   * - 0 and 1, 2 and 3, 4 and 5, 6 and 7
+     - tiles 0, 1, 2 and 3, two chains each
+     - ``clk``
+   * - 8
+     - the top's ``clk`` logic
+     - ``clk``
+   * - 9
+     - the top's ``hclk`` logic
+     - ``hclk``
+
+No chain mixes clocks. The chains are stitched by location after placement,
+so their lengths come from the build. In functional mode each ``scan_out``
+shows the last flop of its chain and must be ignored.
+
+What the block expects
+----------------------
+
+The block relies on the front end, the DSP and software for the rules below.
+Each is given in full, with its outcome when broken, in the section of the
+interface document named beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - rule
+     - interface section
+   * - ``frame_sync`` is one ``clk`` cycle long and comes exactly 16 cycles
+       before the frame's first sample word. The words then follow with no
+       gap.
+     - Frames and samples
+   * - The front end leaves at least 16 cycles without sample words between
+       frames. An earlier ``frame_sync`` is ignored.
+     - Frames and samples
+   * - The DSP takes 4 x LAGS / 2 words (112) per 256 ``clk`` cycles on
+       average while all four receivers are in the frame. Eight periods are
+       buffered, and later ones are dropped.
+     - Result stream
+   * - Settings and swap requests complete at least 500 ns before the
+       ``frame_sync`` that must take them.
+     - When a write takes effect
+   * - Software writes code only into the inactive bank, requests a swap only
+       after it has read PENDING clear, and writes no code while a swap is
+       pending.
+     - Register map, Code memory
+   * - Code accesses are made only while READY is set. A swap is requested no
+       earlier than 1 us after ``hresetn`` rises.
+     - Code memory, Resets
+   * - AHB transfers are 32 bits wide and word-aligned.
+     - Register map
+
+For example, software brings the block up as follows:
+
+1. Release both resets and wait until BANK reads READY.
+2. Write the four codes into bank B (0x800 to 0xBFC).
+3. Write CODE_SEQ, PERIODS, RX_EN and IRQ_EN, then write 1 to BANK.
+4. After 500 ns the front end may send ``frame_sync``. That frame commits the
+   swap and runs on bank B, and BANK then reads ACTIVE 1 with PENDING clear.
+5. The next codes go into bank A while frames run on bank B, followed by
+   another swap request.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level into
+``build/handoff/LEVEL/``, where LEVEL is ``corr_tile`` or ``corr_top``,
+together with a generated MANIFEST that lists them. The chip places only
+``corr_top``. The tile's views are needed for flat timing, since the top's
+netlist instantiates ``corr_tile`` four times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - file
+     - content
+     - use
+   * - ``LEVEL.gds``
+     - the full layout. The top's includes the tiles' and the SRAMs' layouts.
+     - chip assembly, DRC and LVS
+   * - ``LEVEL.lef``
+     - the abstract: outline, pins and obstructions
+     - chip floorplan and routing
+   * - ``LEVEL_slow_1p08V_125C.lib``, ``LEVEL_typ_1p20V_25C.lib``,
+       ``LEVEL_fast_1p32V_m40C.lib``
+     - timing models of the boundary, each written with one corner loaded,
+       from the functional constraints without ``set_driving_cell``
+     - chip-level timing with the block as a cell
+   * - ``LEVEL.v``
+     - the final netlist
+     - flat timing, LVS, gate-level simulation
+   * - ``LEVEL_slow_1p08V_125C.spef``
+     - parasitics at max RC
+     - flat timing at the slow corner
+   * - ``LEVEL_typ_1p20V_25C.spef``
+     - nominal parasitics
+     - flat timing at the typical corner
+   * - ``LEVEL_fast_1p32V_m40C.spef``
+     - parasitics at min RC
+     - flat timing at the fast corner
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the level's constraints for each mode
+     - flat timing, and the exceptions a chip constraint set must keep
+
+The Liberty models describe the block at its boundary only. Because their
+inputs have no driving cell, the chip's own driver sets the input
+transition. The block's sign-off includes timing it flat, with the netlists
+and SPEFs of both levels, and flat timing is the reference wherever it and a
+model disagree, for hold in particular.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 16 24
+
+   * - corner
+     - Liberty
+     - SPEF
+     - checks
+   * - slow, 1.08 V, 125 C
+     - the block's and the kit's ``slow_1p08V_125C``
+     - max RC
+     - setup in both modes, with 5% OCV
+   * - typical, 1.2 V, 25 C
+     - the block's and the kit's ``typ_1p20V_25C``
+     - nominal
+     - clock sink slew, power
+   * - fast, 1.32 V, -40 C
+     - the block's and the kit's cells at ``fast_1p32V_m40C``, the SRAMs at
+       ``fast_1p32V_m55C``
+     - min RC
+     - hold in both modes, with 5% OCV
+
+The kit has no -40 C model of the SRAMs, so the fast corner takes their
+-55 C model, as the block's own flow does.
+
+What is open
+------------
+
+The block is not signed off yet. What stands between it and sign-off, and
+what was not checked, is listed under Open items in the repository's
+overview. The figures there change from run to run, so they are not repeated
+here. The list should be read again with every new set of views.
