@@ -121,18 +121,19 @@ export DROUTE_END_ITER = 64
 # Up to five rounds. A round whose input is clean passes it on unchanged.
 export FINAL_SOURCE = 5_7_eco
 export ECO_CLEAN_MARGIN = 0.05
-export CLOCK_SINK_SLEW = 0.13
+export CLOCK_SINK_SLEW = 0.15
 # A buffer on the SRAM read-side flops, the latest on clk at 0.165 ns and
 # under the limit at typical, took the skew across the hierarchy from 0.556
 # to 0.594 ns
 export CLOCK_SINK_SLEW_CLK = 0.17
 export ECO_CLOCK_BUFFER = sg13g2_buf_8
+export ECO_CLOCK_REACH = 350
 export ECO_DRIVER_BUFFER = sg13g2_buf_8
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 20
-export ECO_HOLD_MARGIN = 0.1
+export ECO_HOLD_MARGIN = 0.15
 export ECO_SETUP_MARGIN = 0.1
-ECO_VARS = ECO_CLEAN_MARGIN CLOCK_SINK_SLEW CLOCK_SINK_SLEW_CLK ECO_CLOCK_BUFFER ECO_DRIVER_BUFFER ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN \
+ECO_VARS = ECO_CLEAN_MARGIN CLOCK_SINK_SLEW CLOCK_SINK_SLEW_CLK ECO_CLOCK_BUFFER ECO_CLOCK_REACH ECO_DRIVER_BUFFER ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN \
   DROUTE_END_ITER DONT_USE_CELLS
 
 # Fill, without decap cells

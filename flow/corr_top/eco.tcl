@@ -229,6 +229,21 @@ dict for {net_name list} $sinks {
     [[$buffer findITerm X] getNet] setSigType CLOCK
     puts [format "%s: %d loads of %s, at (%.1f, %.1f)" [$buffer getName] [llength $terms] $net_name \
       [expr {$x / $dbu}] [expr {$y / $dbu}]]
+
+    # A group far from the driver gets repeaters on the way, since the wire
+    # to its buffer alone reached 0.61 ns of slew over 721 um
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set repeaters [expr {int($distance / ($::env(ECO_CLOCK_REACH) * $dbu))}]
+    set fed $buffer
+    for {set i $repeaters} {$i >= 1} {incr i -1} {
+      set share [expr {double($i) / ($repeaters + 1)}]
+      incr clock_buffers
+      set fed [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) \
+        -load_pins [sta_pin [$fed findITerm A]] -buffer_name clock_eco_ -net_name clock_eco_net_]]
+      $fed setLocation [expr {int($driver_x + ($x - $driver_x) * $share)}] [expr {int($driver_y + ($y - $driver_y) * $share)}]
+      $fed setPlacementStatus PLACED
+      [[$fed findITerm X] getNet] setSigType CLOCK
+    }
   }
 }
 puts "clock buffers: $clock_buffers"
