@@ -47,6 +47,7 @@
   "top": "corr_tb",
   "files": [
    "tb/corr_score_pkg.sv",
+   "tb/corr_power_pkg.sv",
    "tb/corr_tb.sv"
   ],
   "inc": [],
@@ -56,7 +57,6 @@
   "seconds": 20,
   "plusargs": [
    "+test=workload",
-   "+test=partial",
    "+test=idle",
    "+test=r1 +seed=1",
    "+test=r2",
@@ -66,6 +66,7 @@
    "+test=gaps +seed=7",
    "+test=resets +seed=11",
    "+test=reset_sweep +seed=13",
+   "+test=reset_race +seed=17",
    "+test=model_cases"
   ]
  },

@@ -91,3 +91,11 @@ reason = "held by u_code_cdc until the request falls, and copied into u_ahb.code
 scheme = "qualified"
 from = ["u_status_cdc.dst_data"]
 reason = "held by u_status_cdc while its request is up, and copied into status_held on a clock gate that only status_arrival, from the request synchronizer, opens. STATUS and the BANK levels read the copy alone"
+
+# The power behaviour's enables are checked from inside the design, which
+# the main bench may not reach, so a second build of the same bench binds
+# the checks in
+[[extra_bench]]
+top = "corr_tb"
+files = ["tb/corr_score_pkg.sv", "tb/corr_power_pkg.sv", "tb/corr_power_binds.sv", "tb/corr_tb.sv"]
+plusargs = ["+test=r1 +seed=1", "+test=r5 +seed=5"]

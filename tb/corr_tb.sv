@@ -27,6 +27,17 @@ module corr_tb;
   localparam int READY = 2;
   localparam int BUSY = 3;
 
+  // Crossing times of the interface, and the shorter ones after 400 ns
+  // without a control write, a status event or a reset, when no exchange is
+  // on its way
+  localparam real SETTINGS_BOUND_NS = 333.0;
+  localparam real STATUS_BOUND_NS = 405.0;
+  localparam real CODE_BOUND_NS = 353.0;
+  localparam real DROP_BOUND_NS = 98.0;
+  localparam real SNAPSHOT_QUIET_NS = 400.0;
+  localparam real QUIET_SETTINGS_NS = 100.0;
+  localparam real QUIET_STATUS_NS = 200.0;
+
   // Clocks. The bench drives every input SKEW after the clock edge and
   // samples outputs at the edge: Verilator commits a task's nonblocking
   // assignment before the design's flops sample at that same edge.
@@ -111,13 +122,21 @@ module corr_tb;
   int checks = 0;
   real watchdog_ns = 400000.0;
 
+  int printed = 0;
+
   function automatic void fail(string what);
     errors++;
-    if (errors <= 40) $display("%t  ERROR  %s", $realtime, what);
-    if (errors == 40) $display("%t  (further errors not printed)", $realtime);
+    printed++;
+    if (printed <= 40) $display("%t  ERROR  %s", $realtime, what);
+    if (printed == 40) $display("%t  (further errors not printed)", $realtime);
   endfunction
 
   task automatic finish_run();
+    errors += corr_power_pkg::errors;
+    checks += int'(corr_power_pkg::checked);
+    if (corr_power_pkg::bound)
+      $display("enable checks: %0d clock gate and SRAM edges judged, %0d failed", corr_power_pkg::checked,
+               corr_power_pkg::errors);
     $display("FIGURE cycles %0d", cycle);
     $display("test %s, seed %0d: %0d checks, %0d failed; %0d profiles (%0d words) received, %0d periods dropped",
              test, seed, checks, errors, profiles_total, words_total, drops);
@@ -146,6 +165,8 @@ module corr_tb;
   bit m_active = 1'b0;
   bit m_pending = 1'b0;
   bit late_swap_ok = 1'b0;
+  real swap_bound_ns = 0.0;
+  bit settings_either = 1'b0;
 
   // code memory as written; an unsure word holds either value
   logic [31:0] m_code [2][256];
@@ -216,6 +237,25 @@ module corr_tb;
     finish_run();
   end
 
+  // The enable checks are bound into the kit's cells only in the RTL bench
+  // that adds tb/corr_power_binds.sv, since the bench that also runs on
+  // the netlists may not reach inside the design. Where they are bound,
+  // every gate and SRAM must be found.
+  initial begin
+    #(0.3);
+    corr_power_pkg::clk_period = clk_period;
+    if (corr_power_pkg::bound) begin
+      for (int k = 0; k < 4; k++)
+        `TB_CHECK(corr_power_pkg::tile_gates[k] == corr_pkg::LAG_GROUPS + 1,
+                  ("%0d clock gates found in tile %0d", corr_power_pkg::tile_gates[k], k))
+      `TB_CHECK(corr_power_pkg::top_gates == 6, ("%0d of the six root and sample gates found",
+                                                 corr_power_pkg::top_gates))
+      `TB_CHECK(corr_power_pkg::code_banks == 2 && corr_power_pkg::result_memories == 4,
+                ("%0d code banks and %0d result memories found", corr_power_pkg::code_banks,
+                 corr_power_pkg::result_memories))
+    end else $display("note: no enable checks in this build, which has no tb/corr_power_binds.sv");
+  end
+
   initial begin
     #1;
     #(watchdog_ns);
@@ -233,6 +273,7 @@ module corr_tb;
   logic [9:0] cur_period = '0;
   logic [3:0] cur_frame = '0;
   bit skip_profile = 1'b0;
+  bit profile_wrong = 1'b0;
   bit drops_allowed = 1'b0;
   int drops = 0;
   bit got_period [int];
@@ -240,6 +281,7 @@ module corr_tb;
   longint first_count [int];
   longint words_total = 0;
   int profiles_total = 0;
+  longint profiles_rx [4] = '{0, 0, 0, 0};
 
   function automatic int period_key(period_expect e);
     return 1024 * int'(e.serial) + int'(e.period);
@@ -256,6 +298,7 @@ module corr_tb;
   function automatic void stream_word();
     if (cur_word == 0) begin
       skip_profile = 1'b0;
+      profile_wrong = 1'b0;
       if (cur != null && !(cur.frame == res_frame && cur.period == res_period)) begin
         fail($sformatf("frame %0d period %0d ended before receivers %b (next profile is frame %0d period %0d)",
                        cur.frame, cur.period, cur_left, res_frame, res_period));
@@ -316,9 +359,13 @@ module corr_tb;
       if (res_last !== (cur_word == WORDS - 1))
         fail($sformatf("res_last %0d on word %0d of frame %0d period %0d rx %0d", res_last, cur_word,
                        cur_frame, cur_period, cur_rx));
-      if (res_data !== cur.words[cur_rx][cur_word])
-        fail($sformatf("frame %0d period %0d rx %0d word %0d: got %h, expected %h", cur_frame, cur_period,
-                       cur_rx, cur_word, res_data, cur.words[cur_rx][cur_word]));
+      // one line for each wrong profile, every wrong word counted
+      if (res_data !== cur.words[cur_rx][cur_word]) begin
+        if (profile_wrong) errors++;
+        else fail($sformatf("frame %0d period %0d rx %0d word %0d: got %h, expected %h (later words of the profile counted, not listed)",
+                            cur_frame, cur_period, cur_rx, cur_word, res_data, cur.words[cur_rx][cur_word]));
+        profile_wrong = 1'b1;
+      end
     end
 
     cur_word++;
@@ -326,6 +373,7 @@ module corr_tb;
       cur_word = 0;
       profiles_total++;
       if (!skip_profile) begin
+        profiles_rx[cur_rx]++;
         cur_left[cur_rx] = 1'b0;
         if (cur_left == '0) cur = null;
       end
@@ -397,6 +445,12 @@ module corr_tb;
     int waits;
     real start_ns;
     real done_ns;
+    bit poll;
+    bit skipped;
+    bit code;
+    int written;
+    int resets;
+    real data_ns;
   } xfer_t;
 
   xfer_t xq [$];
@@ -429,6 +483,12 @@ module corr_tb;
     x.waits = 0;
     x.start_ns = 0.0;
     x.done_ns = 0.0;
+    x.poll = 1'b0;
+    x.skipped = 1'b0;
+    x.code = size == 3'd2 && addr[1:0] == 2'b00 && (addr[11] ^ addr[10]);
+    x.written = -1;
+    x.resets = -1;
+    x.data_ns = 0.0;
     return x;
   endfunction
 
@@ -506,10 +566,29 @@ module corr_tb;
           xq[data_phase].waits = waits;
           xq[data_phase].done = 1'b1;
           xq[data_phase].done_ns = edge_ns;
+          if (xq[data_phase].code) begin
+            real took;
+            xq[data_phase].written = corr_power_pkg::code_written;
+            took = edge_ns - xq[data_phase].data_ns;
+            if (xq[data_phase].resets == rst_count && rst_n && took > CODE_BOUND_NS)
+              fail($sformatf("code access at %h took %0.1f ns from its address phase, over %0.0f ns",
+                             xq[data_phase].addr, took, CODE_BOUND_NS));
+          end
           if (resp_seen && !error_first)
             fail($sformatf("ERROR response at %h without its first cycle (hreadyout low, hresp high)", xq[data_phase].addr));
+          // a poll of BANK that shows READY ends the polling
+          if (xq[data_phase].poll && rdata_seen[READY])
+            while (issued < xq.size() && xq[issued].poll) begin
+              xq[issued].skipped = 1'b1;
+              issued++;
+            end
         end
         data_phase = addr_phase;
+        if (data_phase >= 0) xq[data_phase].data_ns = edge_ns;
+        if (data_phase >= 0 && rst_n && m_ready) xq[data_phase].resets = rst_count;
+        if (data_phase >= 0 && xq[data_phase].code)
+          corr_power_pkg::open_code_access(xq[data_phase].write, xq[data_phase].addr[11],
+                                           xq[data_phase].addr[9:2], xq[data_phase].wdata);
         if (data_phase >= 0) hwdata <= xq[data_phase].write ? xq[data_phase].wdata : $urandom();
         if (issued < xq.size()) begin
           ahb_drive_address(issued);
@@ -635,6 +714,9 @@ module corr_tb;
     reg_write(A_STATUS, 32'h7F);
   endtask
 
+  real irq_rise_ns = -1.0;
+  always @(posedge irq) irq_rise_ns = $realtime;
+
   // irq follows STATUS and IRQ_EN one hclk cycle later; used when no event
   // can arrive
   task automatic irq_check(string where);
@@ -694,6 +776,22 @@ module corr_tb;
     note_code_write(bank, index, data, 1'b1);
   endfunction
 
+  // A ternary of two string literals pads the shorter one
+  function automatic string pick(bit which, string first, string second);
+    if (which) return first;
+    return second;
+  endfunction
+
+  // An OKAY code write reaches its bank once, and an ERROR leaves it alone,
+  // as the SRAM pins show
+  function automatic void write_reach_check(xfer_t x, string where);
+    if (x.aborted || !x.write || !corr_power_pkg::bound) return;
+    checks++;
+    if (x.written != (x.error ? 0 : 1))
+      fail($sformatf("%s: bank %0d word %0d answered %s and reached the memory %0d times", where, x.addr[11],
+                     x.addr[9:2], pick(x.error, "ERROR", "OKAY"), x.written));
+  endfunction
+
   task automatic code_write(bit bank, int index, logic [31:0] data, string where = "code write");
     xfer_t x;
     bit due;
@@ -701,6 +799,7 @@ module corr_tb;
     ahb_single(1'b1, code_addr(bank, index), data, 3'd2, x);
     `TB_CHECK(!x.aborted && x.error == due, ("%s: bank %0d word %0d got %s, expected %s", where, bank, index,
                                              x.error ? "ERROR" : "OKAY", due ? "ERROR" : "OKAY"))
+    write_reach_check(x, where);
     if (!x.error && !x.aborted) note_code_write(bank, index, data, 1'b1);
   endtask
 
@@ -732,7 +831,36 @@ module corr_tb;
     for (int i = 0; i < count; i++) begin
       `TB_CHECK(!xq[i].aborted && xq[i].error == due, ("code load bank %0d word %0d: error %0d", bank,
                                                        first_word + i, xq[i].error))
+      write_reach_check(xq[i], "code load");
       if (!xq[i].error && !xq[i].aborted) note_code_write(bank, first_word + i, xq[i].wdata, 1'b1);
+    end
+  endtask
+
+  // Back-to-back writes of the inactive bank, each read right behind its
+  // write, with an access of the active bank refused after every third word
+  task automatic code_interleave(bit bank, int first_word, int count);
+    bit due;
+    due = code_error_due(1'b1, bank);
+    ahb_lock();
+    for (int i = 0; i < count; i++) begin
+      xq.push_back(make_xfer(1'b1, code_addr(bank, first_word + i), $urandom(), 3'd2));
+      xq.push_back(make_xfer(1'b0, code_addr(bank, first_word + i), '0, 3'd2));
+      if (i % 3 == 2) xq.push_back(make_xfer(i % 2 == 1, code_addr(!bank, first_word + i), $urandom(), 3'd2));
+    end
+    ahb_exec();
+    foreach (xq[i]) begin
+      int word;
+      bit refused;
+      word = int'(xq[i].addr[9:2]);
+      refused = xq[i].addr[11] != bank || due;
+      `TB_CHECK(!xq[i].aborted && xq[i].error == refused, ("interleaved %s bank %0d word %0d: error %0d",
+                                                          pick(xq[i].write, "write to", "read of"), xq[i].addr[11], word,
+                                                          xq[i].error))
+      write_reach_check(xq[i], "interleaved code access");
+      if (xq[i].error || xq[i].aborted) begin
+        if (!xq[i].write) `TB_CHECK(xq[i].rdata === '0, ("ERROR read returns %h", xq[i].rdata))
+      end else if (xq[i].write) note_code_write(bank, word, xq[i].wdata, 1'b1);
+      else note_code_read(bank, word, xq[i].rdata, "read right behind its write");
     end
   endtask
 
@@ -750,11 +878,50 @@ module corr_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Result memory accesses
+
+  // Between quiet points with no rst_n, each profile is written once into
+  // its receiver's memory and read once for the stream
+  bit memory_mark_valid = 1'b0;
+  longint mark_writes [4];
+  longint mark_reads [4];
+  longint mark_profiles [4];
+
+  function automatic void memory_mark();
+    for (int k = 0; k < 4; k++) begin
+      mark_writes[k] = corr_power_pkg::result_writes[k];
+      mark_reads[k] = corr_power_pkg::result_reads[k];
+      mark_profiles[k] = profiles_rx[k];
+    end
+    memory_mark_valid = 1'b1;
+  endfunction
+
+  function automatic void memory_check(string where);
+    if (memory_mark_valid && corr_power_pkg::bound)
+      for (int k = 0; k < 4; k++) begin
+        longint writes;
+        longint reads;
+        longint profiles;
+        writes = corr_power_pkg::result_writes[k] - mark_writes[k];
+        reads = corr_power_pkg::result_reads[k] - mark_reads[k];
+        profiles = profiles_rx[k] - mark_profiles[k];
+        checks++;
+        if (writes != WORDS * profiles || reads != WORDS * profiles)
+          fail($sformatf("%s: result memory %0d took %0d writes and %0d reads for %0d profiles", where, k, writes,
+                         reads, profiles));
+      end
+    memory_mark();
+  endfunction
+
+  // ---------------------------------------------------------------------
   // Resets
 
   task automatic rst_n_fall();
     rst_n = 1'b0;
     rst_count++;
+    corr_power_pkg::reset_fell(cycle + 1);
+    corr_power_pkg::quiet_to_ns = -1.0;
+    memory_mark_valid = 1'b0;
     flush_stream();
     m_frames = 0;
     m_active = 1'b0;
@@ -772,6 +939,7 @@ module corr_tb;
   // hresetn drops a swap that is not yet committed
   task automatic hresetn_fall();
     hresetn = 1'b0;
+    corr_power_pkg::quiet_to_ns = -1.0;
     m_pending = 1'b0;
     m_rx_en = '0;
     m_code_seq = 8'hE4;
@@ -803,6 +971,26 @@ module corr_tb;
     ahb_exec(1'b1);
   endtask
 
+  // The same with BANK read in every cycle from the release on, and a swap
+  // requested in the cycle after the first read that shows READY
+  task automatic hresetn_rise_request();
+    @(posedge hclk);
+    if (ahb_busy) fail("bench: AHB busy at the release of hresetn");
+    ahb_busy = 1'b1;
+    xq.delete();
+    for (int i = 0; i < 24; i++) begin
+      xfer_t poll;
+      poll = make_xfer(1'b0, A_BANK, '0, 3'd2);
+      poll.poll = 1'b1;
+      xq.push_back(poll);
+    end
+    xq.push_back(make_xfer(1'b1, A_BANK, 32'h1, 3'd2));
+    #(SKEW);
+    hresetn = 1'b1;
+    cfg_ns = $realtime;
+    ahb_exec(1'b1);
+  endtask
+
   // Both resets fall just after time 0, since a reset held from time 0 has
   // no edge for the flops behind clock gates
   task automatic bring_up();
@@ -815,6 +1003,8 @@ module corr_tb;
     rst_n_rise();
     wait_ready();
     started = 1'b1;
+    corr_power_pkg::armed = 1'b1;
+    memory_mark();
   endtask
 
   // ---------------------------------------------------------------------
@@ -901,7 +1091,8 @@ module corr_tb;
         f.code_seq = 8'hE4;
         f.periods = 1;
       end else begin
-        if ($realtime - cfg_ns < 500.0) fail("bench: settings written less than 500 ns before frame_sync");
+        if ($realtime - cfg_ns < 500.0 && !settings_either)
+          fail("bench: settings written less than 500 ns before frame_sync");
         if (pre != null && (f.rx_en != m_rx_en || f.code_seq != m_code_seq || f.periods != m_periods))
           fail("bench: case settings not programmed");
         f.rx_en = m_rx_en;
@@ -909,7 +1100,7 @@ module corr_tb;
         f.periods = m_periods;
       end
       if (m_pending && !clk_defaults) begin
-        if ($realtime - swap_ns >= 500.0) begin
+        if ($realtime - swap_ns >= 500.0 || (swap_bound_ns > 0.0 && $realtime + clk_period - swap_ns >= swap_bound_ns)) begin
           m_active = !m_active;
           m_pending = 1'b0;
         end else if (late_swap_ok) unresolved = 1'b1;
@@ -942,6 +1133,7 @@ module corr_tb;
         frame_last = sync + 15 + words;
         m_status[FRAME_DONE] = 1'b1;
       end
+      corr_power_pkg::frame_started(sync, runs ? longint'(f.periods) : 0, runs ? f.rx_en : 4'h0);
       last_frame = f;
       last_sync = sync;
       last_sync_ns = $realtime + clk_period;
@@ -969,6 +1161,7 @@ module corr_tb;
       foreach (empty_syncs[i])
         if (accepted && !runs && empty_syncs[i] == c) begin
           frame_sync <= 1'b1;
+          corr_power_pkg::frame_started(sync + c, 0, 4'h0);
           m_frames++;
           serial++;
           frame_end = sync + c;
@@ -1039,11 +1232,27 @@ module corr_tb;
     while (serial < n) @(posedge clk);
   endtask
 
+  // Idle: with no frame, no AHB transfer and nothing crossing, every clock
+  // gate stays closed and no SRAM is enabled. The bus is held for the
+  // window, after 400 ns for the last snapshot to finish.
+  task automatic quiet_check(int edges);
+    if (frames_posted != frames_served || !corr_power_pkg::armed) return;
+    ahb_lock();
+    #400;
+    corr_power_pkg::quiet_from_ns = $realtime;
+    corr_power_pkg::quiet_to_ns = $realtime + real'(edges) * clk_period;
+    wait_cycles(edges);
+    corr_power_pkg::quiet_to_ns = -1.0;
+    ahb_busy = 1'b0;
+  endtask
+
   // Quiet point: stream drained, frame over, status events arrived
   task automatic settle();
     wait_until_cycle(frame_end + 1);
     wait_drain();
     #1500;
+    memory_check("quiet point");
+    quiet_check(40);
   endtask
 
   task automatic gaps_none();
@@ -1268,7 +1477,10 @@ module corr_tb;
     check_settings("after programming");
     status_check("idle");
     from_ns = $realtime;
+    corr_power_pkg::quiet_from_ns = from_ns + 500.0;
+    corr_power_pkg::quiet_to_ns = from_ns + 4000.0 * clk_period;
     wait_cycles(4000);
+    corr_power_pkg::quiet_to_ns = -1.0;
     $display("FIGURE power_from_ns %0.0f", from_ns);
     $display("FIGURE power_to_ns %0.0f", $realtime);
     `TB_CHECK(words_total == 0, ("%0d result words while idle", words_total))
@@ -1395,7 +1607,173 @@ module corr_tb;
       settle();
       bank_expect(target, 1'b0, 1'b0, "after the swap race");
     end
+    for (int round = 0; round < 3; round++) access_swap_round(round);
     status_check("after the swap races");
+    snapshot_order_sweep();
+  endtask
+
+  // A swap request and a later CODE_SEQ write that cross in one snapshot,
+  // behind the exchange of a first write, with frame_sync swept across the
+  // snapshot's arrival. A frame that takes the later write must also take
+  // the earlier swap, so it runs either with the old CODE_SEQ on the old
+  // bank or with the new one on the new bank.
+  localparam int ORDER_POINTS = 40;
+
+  task automatic snapshot_order_sweep();
+    int swapped;
+    swapped = 0;
+    set_frame(4'h1, 8'h00, 10'd1);
+    wait_cfg();
+    for (int point = 0; point < ORDER_POINTS; point++) begin
+      bit was_active;
+      logic [7:0] old_seq;
+      logic [7:0] new_seq;
+      real offset;
+      real written_ns;
+      int base;
+      was_active = m_active;
+      old_seq = m_code_seq;
+      new_seq = ~old_seq & 8'h55;
+      offset = 85.0 + 1.5 * real'(point);
+      #(SNAPSHOT_QUIET_NS);
+      ahb_lock();
+      xq.push_back(make_xfer(1'b1, A_RX_EN, 32'(m_rx_en), 3'd2));
+      xq.push_back(make_xfer(1'b1, A_BANK, 32'h1, 3'd2));
+      xq.push_back(make_xfer(1'b1, A_CODE_SEQ, 32'(new_seq), 3'd2));
+      ahb_exec();
+      foreach (xq[i]) note_write(xq[i].addr, xq[i].wdata, xq[i].done_ns);
+      written_ns = xq[2].done_ns;
+      @(posedge clk);
+      while ($realtime + clk_period < written_ns + offset) @(posedge clk);
+      base = serial;
+      late_swap_ok = 1'b1;
+      settings_either = 1'b1;
+      fork
+        run_frame();
+        begin
+          wait_frames(base + 1);
+          #1000;
+          resolve_pair(was_active, old_seq, new_seq, $sformatf("frame_sync %0.1f ns after the writes",
+                                                                last_sync_ns - written_ns));
+        end
+      join
+      settings_either = 1'b0;
+      settle();
+      if (m_pending) begin
+        wait_cfg();
+        run_frame();
+        settle();
+      end else swapped++;
+    end
+    $display("snapshot order: %0d of %0d frames took the swap and the later CODE_SEQ together", swapped, ORDER_POINTS);
+    `TB_CHECK(swapped > 0 && swapped < ORDER_POINTS, ("bench: the sweep missed the snapshot's arrival"))
+  endtask
+
+  // BANK tells whether the frame took the snapshot, and with it the settings
+  task automatic resolve_pair(bit was_active, logic [7:0] old_seq, logic [7:0] new_seq, string where);
+    logic [31:0] v;
+    reg_read(A_BANK, v);
+    checks++;
+    if (v[ACTIVE] != was_active && !v[PENDING]) begin
+      m_active = v[ACTIVE];
+      m_pending = 1'b0;
+      open_frame.code_seq = new_seq;
+    end else if (v[ACTIVE] == was_active && v[PENDING]) open_frame.code_seq = old_seq;
+    else fail($sformatf("%s: BANK reads %h with bank %0d active before", where, v, was_active));
+    fill_open(m_active);
+    late_swap_ok = 1'b0;
+  endtask
+
+  // Back-to-back reads and writes of both banks while a swap is committed.
+  // Writes to the bank that the swap makes active are refused throughout,
+  // reads of it turn from OKAY to ERROR, and reads and writes of the other
+  // bank turn from ERROR to OKAY, each never back.
+  task automatic access_swap_round(int round);
+    bit target;
+    bit target_refused;
+    bit other_read;
+    bit other_written;
+    int base;
+    real sync_ns;
+    xfer_t seen [$];
+    target = !m_active;
+    set_frame(4'hF, 8'h14, 10'd1);
+    request_swap();
+    wait_cfg();
+    base = serial;
+    fork
+      begin
+        wait_cycles(30 + 11 * round);
+        run_frame();
+      end
+      begin
+        int step;
+        step = 0;
+        while ((serial == base || cycle < last_sync + 80) && seen.size() < 240) begin
+          ahb_lock();
+          for (int j = 0; j < 8; j++) begin
+            int kind;
+            kind = (step + j + round) % 4;
+            xq.push_back(make_xfer(kind[0], code_addr(kind < 2 ? target : !target, 192 + (step + j) % 64),
+                                   $urandom(), 3'd2));
+          end
+          ahb_exec();
+          foreach (xq[j]) seen.push_back(xq[j]);
+          step += 8;
+        end
+      end
+    join
+    sync_ns = last_sync_ns;
+    target_refused = 1'b0;
+    other_read = 1'b0;
+    other_written = 1'b0;
+    foreach (seen[i]) begin
+      xfer_t x;
+      int word;
+      string what;
+      x = seen[i];
+      word = int'(x.addr[9:2]);
+      what = $sformatf("%s bank %0d word %0d %0.1f ns after frame_sync (round %0d)", pick(x.write, "write to", "read of"),
+                       x.addr[11], word, x.start_ns - sync_ns, round);
+      checks++;
+      if (x.aborted) begin
+        fail({what, ": aborted without hresetn"});
+        continue;
+      end
+      if (x.write) write_reach_check(x, what);
+      if (x.error && !x.write && x.rdata !== '0) fail($sformatf("%s: ERROR read returns %h", what, x.rdata));
+      if (x.addr[11] == target) begin
+        if (x.write) begin
+          if (!x.error) fail({what, ": OKAY with a swap pending or committed"});
+        end else if (x.error) begin
+          target_refused = 1'b1;
+          if (x.done_ns < sync_ns - clk_period) fail({what, ": ERROR before the frame_sync"});
+        end else begin
+          if (target_refused) fail({what, ": OKAY after an earlier read got ERROR"});
+          if (x.start_ns > sync_ns + 17.0 * clk_period) fail({what, ": OKAY from the newly active bank"});
+          note_code_read(target, word, x.rdata, what);
+        end
+      end else if (!x.write) begin
+        if (!x.error) begin
+          other_read = 1'b1;
+          if (x.done_ns < sync_ns) fail({what, ": OKAY from the active bank"});
+          note_code_read(!target, word, x.rdata, what);
+        end else begin
+          if (other_read) fail({what, ": ERROR after an earlier read got OKAY"});
+          if (x.start_ns > sync_ns + 17.0 * clk_period) fail({what, ": ERROR from the bank the swap left"});
+        end
+      end else if (!x.error) begin
+        other_written = 1'b1;
+        if (x.done_ns < sync_ns) fail({what, ": OKAY on the active bank"});
+        note_code_write(!target, word, x.wdata, 1'b1);
+      end else if (other_written) fail({what, ": ERROR after an earlier write got OKAY"});
+    end
+    `TB_CHECK(target_refused && other_read && other_written,
+              ("round %0d: reads of the new bank refused %0d, old bank read %0d and written %0d", round,
+               target_refused, other_read, other_written))
+    settle();
+    bank_expect(target, 1'b0, 1'b0, "after reads and writes across a swap");
+    code_verify(!target, 192, 64);
   endtask
 
   // R2: bring-up, register map, first code, a frame, and a long idle
@@ -1454,6 +1832,7 @@ module corr_tb;
     // first code into bank B, bank A refused while active
     code_load(1'b1, 0, 128);
     code_verify(1'b1, 0, 128);
+    code_interleave(1'b1, 160, 24);
     code_read(1'b0, 3, "read of the active bank");
     code_write(1'b0, 3, 32'h1234_5678, "write to the active bank");
     request_swap();
@@ -1497,6 +1876,80 @@ module corr_tb;
     end
     bank_expect(1'b1, 1'b0, 1'b0, "after the idle");
     status_check("after the idle");
+    snapshot_latency();
+  endtask
+
+  // Snapshot latency. After a quiet time a swap request applies to a
+  // frame_sync sampled QUIET_SETTINGS_NS after it completes, and FRAME_DONE of
+  // an empty frame reaches irq within QUIET_STATUS_NS and one hclk cycle.
+  // Right behind another write, while its exchange is on the way, the
+  // bounds of the interface hold.
+  task automatic snapshot_latency();
+    real worst_swap [2];
+    real worst_irq [2];
+    worst_swap = '{0.0, 0.0};
+    worst_irq = '{0.0, 0.0};
+    set_frame(4'h0, 8'hE4, 10'd1);
+    reg_write(A_IRQ_EN, 32'h40);
+    wait_cfg();
+    for (int trial = 0; trial < 18; trial++) begin
+      bit busy;
+      bit was_active;
+      string when;
+      real jitter;
+      real bound;
+      real irq_ns;
+      busy = trial % 3 == 2;
+      if (busy) when = "right behind another write";
+      else when = "after a quiet bus";
+
+      // status, with a control exchange on its way when busy
+      status_clear();
+      #(SNAPSHOT_QUIET_NS + real'($urandom_range(20000)) / 1000.0);
+      if (busy) reg_write(A_CODE_SEQ, 32'hE4);
+      @(posedge clk);
+      irq_rise_ns = -1.0;
+      settings_either = 1'b1;
+      run_frame();
+      settings_either = 1'b0;
+      #600;
+      bound = busy ? STATUS_BOUND_NS : QUIET_STATUS_NS;
+      irq_ns = irq_rise_ns - last_sync_ns;
+      `TB_CHECK(irq_rise_ns > 0.0 && irq_ns <= bound + hclk_period,
+                ("FRAME_DONE of an empty frame %s: irq %0.1f ns after frame_sync, over %0.0f ns and one hclk cycle",
+                 when, irq_ns, bound))
+      if (irq_ns > worst_irq[busy]) worst_irq[busy] = irq_ns;
+
+      // control, right behind another write when busy
+      was_active = m_active;
+      #(SNAPSHOT_QUIET_NS + real'($urandom_range(20000)) / 1000.0);
+      if (busy) begin
+        ahb_lock();
+        xq.push_back(make_xfer(1'b1, A_CODE_SEQ, 32'hE4, 3'd2));
+        xq.push_back(make_xfer(1'b1, A_BANK, 32'h1, 3'd2));
+        ahb_exec();
+        foreach (xq[k]) note_write(xq[k].addr, xq[k].wdata, xq[k].done_ns);
+      end else request_swap();
+      bound = busy ? SETTINGS_BOUND_NS : QUIET_SETTINGS_NS;
+      jitter = real'($urandom_range(15000)) / 1000.0;
+      @(posedge clk);
+      while ($realtime + clk_period < swap_ns + bound + jitter) @(posedge clk);
+      swap_bound_ns = bound;
+      settings_either = 1'b1;
+      run_frame();
+      settings_either = 1'b0;
+      swap_bound_ns = 0.0;
+      `TB_CHECK(m_active != was_active, ("bench: swap request not modelled as taken"))
+      if (last_sync_ns - swap_ns > worst_swap[busy]) worst_swap[busy] = last_sync_ns - swap_ns;
+      #1000;
+      bank_expect(m_active, 1'b0, 1'b0, $sformatf("swap requested %s, %0.1f ns before frame_sync", when,
+                                                  last_sync_ns - swap_ns));
+    end
+    $display("swaps taken by a frame_sync %0.1f ns after their request after a quiet bus, %0.1f ns right behind a write",
+             worst_swap[0], worst_swap[1]);
+    $display("irq at most %0.1f ns after the frame_sync of an empty frame after a quiet bus, %0.1f ns behind a write",
+             worst_irq[0], worst_irq[1]);
+    status_clear();
   endtask
 
   // R3: two codes in alternate periods, an echo at lag 40
@@ -1801,6 +2254,8 @@ module corr_tb;
     reg_expect(A_IRQ_EN, 32'h55, "write in the first cycle after hresetn");
     wait_ready();
     started = 1'b1;
+    corr_power_pkg::armed = 1'b1;
+    memory_mark();
     check_settings("after the first resets");
     reg_write(A_IRQ_EN, 32'h0);
 
@@ -2183,6 +2638,163 @@ module corr_tb;
     settle();
   endtask
 
+  // hresetn at its minimum length in every clk and hclk cycle of a swap
+  // request's crossing, with an empty frame around the release that may
+  // still commit it, and a new request as soon as READY is back. Nothing
+  // waits the 1 us that software is asked to wait, so the report of that
+  // commit may clear PENDING of the new request, but the new request stays
+  // armed until the next frame commits it.
+  localparam int RACE_POINTS = 57;
+  localparam real RACE_STEP_NS = 5.3;
+
+  task automatic test_reset_race();
+    bring_up();
+    code_load(1'b1, 0, 256);
+    request_swap();
+    set_frame(4'h0, 8'hE4, 10'd1);
+    wait_cfg();
+    run_frame();
+    settle();
+    code_load(1'b0, 0, 256);
+
+    // random start: the active bank, then settings and traffic per point
+    repeat ($urandom_range(3)) begin
+      request_swap();
+      wait_cfg();
+      run_frame();
+      settle();
+    end
+    for (int point = 0; point < RACE_POINTS; point++) race_point(point);
+    ready_pct = 100;
+  endtask
+
+  task automatic race_point(int point);
+    real offset;
+    real fall_ns;
+    real release_ns;
+    real sync_at_ns;
+    real sync_ns;
+    bit with_sync;
+    bit with_read;
+    bit first_bank;
+    bit next_bank;
+    int polls;
+    logic [31:0] v;
+    int base;
+    xfer_t request;
+    string where;
+
+    offset = RACE_STEP_NS * real'(point);
+    with_sync = $urandom_range(3) != 0;
+    with_read = $urandom_range(1) == 1;
+    ready_pct = 60 + 10 * $urandom_range(4);
+    first_bank = m_active;
+
+    // old request, then hresetn swept across its crossing
+    request_swap();
+    fall_ns = swap_ns + offset;
+    release_ns = hclk_phase + hclk_period / 2.0
+                 + hclk_period * $ceil((fall_ns + 60.0 - hclk_phase - hclk_period / 2.0) / hclk_period) + SKEW;
+    sync_at_ns = release_ns - 40.0 + real'($urandom_range(138000)) / 1000.0;
+    where = $sformatf("point %0d, hresetn %0.1f ns after the request, frame_sync %s", point, offset,
+                      with_sync ? $sformatf("%0.1f ns after the release", sync_at_ns - release_ns) : "none");
+    settings_either = 1'b1;
+    fork
+      begin
+        if (fall_ns > $realtime) #(fall_ns - $realtime);
+        hresetn_fall();
+        #(60.0);
+        hresetn_rise_request();
+      end
+      // the empty frame's drive runs on for a period, so it is not waited for
+      if (with_sync) begin
+        @(posedge clk);
+        while ($realtime + clk_period < sync_at_ns) @(posedge clk);
+        frame_pre = null;
+        frames_posted++;
+        wait (last_sync_ns > fall_ns);
+      end
+      if (with_read) begin
+        xfer_t x;
+        int index;
+        index = $urandom_range(255);
+        #(offset * real'($urandom_range(100)) / 100.0);
+        if (hresetn) begin
+          ahb_single(1'b0, code_addr(!first_bank, index), '0, 3'd2, x);
+          `TB_CHECK(x.aborted || !x.error, ("%s: read of the inactive bank refused", where))
+          if (x.done && !x.error) note_code_read(!first_bank, index, x.rdata, where);
+        end
+      end
+    join
+    settings_either = 1'b0;
+    sync_ns = with_sync ? last_sync_ns : -1.0;
+
+    // the new request is taken
+    request = xq[xq.size() - 1];
+    polls = 0;
+    foreach (xq[i]) if (xq[i].poll && xq[i].done) begin
+      polls++;
+      `TB_CHECK(!xq[i].rdata[PENDING], ("%s: PENDING set after hresetn (BANK %h)", where, xq[i].rdata))
+    end
+    `TB_CHECK(polls > 0 && xq[polls - 1].rdata[READY], ("%s: READY not back %0d hclk cycles after hresetn", where,
+                                                       polls))
+    `TB_CHECK(request.done && !request.error, ("%s: swap request after READY not taken", where))
+    m_ready = 1'b1;
+    m_pending = 1'b1;
+    swap_ns = request.done_ns;
+    reg_read(A_BANK, v);
+    `TB_CHECK(v[READY] && (v[PENDING] || with_sync), ("%s: BANK reads %h right after the new request", where, v))
+    `TB_CHECK(!with_sync || sync_ns < swap_ns, ("bench: frame_sync after the new request"))
+
+    // F2 settings, then BANK once the old snapshots are over. A frame_sync
+    // up to DROP_BOUND_NS after the release may have committed the old
+    // request, and its report may have cleared PENDING. The new request is
+    // pending in any case.
+    set_frame(4'(1 + $urandom_range(14)), 8'($urandom()), 10'd1);
+    #1000;
+    reg_read(A_BANK, v);
+    checks++;
+    if (!v[READY] || (v[ACTIVE] == first_bank && !v[PENDING])
+        || (v[ACTIVE] != first_bank && !(with_sync && sync_ns <= release_ns + DROP_BOUND_NS + 2.0 * clk_period)))
+      fail($sformatf("%s: BANK reads %h 1 us after the new request, with bank %0d active before (request done %0.1f ns after the release)",
+                     where, v, first_bank, swap_ns - release_ns));
+    m_active = v[ACTIVE];
+    m_pending = 1'b1;
+    next_bank = !v[ACTIVE];
+
+    // the next frame takes the new request, so it runs on the other bank
+    $display("race point %0d: %s: BANK %h 1 us after the new request", point, where, v);
+    wait (frames_served == frames_posted);
+    wait_cfg();
+    base = serial;
+    fork
+      run_frame();
+      begin
+        logic [31:0] w;
+        wait_frames(base + 1);
+        #1000;
+        reg_read(A_BANK, w);
+        `TB_CHECK(w[ACTIVE] == next_bank && !w[PENDING],
+                  ("%s: BANK reads %h 1 us into the frame after the new request, where bank %0d must be active",
+                   where, w, next_bank))
+      end
+    join
+    settle();
+    reg_read(A_BANK, v);
+    checks++;
+    if (v[ACTIVE] != next_bank || v[PENDING])
+      fail($sformatf("%s: the frame after the new request left BANK at %h, where bank %0d must be active (request done %0.1f ns after the release)",
+                     where, v, next_bank, swap_ns - release_ns));
+    m_active = v[ACTIVE];
+    m_pending = 1'b0;
+
+    // back to empty frames; stale status events may show after hresetn
+    set_frame(4'h0, 8'hE4, 10'd1);
+    status_clear();
+    m_status = '0;
+    wait_cfg();
+  endtask
+
   task automatic test_model_cases();
     string names [$];
     string list;
@@ -2204,7 +2816,7 @@ module corr_tb;
     int bad;
     bad = self_test();
     `TB_CHECK(bad == 0, ("reference fails %0d of the interface document's examples", bad))
-    if (test == "model_cases" || test == "resets") watchdog_ns = 1000000.0;
+    if (test == "model_cases" || test == "resets" || test == "reset_race" || test == "r1") watchdog_ns = 1000000.0;
     case (test)
       "workload": test_load(4'hF, 1'b1);
       "partial": test_load(4'h3, 1'b0);
@@ -2217,6 +2829,7 @@ module corr_tb;
       "gaps": test_gaps();
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
+      "reset_race": test_reset_race();
       "model_cases": test_model_cases();
       default: give_up($sformatf("unknown test %s", test));
     endcase
