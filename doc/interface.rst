@@ -358,6 +358,14 @@ is already on its way. The bounds below follow from this, with ``clk`` at
 7.52 ns and ``hclk`` at 20 ns, and hold while neither domain is in reset.
 Exact cycle counts within them are not defined.
 
+When no exchange is on its way, that is 400 ns after the last write to
+RX_EN, CODE_SEQ, PERIODS or BANK, the last status event and the last reset,
+a write is used by the correlator domain within 100 ns of completing (one
+``hclk`` cycle to launch and five ``clk`` cycles for the request phase,
+58 ns), and a status event reaches STATUS within 200 ns of its cause (four
+``clk`` cycles to gather and launch and five ``hclk`` cycles for the request
+phase, 130 ns).
+
 .. list-table::
    :header-rows: 1
    :widths: 26 26 18 30
@@ -393,9 +401,10 @@ Exact cycle counts within them are not defined.
      - 3 ``hclk`` + 5 ``clk`` (98 ns)
      - READY through its synchronizer again, launch, request phase
    * - ``hresetn`` rises
-     - BANK.ACTIVE and BUSY are valid again
-     - 18 ``hclk`` + 16 ``clk`` (480 ns)
-     - the row above, one status exchange, launch, request phase
+     - READY reads 1, and BANK.ACTIVE and BUSY are valid again
+     - 19 ``hclk`` + 17 ``clk`` (508 ns)
+     - the row above, the copy of the snapshot, one status exchange, launch,
+       request phase, the copy of the status
 
 The cause of GAP is the sample word with its valid flag low, of
 SYNC_IGNORED the ignored ``frame_sync``, and of OVERFLOW the last sample word
@@ -506,11 +515,13 @@ swap that was requested but not committed is dropped. The drop reaches the
 correlator domain with the reset values, so a ``frame_sync`` accepted while
 ``hresetn`` is low, or within the bound of Crossing times after it rises, can
 still commit a swap whose request had already crossed. Such a commit is
-reported back through the status crossing and clears PENDING on arrival, so
-software waits 1 us after ``hresetn`` before it requests a swap, to avoid a
-new request whose PENDING that report would clear. BANK.ACTIVE and BUSY read
-0 until the correlator domain has sent its state again, within the bound of
-Crossing times. A status event that happens within 1 us before ``hresetn``
+reported back through the status crossing. The first control snapshot after
+the reset asks the correlator domain for an echo, and READY reads 0, code
+accesses get ERROR and swap requests are ignored until a status snapshot has
+brought that echo back. By then every report of a swap requested before the
+reset has arrived, and BANK.ACTIVE and BUSY are valid again, so a request
+made as soon as READY reads 1 is committed by the next accepted
+``frame_sync`` that comes at least 500 ns after it. A status event that happens within 1 us before ``hresetn``
 rises may show in STATUS after the reset.
 
 ``hresetn`` is asserted asynchronously and released synchronously to
