@@ -35,6 +35,7 @@
    "rtl/ahb_regs.sv",
    "rtl/corr_top.sv",
    "tb/corr_score_pkg.sv",
+   "tb/corr_power_pkg.sv",
    "tb/corr_tb.sv"
   ],
   "inc": [],
