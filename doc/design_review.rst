@@ -225,7 +225,7 @@ flow's parasitics and clock trunks, and the project's own checks.
      - A 0.4 ns clock-path slew limit in every mode, and a buffer beside
        each gate whose net runs over 200 um with a repeater every 500 um.
        ``make check-clock-slew`` reads every clock-tree pin at each corner
-       and mode.
+       and mode (0.375 ns worst on the release build).
      - runs records clock_checks_1 and corr_top_closure_1
    * - K2
      - Sign-off's ``clock_skew_ns`` (0.636 ns) spans the top's own flops of
@@ -233,8 +233,20 @@ flow's parasitics and clock trunks, and the project's own checks.
        part of the ``clk`` sinks.
      - medium
      - The project's check takes every ``clk`` sink: top flops, SRAM clock
-       pins and each tile's flops through its own arrivals.
-     - runs record clock_checks_1
+       pins and each tile's flops through its own arrivals. On the release
+       build it reads 0.845 ns, over the 0.6 ns target, which stays open.
+     - runs records clock_checks_1 and corr_top_closure_1
+   * - T1
+     - With ``hresetn`` asserted across a swap request's transfer, a
+       ``frame_sync`` right after the release commits the cut swap, its
+       report clears the PENDING of a new request made right after READY,
+       and the next settings snapshot withdraws that request, so the next
+       frame runs on the old bank (10 of 57 points).
+     - high
+     - Open. The interface asks software to wait 1 us after ``hresetn``. A
+       fix that holds READY until the first snapshot's echo is back passed
+       the run, but its layout did not route, and it was taken back.
+     - ``test=reset_race`` (fails, listed in signoff/pending)
    * - T2
      - The four-state simulation ran on a patched copy of
        ``result_stream``, because Icarus aborts on one declaration.

@@ -10,3 +10,6 @@ corr_top_route_1,corr_top,global_route,0.147,0.000,-0.081,0.0000,,,after repair 
 corr_top_route_1,corr_top,final,-0.656,-0.656,0.039,0.0000,0,246172,extracted; the one miss is scan_in[9] into the hclk chain (constraints); res_ready +0.209; clk skew across the hierarchy 0.535 ns at slow; area is cells without SRAMs
 corr_top_eco_1,corr_top,eco,0.218,0.000,0.101,,0,,three ECO rounds on the routed top of corr_top_route_1: clock sink buffers; repair and driver buffers on the extraction; hold margin 0.1 ns; flow's nominal extraction
 corr_top_eco_1,corr_top,final,0.148,0.000,0.072,0.0000,0,248511,signoff PASS with --record (slow setup; fast hold); clock slew 144 ps at typical; skew across the hierarchy 0.519 ns (own check); area is cells without SRAMs
+corr_tile_closure_1,corr_tile,final,1.192,0.000,0.054,0.0000,0,448375,clean builds of cf8f68b (four clones, equal DEFs); corner RC; sign-off +1.1916/+0.0537 SIGNOFF PASS; hold margin 0.15 at the tree
+corr_top_closure_1,corr_top,global_route,0.352,0.000,-0.282,0.0000,,,clean build of cf8f68b; repair again on the global routes (11 violations in round 1, none in round 2); corner RC estimates
+corr_top_closure_1,corr_top,final,0.164,0.000,0.147,0.0000,0,258002,clean builds of cf8f68b (two clones, equal DEFs); ECO rounds 5_3 and 5_4 then clean; sign-off +0.1644/+0.1344 SIGNOFF OPEN (hclk port skew 0.817, die 0.09% over, reset_race); flat skew 0.845 ns; area is cells without SRAMs

@@ -1,37 +1,37 @@
 name,figure,value
 corr_tile,bench_bins_per_256_cycles,224
-corr_tile,bench_cycles,11175
+corr_tile,bench_cycles,11271
 corr_tile,bench_lags,56
-corr_tile,bench_power_from_ns,57946
-corr_tile,bench_power_to_ns,81288
-corr_tile,cell_area_um2,434017
+corr_tile,bench_power_from_ns,57969
+corr_tile,bench_power_to_ns,81311
+corr_tile,cell_area_um2,448375
 corr_tile,core_area_um2,760662
 corr_tile,die_area_um2,800765
 corr_tile,excepted_endpoints,0
 corr_tile,exceptions,4
-corr_tile,hold_slack_ns,0.036812
+corr_tile,hold_slack_ns,0.053684
 corr_tile,period_ns,7.52
-corr_tile,power_mw,16.6668
-corr_tile,setup_slack_ns,1.19178
+corr_tile,power_mw,16.6645
+corr_tile,setup_slack_ns,1.1916
 corr_tile,synth_cells,18116
 corr_tile,timed_endpoints,20944
-corr_tile,wire_length_um,983503
+corr_tile,wire_length_um,995423
 corr_top,bench_bins_per_256_cycles,224
-corr_top,bench_cycles,11175
+corr_top,bench_cycles,11271
 corr_top,bench_lags,56
-corr_top,bench_power_from_ns,57946
-corr_top,bench_power_to_ns,81288
-corr_top,cell_area_um2,248511
-corr_top,core_area_um2,4.43597e+06
-corr_top,die_area_um2,4.69999e+06
-corr_top,excepted_endpoints,650
+corr_top,bench_power_from_ns,57969
+corr_top,bench_power_to_ns,81311
+corr_top,cell_area_um2,258002
+corr_top,core_area_um2,4.44007e+06
+corr_top,die_area_um2,4.70423e+06
+corr_top,excepted_endpoints,470
 corr_top,exceptions,16
-corr_top,hold_slack_ns,0.071558
+corr_top,hold_slack_ns,0.13443
 corr_top,max_delays_ns,7.52
 corr_top,period_ns,7.52
-corr_top,power_mw,85.234
-corr_top,setup_slack_ns,0.147605
-corr_top,synth_cells,5344
+corr_top,power_mw,86.0723
+corr_top,setup_slack_ns,0.164375
+corr_top,synth_cells,5462
 corr_top,throughput_ratio,1
-corr_top,timed_endpoints,14303
-corr_top,wire_length_um,1.52091e+06
+corr_top,timed_endpoints,14661
+corr_top,wire_length_um,1.61806e+06
