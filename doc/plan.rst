@@ -543,6 +543,58 @@ narrower than the architecture plan's 150 um, because the 56-lag tile is
 shorter than the planned one and the die is set by 52% utilization. A trial
 global route of the placed top had no overflow.
 
+Margins of the release build
+----------------------------
+
+The release build (a clean ``make signoff`` of cf8f68b) leaves these
+margins against the budgets above. Where a margin is small or negative, the
+next layout has to move it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - limit
+     - release build
+     - margin
+   * - insertion across the hierarchy, slow
+     - 4.6 ns
+     - 4.171 ns
+     - 0.43 ns
+   * - ``clk`` to the tile pins, slow
+     - 2.6 ns
+     - 2.580 ns
+     - 0.02 ns
+   * - insertion inside the tile, slow
+     - 1.8 ns
+     - 1.675 ns
+     - 0.13 ns
+   * - skew over every ``clk`` sink, slow
+     - 0.6 ns
+     - 0.845 ns
+     - -0.245 ns
+   * - clock-path slew, slow
+     - 0.4 ns
+     - 0.375 ns
+     - 0.025 ns
+   * - static drop, tile / top / both
+     - 1% / 2% / 3%
+     - 0.04% / 0.10% / 0.14%
+     - large
+   * - setup, tile / top (sign-off, slow)
+     - 0
+     - +1.192 / +0.164 ns
+     -
+   * - hold, tile / top / flat (fast)
+     - 0
+     - +0.054 / +0.134 / +0.061 ns
+     - above the 0.05 ns aimed at
+
+The drop shares (1% to the tile and 2% to the top) leave the grid large
+margins, so the grid could be thinned if routing ever needs the tracks. The
+tile-pin budget is nearly used up (2.580 of 2.6 ns), and the skew budget is
+missed for the reason given in the README's open items.
+
 RTL freeze
 ----------
 

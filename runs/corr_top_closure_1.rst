@@ -32,10 +32,12 @@ layer capacitance the same way (``flow/common/set_rc.tcl``).
      - +0.1672 / +0.0619
    * - top, clean builds of cf8f68b
      - +0.164 / +0.147
-     - see the release figures in the README
+     - +0.1644 / +0.1344
 
-The tile agrees to the picosecond. The candidate top's hold differed by
-16 ps because that build had been laid out against tile views written from
+The tile agrees to the picosecond and the top's setup too. The top's hold
+differs by 13 ps on the release build, on a scan input into a tile, which
+sign-off times with the tile's fast view and the flow with both corners in
+one session. The candidate top's hold differed by 16 ps because that build had been laid out against tile views written from
 an earlier tile, while sign-off read the views of the tile as built.
 
 Repeatable builds
@@ -76,7 +78,7 @@ is clean passes it on unchanged, so the rounds stop once nothing is left.
      - 53 and 2, with repeaters to far groups
    * - worst load at sign-off, slow
      - not recorded
-     - see the release figures
+     - 63.28 fF of 64 at an SRAM output, no pin over
    * - setup / hold after the last round (flow)
      - +0.364 / +0.103 (nominal RC)
      - +0.164 / +0.147 (corner RC)
