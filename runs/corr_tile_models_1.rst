@@ -317,3 +317,48 @@ checks, and slew, capacitance and fanout at the tile pins were not compared.
 The top's own views were not compared with the flat top. Both analyses use
 the flow's corner SPEFs, which scale the nominal extraction, and not
 sign-off's own extraction. The SRAMs are their Liberty in both.
+
+On the release build
+--------------------
+
+``make model-compare`` on the clean build of cf8f68b (the release layout)
+gave the table below. The views are again optimistic into the tiles
+(+0.299 ns of setup on ``top_to_tile``), and the worst hold of all paths
+reads +0.134 ns on the views against +0.061 ns flat, inside a tile.
+
+::
+
+   func, setup at slow_1p08V_125C and hold at fast_1p32V_m40C (ns)
+   
+   ============== ============ ============ ========== ============ ============ ==========
+   group          setup models setup flat   difference hold models  hold flat    difference
+   ============== ============ ============ ========== ============ ============ ==========
+   top_clk        +0.164       +0.164       +0.000     +0.147       +0.147       +0.000
+   top_to_tile    +3.129       +2.830       +0.299     +0.231       +0.217       +0.014
+   tile_to_top    +1.470       +1.430       +0.040     +0.151       +0.159       -0.008
+   tile_to_tile   --           --           --         --           --           --
+   inputs         +0.472       +0.362       +0.110     +0.134       +0.118       +0.016
+   outputs        +2.145       +2.224       -0.079     +0.168       +0.156       +0.012
+   top_hclk       +13.283      +13.283      +0.000     +0.165       +0.165       +0.000
+   clk_to_hclk    +5.962       +5.962       +0.000     --           --           --
+   hclk_to_clk    +5.227       +5.227       +0.000     --           --           --
+   all            +0.164       +0.164       +0.000     +0.134       +0.061       +0.073
+   ============== ============ ============ ========== ============ ============ ==========
+   
+   shift, setup at slow_1p08V_125C and hold at fast_1p32V_m40C (ns)
+   
+   ============== ============ ============ ========== ============ ============ ==========
+   group          setup models setup flat   difference hold models  hold flat    difference
+   ============== ============ ============ ========== ============ ============ ==========
+   top_clk        +31.670      +31.670      +0.000     +0.147       +0.147       +0.000
+   top_to_tile    +35.576      +35.207      +0.369     +0.231       +0.217       +0.014
+   tile_to_top    +32.975      +32.936      +0.039     +0.151       +0.159       -0.008
+   tile_to_tile   --           --           --         --           --           --
+   inputs         +12.914      +12.914      +0.000     +0.134       +0.118       +0.016
+   outputs        +19.034      +19.114      -0.080     +0.168       +0.156       +0.012
+   top_hclk       +32.683      +32.683      +0.000     +0.165       +0.165       +0.000
+   clk_to_hclk    +5.962       +5.962       +0.000     --           --           --
+   hclk_to_clk    +5.227       +5.227       +0.000     --           --           --
+   all            +5.227       +5.227       +0.000     +0.134       +0.061       +0.073
+   ============== ============ ============ ========== ============ ============ ==========
+   
