@@ -258,3 +258,16 @@ Estimates and what was not run
 * The full ``make checks`` and ``make checks-selftest`` were not run, and no
   run used the final databases under ``build/corr_tile`` and
   ``build/corr_top``.
+
+On the release build
+--------------------
+
+``make checks`` on the release build (a clean ``make signoff`` of cf8f68b,
+checked with the release commit's bench) gave::
+
+   PASS power: standard cells idle 3.97 mW (2.1% of full load, limit 15%),
+   two receivers 106.64 mW (56.3%, limit 60%), full load 189.44 mW at
+   typ_1p20V_25C; SRAMs apart 0.001 / 1.077 / 1.930 mW
+
+The report excerpts beside this record are still those of the clean build of
+9e45345.

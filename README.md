@@ -40,7 +40,7 @@ layouts of both levels.
 | port register skew, hclk | 0.6 ns at slow (signoff) | **0.817 ns (missed)** | release build |
 | outline | frozen 2,656.80 x 1,769.04 um (top), 637.44 x 1,256.22 um (tile) | tile met; **top 2,659.20 x 1,769.04 um (missed by 0.09%)** | release build |
 | flops behind clock gates | at least 90% at each level | tile 97.3%, top 94.4% | `make check-gated-flops`, release build |
-| idle / two-receiver power | at most 15% / 60% of full load | 2.1% / 56.3% (netlist simulation, typical; bench of cf8f68b) | `make check-power`, release build |
+| idle / two-receiver power | at most 15% / 60% of full load | 2.1% / 56.3% (netlist simulation, typical) | `make check-power`, release build |
 | static IR drop | tile 1.0%, top 2.0%, both 3% | tile 0.04%, top 0.10%, both 0.14% | `make check-ir-em`, release build |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | 5.000 um closest | `make check-tm2`, release build |
 | bench, coverage, mutants | every run; 90% lines and branches, 85% and 70% | 15 of 16 runs (**reset_race fails**); coverage and mutants not judged while it fails (100% lines, 99.5% branches, 93.3% and 85.0% on the RTL of ea5ec3f) | signoff on the top |
