@@ -342,11 +342,11 @@ $(BUILD)/5_2_global_route.odb: $(if $(LEVEL_GRT_VARS),$(BUILD)/vars/grt_level.tx
 ANTENNA_ROUNDS = $(wildcard $(FLOW_DIR)/$(LEVEL)/antenna_rounds.tcl)
 $(BUILD)/5_route.odb: $(ANTENNA_ROUNDS)
 $(eval $(call stage_vars,eco,$(ECO_VARS)))
-ECO_PARTS = $(FLOW_DIR)/$(LEVEL)/eco.tcl $(COMMON)/rc_corners.tcl $(ANTENNA_ROUNDS) $(LEVEL_STAGE_PARTS) $(COMMON)/slack.tcl $(FUNC_SDC) \
+ECO_PARTS = $(FLOW_DIR)/$(LEVEL)/eco.tcl $(wildcard $(FLOW_DIR)/$(LEVEL)/clock_balance.tcl) $(COMMON)/rc_corners.tcl $(ANTENNA_ROUNDS) $(LEVEL_STAGE_PARTS) $(COMMON)/slack.tcl $(FUNC_SDC) \
   $(STAGE_COMMON) $(BUILD)/vars/eco.txt
 eco_round = ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) $(FLOW_DIR)/$(LEVEL)/eco.tcl > $(BUILD)/$(2).log 2>&1 \
   || { tail -20 $(BUILD)/$(2).log; exit 1; }; \
-  grep -E '^(routed|input|after the ECO|clock buffers|nets routed|nets with a corner|before:.*limit|after:.*limit)' $(BUILD)/$(2).log
+  grep -E '^(routed|input|after the ECO|clock buffers|balance [a-z]+ \(|nets routed|nets with a corner|before:.*limit|after:.*limit)' $(BUILD)/$(2).log
 .PHONY: eco
 eco: $(BUILD)/$(FINAL_SOURCE).odb
 $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(COMMON)/extract.tcl $(COMMON)/rc_corners.tcl
@@ -366,6 +366,12 @@ $(BUILD)/5_6_eco.odb: $(BUILD)/5_5_eco.odb $(BUILD)/5_5_eco.spef $(ECO_PARTS)
 $(call RC_CORNER_FILES,$(BUILD)/5_6_eco): $(BUILD)/5_6_eco.odb
 $(BUILD)/5_7_eco.odb: $(BUILD)/5_6_eco.odb $(BUILD)/5_6_eco.spef $(ECO_PARTS)
 	@$(call eco_round,5_6_eco,5_7_eco)
+$(call RC_CORNER_FILES,$(BUILD)/5_7_eco): $(BUILD)/5_7_eco.odb
+$(BUILD)/5_8_eco.odb: $(BUILD)/5_7_eco.odb $(BUILD)/5_7_eco.spef $(ECO_PARTS)
+	@$(call eco_round,5_7_eco,5_8_eco)
+$(call RC_CORNER_FILES,$(BUILD)/5_8_eco): $(BUILD)/5_8_eco.odb
+$(BUILD)/5_9_eco.odb: $(BUILD)/5_8_eco.odb $(BUILD)/5_8_eco.spef $(ECO_PARTS)
+	@$(call eco_round,5_8_eco,5_9_eco)
 
 # Own sign-off checks of what the signoff command leaves out, on the final
 # databases unless the inputs are given. Each script prints one PASS or FAIL

@@ -118,8 +118,8 @@ export DROUTE_END_ITER = 64
 # ECO on the routed top, timed on the corner extractions. Sign-off judges
 # the clock sinks at the typical corner, where they read 0.8 to 0.9 times
 # the slow slew.
-# Up to five rounds. A round whose input is clean passes it on unchanged.
-export FINAL_SOURCE = 5_7_eco
+# Up to seven rounds. A round whose input is clean passes it on unchanged.
+export FINAL_SOURCE = 5_9_eco
 export ECO_CLEAN_MARGIN = 0.05
 export CLOCK_SINK_SLEW = 0.15
 # A buffer on the SRAM read-side flops, the latest on clk at 0.165 ns and
@@ -133,7 +133,21 @@ export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 20
 export ECO_HOLD_MARGIN = 0.15
 export ECO_SETUP_MARGIN = 0.1
+
+# Clock balance on the extraction: each clock with its mode and target on
+# the late arrivals at slow (clk over every sink, tiles included, against the
+# skew limit of 0.6 ns; hclk around its mean, against the port skew limit of
+# 0.6 ns either way). A buffer is removed only from a chain where the merged
+# wire stays short, and an sg13g2_buf_2 ahead of a branch adds 0.10 to
+# 0.16 ns at slow.
+export ECO_BALANCE_CLOCKS = clk window 0.42 hclk mean 0.8
+export ECO_BALANCE_CELL = sg13g2_buf_2
+export ECO_BALANCE_STEP = 0.13
+export ECO_BALANCE_EDITS = 40
+export ECO_MERGE_LOAD = 0.05
+export ECO_TILE_PIN_MAX = 2.5
 ECO_VARS = ECO_CLEAN_MARGIN CLOCK_SINK_SLEW CLOCK_SINK_SLEW_CLK ECO_CLOCK_BUFFER ECO_CLOCK_REACH ECO_DRIVER_BUFFER ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN \
+  ECO_BALANCE_CLOCKS ECO_BALANCE_CELL ECO_BALANCE_STEP ECO_BALANCE_EDITS ECO_MERGE_LOAD ECO_TILE_PIN_MAX \
   DROUTE_END_ITER DONT_USE_CELLS
 
 # Fill, without decap cells
