@@ -26,6 +26,8 @@ MACRO_VIEWS = $(MACRO_LEFS) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS)
 export CORE_UTILIZATION = 0.52
 export CORE_ASPECT = 1.5
 export CORE_MARGIN = 30.0
+# Outline frozen with the RTL at 6a07ff4
+export DIE_SIZE = 2656.80 1769.04
 export PIN_LAYER = Metal4
 export PIN_LAYER_SIDES = Metal3
 export PIN_SIDES = west south east

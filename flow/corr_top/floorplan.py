@@ -120,6 +120,19 @@ if core_width > row_width:
 die_width = core_width + 2 * margin_x
 core_height = snap_down(die_width / aspect - 2 * margin_y, row_height)
 die_height = core_height + 2 * margin_y
+
+# The outline is frozen with the RTL, so a later netlist fills it rather
+# than moving it
+if env.get("DIE_SIZE"):
+    frozen_width, frozen_height = (to_dbu(float(value)) for value in env["DIE_SIZE"].split())
+    if own_area / ((frozen_width - 2 * margin_x) * (frozen_height - 2 * margin_y) - tile_area) > float(env["UTILIZATION_MAX"]):
+        sys.exit("the frozen outline is too small for this netlist")
+    die_width = frozen_width
+    die_height = frozen_height
+    core_width = die_width - 2 * margin_x
+    core_height = snap_down(die_height - 2 * margin_y, row_height)
+    channel = min(channel_max, snap_down((core_width - 4 * tile_width) // 3, x_pitch))
+    row_width = 4 * tile_width + 3 * channel
 die = (0, 0, die_width, die_height)
 core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)
 
