@@ -109,11 +109,14 @@ LEVEL_GRT_VARS = ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN
 # adjustments (0.65, 0.5 and 0.15) left 1,520 overflow in the SRAM channels,
 # whose only ways out are the gaps between the stacks, and which carry the
 # read data from block A to the stream at the east end. With 0.3, 0.15 and
-# 0.1, two GCells in channel B still overflowed by one track each.
+# 0.1, two GCells in channel B still overflowed by one track each. With 0.1
+# on Metal3 and above, the route after repair at global route overflowed by
+# one track in five GCells at both ends of the channel between result
+# memories 2 and 3, and the router asked for 0.06.
 export GRT_BOTTOM_LAYER = Metal2
 export GRT_ADJUST_METAL2 = 0.3
-export GRT_ADJUST_METAL3 = 0.1
-export GRT_ADJUST_ABOVE = 0.1
+export GRT_ADJUST_METAL3 = 0.05
+export GRT_ADJUST_ABOVE = 0.05
 export ANTENNA_MARGIN = 30
 export DROUTE_END_ITER = 64
 

@@ -73,30 +73,36 @@ report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
 # 2.5 and loads of 410 fF against 300, and missed setup by 0.02 ns. Hold was
 # repaired after the tree with margin, because after a hold repair here (108
 # endpoints) the incremental router ran for over 25 minutes.
-global_route -start_incremental
+#
+# Every net is routed again after each repair, and that route stops the
+# stage if any overflow remains. The incremental router left a few gcells
+# one track over in the band under the tiles, and on the next incremental
+# route either stopped with GRT-0232 or ran for over 15 minutes, where a
+# full route takes 12 seconds.
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 move_off_macros
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(BUILD)/5_2_global_route.repair.congestion.rpt
+global_route -congestion_report_file $::env(BUILD)/5_2_global_route.repair.congestion.rpt
 estimate_parasitics -global_routing
 slack_summary "after repair"
 
 # Repair estimates a new net along its own straight wire, which misses the
 # detours round the SRAM stacks, so the limits are read again on the new
-# nets' global routes and repaired until none is left
+# nets' global routes and repaired while that helps
+set previous ""
 for {set round 1} {$round <= 3} {incr round} {
   set slews [sta::max_slew_violation_count]
   set loads [sta::max_capacitance_violation_count]
   puts "electrical round $round: $slews slew and $loads capacitance violations on the global routes"
-  if {$slews + $loads == 0} break
-  global_route -start_incremental
+  if {$slews + $loads == 0 || ($previous ne "" && $slews + $loads >= $previous)} break
+  set previous [expr {$slews + $loads}]
   repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
   move_off_macros
   detailed_placement
   check_placement -verbose
-  global_route -end_incremental
+  global_route -congestion_report_file $::env(BUILD)/5_2_global_route.repair.congestion.rpt
   estimate_parasitics -global_routing
 }
 slack_summary "after electrical rounds"
