@@ -417,9 +417,8 @@ interface document named beside it.
        after it has read PENDING clear, and writes no code while a swap is
        pending.
      - Register map, Code memory
-   * - Code accesses are made only while READY is set. A swap is requested no
-       earlier than 1 us after ``hresetn`` rises, because an earlier request
-       can be lost (an open item).
+   * - Code accesses and swap requests are made only while READY reads 1,
+       which after ``hresetn`` waits for the correlator domain's echo.
      - Code memory, Resets
    * - AHB transfers are 32 bits wide and word-aligned.
      - Register map

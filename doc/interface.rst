@@ -401,7 +401,7 @@ phase, 130 ns).
      - 3 ``hclk`` + 5 ``clk`` (98 ns)
      - READY through its synchronizer again, launch, request phase
    * - ``hresetn`` rises
-     - BANK.ACTIVE and BUSY are valid again
+     - READY reads 1, and BANK.ACTIVE and BUSY are valid again
      - 19 ``hclk`` + 17 ``clk`` (508 ns)
      - the row above, the copy of the snapshot, one status exchange, launch,
        request phase, the copy of the status
@@ -515,12 +515,15 @@ swap that was requested but not committed is dropped. The drop reaches the
 correlator domain with the reset values, so a ``frame_sync`` accepted while
 ``hresetn`` is low, or within the bound of Crossing times after it rises, can
 still commit a swap whose request had already crossed. Such a commit is
-reported back through the status crossing and clears PENDING on arrival, so
-software waits 1 us after ``hresetn`` before it requests a swap, to avoid a
-new request whose PENDING that report would clear. Such a request can be
-lost. BANK.ACTIVE and BUSY read 0 until the correlator domain has sent its
-state again, within the bound of Crossing times. A status event that happens within 1 us before ``hresetn``
-rises may show in STATUS after the reset.
+reported back through the status crossing. The first control snapshot after
+the reset asks the correlator domain for an echo, and READY reads 0, code
+accesses get ERROR and swap requests are ignored until a status snapshot has
+brought that echo back. By then every report of a swap requested before the
+reset has arrived, and BANK.ACTIVE and BUSY are valid again, so a request
+made as soon as READY reads 1 is committed by the next accepted
+``frame_sync`` that comes at least 500 ns after it. A status event that
+happens within 1 us before ``hresetn`` rises may show in STATUS after the
+reset.
 
 ``hresetn`` is asserted asynchronously and released synchronously to
 ``hclk``, as AHB requires, and must be low for at least three ``hclk`` cycles

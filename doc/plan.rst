@@ -293,6 +293,14 @@ The response of a code access resets to ERROR, so an acknowledge that was
 already crossing when ``rst_n`` fell ends the access with ERROR and never with
 OKAY and reset data.
 
+After ``hresetn`` a swap that the correlator domain committed before the
+first snapshot of the reset reached it is reported back after the release,
+and that report would clear the PENDING of a request made right after it.
+The first snapshot after ``hresetn`` therefore carries a resync bit, the
+correlator domain echoes it in its next status snapshot, and the ``hclk``
+side shows READY, and takes swap requests and code accesses, only once the
+echo is back. Every report of an older swap leaves before the echo does.
+
 Crossings
 ---------
 

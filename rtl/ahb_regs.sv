@@ -32,7 +32,7 @@ module ahb_regs
   input  logic ctrl_busy,
   output logic ctrl_send,
   output logic ctrl_abort,
-  output logic [23:0] ctrl_data,
+  output logic [24:0] ctrl_data,
 
   // Code access
   input  logic code_busy,
@@ -44,7 +44,7 @@ module ahb_regs
 
   // Status snapshot, the hclk copy
   input  logic status_arrival,
-  input  logic [9:0] status_data
+  input  logic [10:0] status_data
 );
 
   localparam logic [31:0] ID_VALUE = {16'h5243, 8'h01, 8'(LAGS)};
@@ -78,6 +78,18 @@ module ahb_regs
   logic reg_region;
   logic access_bad;
   logic code_refused;
+
+  // After hresetn a commit report of a swap requested before the reset can
+  // still be on its way, and would clear the PENDING of a new request. The
+  // first snapshot after the reset asks for an echo, and READY shows only
+  // once a status snapshot brings it back, after which no report of an
+  // older swap can arrive. A clk reset before the echo leaves asks again.
+  logic resync_due;
+  logic synced;
+  logic ready_seen;
+
+  assign ready_seen = ready & synced;
+
   logic error_start;
   logic code_start;
   logic reg_write_start;
@@ -89,7 +101,7 @@ module ahb_regs
   assign code_region = haddr[11] ^ haddr[10];
   assign reg_region = haddr[11:5] == '0;
   assign access_bad = ~size_ok | ~aligned;
-  assign code_refused = ~ready | (hwrite & bank_pending);
+  assign code_refused = ~ready_seen | (hwrite & bank_pending);
   assign error_start = address_phase & (access_bad | (code_region & code_refused));
   assign code_start = address_phase & ~access_bad & code_region & ~code_refused;
   assign reg_write_start = address_phase & ~access_bad & reg_region & hwrite;
@@ -136,7 +148,7 @@ module ahb_regs
   assign write_bank = dphase_write & (write_index == REG_BANK);
   assign write_status = dphase_write & (write_index == REG_STATUS);
   assign write_irq_en = dphase_write & (write_index == REG_IRQ_EN);
-  assign swap_request = write_bank & hwdata[0] & ready & ~bank_pending;
+  assign swap_request = write_bank & hwdata[0] & ready_seen & ~bank_pending;
   assign status_gate_en = write_status | status_arrived;
 
   // Register file, each register on a gate opened by its writes
@@ -232,11 +244,12 @@ module ahb_regs
   logic ctrl_change;
   logic bank_pending_next;
 
+
   assign ready_rise = ready & ~ready_q;
   assign ctrl_change = write_rx_en | write_code_seq | write_periods | write_bank | ready_rise;
   assign ctrl_send = ctrl_due & ~ctrl_busy & ready;
   assign ctrl_abort = ~ready;
-  assign ctrl_data = {bank_pending, swap_unsent, periods, code_seq, rx_en};
+  assign ctrl_data = {resync_due, bank_pending, swap_unsent, periods, code_seq, rx_en};
   assign bank_pending_next = ready & (swap_request | (bank_pending & ~(status_arrived & status_data[7])));
 
   always_ff @(posedge hclk or negedge hresetn) begin
@@ -244,6 +257,8 @@ module ahb_regs
       ready_q <= 1'b0;
       status_arrived <= 1'b0;
       ctrl_due <= 1'b1;
+      resync_due <= 1'b1;
+      synced <= 1'b0;
       swap_unsent <= 1'b0;
       bank_pending <= 1'b0;
       bank_active <= 1'b0;
@@ -253,6 +268,8 @@ module ahb_regs
       ready_q <= ready;
       status_arrived <= status_arrival;
       ctrl_due <= ctrl_change | (ctrl_due & ~ctrl_send);
+      resync_due <= (resync_due & ~ctrl_send) | (ready_rise & ~synced);
+      synced <= synced | (status_arrived & status_data[10]);
       swap_unsent <= ready & (swap_request | (swap_unsent & ~ctrl_send));
       bank_pending <= bank_pending_next;
       if (!ready) begin
@@ -285,7 +302,7 @@ module ahb_regs
         read_value[9:0] = write_periods ? hwdata[9:0] : periods;
       end
       REG_BANK: begin
-        read_value[3:0] = {frame_busy, ready, bank_pending_next, bank_active};
+        read_value[3:0] = {frame_busy, ready_seen, bank_pending_next, bank_active};
       end
       REG_STATUS: begin
         read_value[6:0] = status_next;

@@ -47,7 +47,7 @@ module corr_top
   output logic [9:0] scan_out
 );
 
-  localparam logic [23:0] CTRL_RESET = {2'b00, 10'd1, 8'hE4, 4'h0};
+  localparam logic [24:0] CTRL_RESET = {3'b000, 10'd1, 8'hE4, 4'h0};
   localparam logic [32:0] CODE_ERROR = {1'b1, 32'h0};
 
   logic test_enable;
@@ -133,10 +133,10 @@ module corr_top
   // Crossings
   logic ctrl_send;
   logic ctrl_abort;
-  logic [23:0] ctrl_data;
+  logic [24:0] ctrl_data;
   logic ctrl_busy;
   logic ctrl_arrival;
-  logic [23:0] ctrl_held;
+  logic [24:0] ctrl_held;
 
   logic code_send;
   logic code_abort;
@@ -151,16 +151,16 @@ module corr_top
   logic code_access_busy;
 
   logic status_send;
-  logic [9:0] status_data;
+  logic [10:0] status_data;
   logic status_busy;
   logic status_arrival;
-  logic [9:0] status_held;
+  logic [10:0] status_held;
 
   logic ready;
   logic ready_sync;
 
   cdc_handshake #(
-    .DATA_BITS     (24),
+    .DATA_BITS     (25),
     .CAPTURE       (1'b1),
     .CAPTURE_RESET (CTRL_RESET)
   ) u_ctrl_cdc (
@@ -207,7 +207,7 @@ module corr_top
   );
 
   cdc_handshake #(
-    .DATA_BITS (10),
+    .DATA_BITS (11),
     .CAPTURE   (1'b1)
   ) u_status_cdc (
     .test_enable (test_enable),
@@ -261,6 +261,7 @@ module corr_top
     .ctrl_arrival        (ctrl_arrival),
     .ctrl_swap           (ctrl_held[22]),
     .ctrl_pending        (ctrl_held[23]),
+    .ctrl_resync         (ctrl_held[24]),
     .ctrl_rx_en          (ctrl_held[3:0]),
     .ctrl_code_seq       (ctrl_held[11:4]),
     .ctrl_periods        (ctrl_held[21:12]),

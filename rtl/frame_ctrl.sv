@@ -18,6 +18,7 @@ module frame_ctrl
   input  logic ctrl_arrival,
   input  logic ctrl_swap,
   input  logic ctrl_pending,
+  input  logic ctrl_resync,
   input  logic [3:0] ctrl_rx_en,
   input  logic [7:0] ctrl_code_seq,
   input  logic [9:0] ctrl_periods,
@@ -54,7 +55,7 @@ module frame_ctrl
   input  logic frame_written_event,
   input  logic status_busy,
   output logic status_send,
-  output logic [9:0] status_data,
+  output logic [10:0] status_data,
   output logic ready
 );
 
@@ -226,6 +227,7 @@ module frame_ctrl
   logic [1:0] levels;
   logic [1:0] levels_sent;
   logic status_refresh;
+  logic resync_echo;
 
   assign gap_event = {4{in_words}} & rx_en & ~smp_valid;
   assign events_new[3:0] = gap_event;
@@ -234,8 +236,8 @@ module frame_ctrl
   assign events_new[6] = frame_written_event | (accept & frame_empty);
   assign events_new[7] = accept & swap_armed;
   assign levels = {running, active_bank};
-  assign status_send = ~status_busy & ((events_held != '0) | (levels != levels_sent) | status_refresh);
-  assign status_data = {levels, events_held};
+  assign status_send = ~status_busy & ((events_held != '0) | (levels != levels_sent) | status_refresh | resync_echo);
+  assign status_data = {resync_echo, levels, events_held};
 
   // Every control snapshot asks for the levels again, which refreshes the
   // fabric side after its own reset.
@@ -244,6 +246,7 @@ module frame_ctrl
       events_held <= '0;
       levels_sent <= '0;
       status_refresh <= 1'b0;
+      resync_echo <= 1'b0;
       ready <= 1'b0;
     end else begin
       events_held <= (status_send ? '0 : events_held) | events_new;
@@ -251,6 +254,7 @@ module frame_ctrl
         levels_sent <= levels;
       end
       status_refresh <= ctrl_arrival | (status_refresh & ~status_send);
+      resync_echo <= (resync_echo & ~status_send) | (ctrl_arrived & ctrl_resync);
       ready <= 1'b1;
     end
   end

@@ -38,6 +38,11 @@ module corr_tb;
   localparam real QUIET_SETTINGS_NS = 100.0;
   localparam real QUIET_STATUS_NS = 200.0;
 
+  // BANK.ACTIVE and BUSY valid again after hresetn, which the bench also
+  // takes as the bound for READY
+  localparam real RESYNC_BOUND_NS = 508.0;
+  localparam int READY_POLLS = 28;
+
   // Clocks. The bench drives every input SKEW after the clock edge and
   // samples outputs at the edge: Verilator commits a task's nonblocking
   // assignment before the design's flops sample at that same edge.
@@ -973,12 +978,14 @@ module corr_tb;
 
   // The same with BANK read in every cycle from the release on, and a swap
   // requested in the cycle after the first read that shows READY
+  real hresetn_rise_ns = -1.0;
+
   task automatic hresetn_rise_request();
     @(posedge hclk);
     if (ahb_busy) fail("bench: AHB busy at the release of hresetn");
     ahb_busy = 1'b1;
     xq.delete();
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < READY_POLLS; i++) begin
       xfer_t poll;
       poll = make_xfer(1'b0, A_BANK, '0, 3'd2);
       poll.poll = 1'b1;
@@ -988,6 +995,7 @@ module corr_tb;
     #(SKEW);
     hresetn = 1'b1;
     cfg_ns = $realtime;
+    hresetn_rise_ns = $realtime;
     ahb_exec(1'b1);
   endtask
 
@@ -2647,6 +2655,15 @@ module corr_tb;
   localparam int RACE_POINTS = 57;
   localparam real RACE_STEP_NS = 5.3;
 
+  // The second sweep takes as the old request the one made as soon as READY
+  // is back after an earlier hresetn, with no settings write between the two
+  // resets
+  localparam int TWICE_POINTS = 24;
+  localparam real TWICE_STEP_NS = 12.5;
+
+  real ready_min_ns = 1.0e9;
+  real ready_max_ns = 0.0;
+
   task automatic test_reset_race();
     bring_up();
     code_load(1'b1, 0, 256);
@@ -2664,11 +2681,38 @@ module corr_tb;
       run_frame();
       settle();
     end
-    for (int point = 0; point < RACE_POINTS; point++) race_point(point);
+    for (int point = 0; point < RACE_POINTS; point++) race_point(point, 1'b0);
+    for (int point = 0; point < TWICE_POINTS; point++) race_point(point, 1'b1);
     ready_pct = 100;
+    $display("READY back %0.1f to %0.1f ns after the release of hresetn", ready_min_ns, ready_max_ns);
   endtask
 
-  task automatic race_point(int point);
+  // Polls and request of hresetn_rise_request
+  task automatic take_new_request(string where, output xfer_t request);
+    int polls;
+    real ready_ns;
+    request = xq[xq.size() - 1];
+    polls = 0;
+    foreach (xq[i]) if (xq[i].poll && xq[i].done) begin
+      polls++;
+      `TB_CHECK(!xq[i].rdata[PENDING], ("%s: PENDING set after hresetn (BANK %h)", where, xq[i].rdata))
+    end
+    `TB_CHECK(polls > 0 && xq[polls - 1].rdata[READY], ("%s: READY not back %0d hclk cycles after hresetn", where,
+                                                       polls))
+    if (polls > 0 && xq[polls - 1].rdata[READY]) begin
+      ready_ns = xq[polls - 1].data_ns - hresetn_rise_ns;
+      if (ready_ns < ready_min_ns) ready_min_ns = ready_ns;
+      if (ready_ns > ready_max_ns) ready_max_ns = ready_ns;
+      `TB_CHECK(ready_ns <= RESYNC_BOUND_NS + hclk_period, ("%s: READY first read %0.1f ns after the release of hresetn",
+                                                            where, ready_ns))
+    end
+    `TB_CHECK(request.done && !request.error, ("%s: swap request after READY not taken", where))
+    m_ready = 1'b1;
+    m_pending = 1'b1;
+    swap_ns = request.done_ns;
+  endtask
+
+  task automatic race_point(int point, bit twice);
     real offset;
     real fall_ns;
     real release_ns;
@@ -2678,26 +2722,34 @@ module corr_tb;
     bit with_read;
     bit first_bank;
     bit next_bank;
-    int polls;
     logic [31:0] v;
     int base;
     xfer_t request;
     string where;
 
-    offset = RACE_STEP_NS * real'(point);
+    offset = (twice ? TWICE_STEP_NS : RACE_STEP_NS) * real'(point);
     with_sync = $urandom_range(3) != 0;
     with_read = $urandom_range(1) == 1;
     ready_pct = 60 + 10 * $urandom_range(4);
     first_bank = m_active;
 
     // old request, then hresetn swept across its crossing
-    request_swap();
+    if (twice) begin
+      // first hresetn, exactly three hclk cycles
+      @(posedge hclk);
+      #(SKEW);
+      hresetn_fall();
+      #(2.5 * hclk_period);
+      hresetn_rise_request();
+      take_new_request($sformatf("second sweep, point %0d, first hresetn", point), request);
+    end else request_swap();
     fall_ns = swap_ns + offset;
     release_ns = hclk_phase + hclk_period / 2.0
                  + hclk_period * $ceil((fall_ns + 60.0 - hclk_phase - hclk_period / 2.0) / hclk_period) + SKEW;
     sync_at_ns = release_ns - 40.0 + real'($urandom_range(138000)) / 1000.0;
     where = $sformatf("point %0d, hresetn %0.1f ns after the request, frame_sync %s", point, offset,
                       with_sync ? $sformatf("%0.1f ns after the release", sync_at_ns - release_ns) : "none");
+    if (twice) where = {"second sweep, ", where};
     settings_either = 1'b1;
     fork
       begin
@@ -2730,18 +2782,7 @@ module corr_tb;
     sync_ns = with_sync ? last_sync_ns : -1.0;
 
     // the new request is taken
-    request = xq[xq.size() - 1];
-    polls = 0;
-    foreach (xq[i]) if (xq[i].poll && xq[i].done) begin
-      polls++;
-      `TB_CHECK(!xq[i].rdata[PENDING], ("%s: PENDING set after hresetn (BANK %h)", where, xq[i].rdata))
-    end
-    `TB_CHECK(polls > 0 && xq[polls - 1].rdata[READY], ("%s: READY not back %0d hclk cycles after hresetn", where,
-                                                       polls))
-    `TB_CHECK(request.done && !request.error, ("%s: swap request after READY not taken", where))
-    m_ready = 1'b1;
-    m_pending = 1'b1;
-    swap_ns = request.done_ns;
+    take_new_request(where, request);
     reg_read(A_BANK, v);
     `TB_CHECK(v[READY] && (v[PENDING] || with_sync), ("%s: BANK reads %h right after the new request", where, v))
     `TB_CHECK(!with_sync || sync_ns < swap_ns, ("bench: frame_sync after the new request"))
