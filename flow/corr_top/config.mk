@@ -112,11 +112,13 @@ LEVEL_GRT_VARS = ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN
 # 0.1, two GCells in channel B still overflowed by one track each. With 0.1
 # on Metal3 and above, the route after repair at global route overflowed by
 # one track in five GCells at both ends of the channel between result
-# memories 2 and 3, and the router asked for 0.06.
+# memories 2 and 3, and the router asked for 0.06. Metal3 at 0.05 routes
+# them. With Metal4 and Metal5 at 0.05 too, the detailed router stalled for
+# over half an hour in its first guide-tiles iteration.
 export GRT_BOTTOM_LAYER = Metal2
 export GRT_ADJUST_METAL2 = 0.3
 export GRT_ADJUST_METAL3 = 0.05
-export GRT_ADJUST_ABOVE = 0.05
+export GRT_ADJUST_ABOVE = 0.1
 export ANTENNA_MARGIN = 30
 export DROUTE_END_ITER = 64
 
