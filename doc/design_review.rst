@@ -225,7 +225,7 @@ flow's parasitics and clock trunks, and the project's own checks.
      - A 0.4 ns clock-path slew limit in every mode, and a buffer beside
        each gate whose net runs over 200 um with a repeater every 500 um.
        ``make check-clock-slew`` reads every clock-tree pin at each corner
-       and mode (0.375 ns worst on the release build).
+       and mode (0.397 ns worst on the clean build of 76cb9d7).
      - runs records clock_checks_1 and corr_top_closure_1
    * - K2
      - Sign-off's ``clock_skew_ns`` (0.636 ns) spans the top's own flops of
@@ -233,9 +233,13 @@ flow's parasitics and clock trunks, and the project's own checks.
        part of the ``clk`` sinks.
      - medium
      - The project's check takes every ``clk`` sink: top flops, SRAM clock
-       pins and each tile's flops through its own arrivals. On the release
-       build it reads 0.845 ns, over the 0.6 ns target, which stays open.
-     - runs records clock_checks_1 and corr_top_closure_1
+       pins and each tile's flops through its own arrivals. It read 0.845 ns
+       on the build of cf8f68b. The ECO now balances ``clk`` and ``hclk``
+       on the extraction, and the clean build of 76cb9d7 reads 0.390 ns
+       across the hierarchy and 0.368 ns of ``hclk`` port skew, whose
+       216 port registers are every ``hclk`` register.
+     - runs records clock_checks_1, corr_top_closure_1 and
+       corr_top_closure_2
    * - T1
      - With ``hresetn`` asserted across a swap request's transfer, a
        ``frame_sync`` right after the release commits the cut swap, its
@@ -243,10 +247,13 @@ flow's parasitics and clock trunks, and the project's own checks.
        and the next settings snapshot withdraws that request, so the next
        frame runs on the old bank (10 of 57 points).
      - high
-     - Open. The interface asks software to wait 1 us after ``hresetn``. A
-       fix that holds READY until the first snapshot's echo is back passed
-       the run, but its layout did not route, and it was taken back.
-     - ``test=reset_race`` (fails, listed in signoff/pending)
+     - The first control snapshot after ``hresetn`` asks for an echo, and
+       READY shows only once a status snapshot brings it back, by when every
+       report of an older swap has arrived. The global route stage, where
+       its first layout stopped, now routes every net again after each
+       repair.
+     - ``test=reset_race`` with seeds 1 to 10 and 17, on the RTL and, at
+       seed 17, on the netlists of the clean build of 76cb9d7
    * - T2
      - The four-state simulation ran on a patched copy of
        ``result_stream``, because Icarus aborts on one declaration.

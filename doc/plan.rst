@@ -384,9 +384,11 @@ Floorplan
 ---------
 
 The first figures of the architecture plan assumed about 22 um2 per cell and
-63.5 um2 per scan flop. The flow derives every outline from the measured
+63.5 um2 per scan flop. The flow derived every outline from the measured
 cell area after scan replacement, and the measured values are recorded in
-Sizes below.
+Sizes below. The outlines were then frozen with the RTL, and the top's
+floorplan now takes its die as a setting (``DIE_SIZE``), so that a later
+netlist fills the outline rather than moving it.
 
 .. list-table::
    :header-rows: 1
@@ -551,57 +553,61 @@ narrower than the architecture plan's 150 um, because the 56-lag tile is
 shorter than the planned one and the die is set by 52% utilization. A trial
 global route of the placed top had no overflow.
 
-Margins of the release build
-----------------------------
+Margins of the signed-off build
+-------------------------------
 
-The release build (a clean ``make signoff`` of cf8f68b) leaves these
-margins against the budgets above. Where a margin is small or negative, the
-next layout has to move it.
+The signed-off build (a clean ``make signoff`` of 76cb9d7, runs record
+corr_top_closure_2) leaves these margins against the budgets above.
 
 .. list-table::
    :header-rows: 1
 
    * - budget
      - limit
-     - release build
+     - signed-off build
      - margin
    * - insertion across the hierarchy, slow
      - 4.6 ns
-     - 4.171 ns
-     - 0.43 ns
+     - 3.846 ns
+     - 0.75 ns
    * - ``clk`` to the tile pins, slow
      - 2.6 ns
-     - 2.580 ns
-     - 0.02 ns
+     - 2.359 ns
+     - 0.24 ns
    * - insertion inside the tile, slow
      - 1.8 ns
      - 1.675 ns
      - 0.13 ns
    * - skew over every ``clk`` sink, slow
      - 0.6 ns
-     - 0.845 ns
-     - -0.245 ns
+     - 0.390 ns
+     - 0.21 ns
+   * - ``hclk`` port skew, slow (sign-off)
+     - 0.6 ns
+     - 0.368 ns
+     - 0.23 ns
    * - clock-path slew, slow
      - 0.4 ns
-     - 0.375 ns
-     - 0.025 ns
+     - 0.397 ns
+     - 0.003 ns
    * - static drop, tile / top / both
      - 1% / 2% / 3%
-     - 0.04% / 0.10% / 0.14%
+     - 0.04% / 0.09% / 0.13%
      - large
    * - setup, tile / top (sign-off, slow)
      - 0
-     - +1.192 / +0.164 ns
+     - +1.192 / +0.342 ns
      -
    * - hold, tile / top / flat (fast)
      - 0
-     - +0.054 / +0.134 / +0.061 ns
+     - +0.054 / +0.139 / +0.061 ns
      - above the 0.05 ns aimed at
 
 The drop shares (1% to the tile and 2% to the top) leave the grid large
 margins, so the grid could be thinned if routing ever needs the tracks. The
-tile-pin budget is nearly used up (2.580 of 2.6 ns), and the skew budget is
-missed for the reason given in the README's open items.
+clock-path slew has almost no margin left: its worst pin is the input of an
+ECO clock sink buffer at the end of a long branch, and a later layout has to
+move it.
 
 RTL freeze
 ----------

@@ -13,3 +13,5 @@ corr_top_eco_1,corr_top,final,0.148,0.000,0.072,0.0000,0,248511,signoff PASS wit
 corr_tile_closure_1,corr_tile,final,1.192,0.000,0.054,0.0000,0,448375,clean builds of cf8f68b (four clones, equal DEFs); corner RC; sign-off +1.1916/+0.0537 SIGNOFF PASS; hold margin 0.15 at the tree
 corr_top_closure_1,corr_top,global_route,0.352,0.000,-0.282,0.0000,,,clean build of cf8f68b; repair again on the global routes (11 violations in round 1, none in round 2); corner RC estimates
 corr_top_closure_1,corr_top,final,0.164,0.000,0.147,0.0000,0,258002,clean builds of cf8f68b (two clones, equal DEFs); ECO rounds 5_3 and 5_4 then clean; sign-off +0.1644/+0.1344 SIGNOFF OPEN (hclk port skew 0.817, die 0.09% over, reset_race); flat skew 0.845 ns; area is cells without SRAMs
+corr_top_closure_2,corr_top,global_route,0.388,0.000,0.003,0.0000,,,clean build of 76cb9d7; reset-echo RTL; full route after each repair; adjustment 0.05 on Metal3; no overflow; after the antenna repair
+corr_top_closure_2,corr_top,final,0.342,0.000,0.139,0.0000,0,259927,clean build of 76cb9d7 (scratch build byte-equal); ECO rounds 5_3 to 5_7 with two clock balance rounds, then clean; sign-off +0.3416/+0.1393 SIGNOFF PASS (--record); flat skew 0.390 ns; hclk port skew 0.368 ns; area is cells without SRAMs

@@ -14,88 +14,82 @@ valid/ready port, and is set up over AHB-Lite on the 50 MHz fabric clock.
 
 ## Status
 
-The design is not signed off. The release build is a clean `make signoff`
-of commit cf8f68b, whose RTL, flow and constraints equal those of the
-release commit (later commits change the testbench, documents and sign-off
-lists only), run again with the release commit's configuration. The tile
-gives SIGNOFF PASS. The top gives SIGNOFF OPEN: everything it measures on
-the layout passes except the skew of the `hclk` port registers and the
-outline goal, and the open items below stand in signoff/pending. The project's own checks fail on
-the skew across the hierarchy. Two clean builds of cf8f68b gave byte-equal
-layouts of both levels.
+The design is signed off at both levels. A clean `make signoff` of commit
+76cb9d7 built both levels to GDS. The tile gave SIGNOFF PASS. The top passed
+every check except `record`, because its figures had moved from those
+recorded for the previous layout, and its sign-off run again on the same
+build with `--record`, as that check asks, gave SIGNOFF PASS. `signoff run
+--release` gave SIGNOFF PASS at both levels, and `make checks` passes on that
+build. A scratch build with the same RTL, flow and constraints gave a
+byte-equal top layout.
+Later commits change documents and records only (runs record
+corr_top_closure_2).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | lags per tile | 48 to 72, nearest 18,000 cells | 56 (18,116 cells after synthesis) | tile synthesis, fb96fbd |
 | throughput | 4 x LAGS bins per 256 cycles | 224 bins per 256 cycles | bench `test=workload` |
 | latency, sample pins to accumulator | at most 6 cycles, equal for all receivers | 5 register stages for every receiver | specification, Pipeline |
-| tile setup, slow corner, 5% OCV | 7.52 ns met | +1.192 ns (signoff) | release build, cf8f68b |
-| tile hold, fast corner | met | +0.054 ns (signoff) | release build, cf8f68b |
-| top setup, slow corner, 5% OCV | 7.52 ns met | +0.164 ns (signoff); +0.164 ns flat across both levels | release build, cf8f68b |
-| top hold, fast corner | met | +0.134 ns (signoff); +0.061 ns flat across both levels | release build, cf8f68b |
-| tile insertion and skew | 1.8 ns budget inside the tile | 1.675 ns, 0.161 ns skew (slow) | `make check-clock-tree`, release build |
-| insertion / skew across the hierarchy | at most 4.6 ns / 0.6 ns over every clk sink | 4.171 ns / **0.845 ns (missed)**, 2.580 ns to the tile pins | `make check-clock-tree`, release build |
-| clock-path slew | 0.4 ns at every clock-tree pin, every corner and mode | 0.375 ns worst (slow) | `make check-clock-slew`, release build |
-| clock sink slew | 150 ps at typical | 105 ps (signoff) | release build |
-| port register skew, hclk | 0.6 ns at slow (signoff) | **0.817 ns (missed)** | release build |
-| outline | frozen 2,656.80 x 1,769.04 um (top), 637.44 x 1,256.22 um (tile) | tile met; **top 2,659.20 x 1,769.04 um (missed by 0.09%)** | release build |
-| flops behind clock gates | at least 90% at each level | tile 97.3%, top 94.4% | `make check-gated-flops`, release build |
-| idle / two-receiver power | at most 15% / 60% of full load | 2.1% / 56.3% (netlist simulation, typical) | `make check-power`, release build |
-| static IR drop | tile 1.0%, top 2.0%, both 3% | tile 0.04%, top 0.10%, both 0.14% | `make check-ir-em`, release build |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 5.000 um closest | `make check-tm2`, release build |
-| bench, coverage, mutants | every run; 90% lines and branches, 85% and 70% | 15 of 16 runs (**reset_race fails**); coverage and mutants not judged while it fails (100% lines, 99.5% branches, 93.3% and 85.0% on the RTL of ea5ec3f) | signoff on the top |
+| tile setup, slow corner, 5% OCV | 7.52 ns met | +1.192 ns (signoff) | clean build, 76cb9d7 |
+| tile hold, fast corner | met | +0.054 ns (signoff) | clean build, 76cb9d7 |
+| top setup, slow corner, 5% OCV | 7.52 ns met | +0.342 ns (signoff); +0.342 ns flat across both levels | clean build, 76cb9d7 |
+| top hold, fast corner | met | +0.139 ns (signoff); +0.061 ns flat across both levels | clean build, 76cb9d7 |
+| tile insertion and skew | 1.8 ns budget inside the tile | 1.675 ns, 0.161 ns skew (slow) | `make check-clock-tree`, clean build |
+| insertion / skew across the hierarchy | at most 4.6 ns / 0.6 ns over every clk sink | 3.846 ns / 0.390 ns, 2.359 ns to the tile pins | `make check-clock-tree`, clean build |
+| clock-path slew | 0.4 ns at every clock-tree pin, every corner and mode | 0.397 ns worst (slow) | `make check-clock-slew`, clean build |
+| clock sink slew | 150 ps at typical | 127 ps (signoff) | clean build |
+| port register skew, hclk | 0.6 ns at slow (signoff) | 0.368 ns | clean build |
+| outline | frozen 2,656.80 x 1,769.04 um (top), 637.44 x 1,256.22 um (tile) | both met (top 2,656.80 x 1,769.04 um) | clean build |
+| flops behind clock gates | at least 90% at each level | tile 97.3%, top 94.3% | `make check-gated-flops`, clean build |
+| idle / two-receiver power | at most 15% / 60% of full load | 2.0% / 56.3% (netlist simulation, typical) | `make check-power`, clean build |
+| static IR drop | tile 1.0%, top 2.0%, both 3% | tile 0.04%, top 0.09%, both 0.13% | `make check-ir-em`, clean build |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 5.000 um closest | `make check-tm2`, clean build |
+| bench, coverage, mutants | every run; 90% lines and branches, 85% and 70% | 12 of 12 runs; 100% lines, 99.5% branches; mutants 93.3% and control 90.0% (bench alone) | signoff on the top, clean build |
 
 ## Closed
 
 - Crossings: every crossing ends in a register of the capturing clock, and
   the code feeder's write data load only with an access (runs record
-  corr_top_crossings_1). The clean run's setup miss on the code answer is
-  gone.
-- The flow extracts and times each corner as sign-off does: the tile's final
-  report equals sign-off's to the picosecond, the top's setup too and its
-  hold within 13 ps (runs record corr_top_closure_1).
+  corr_top_crossings_1).
+- The flow extracts and times each corner as sign-off does (runs record
+  corr_top_closure_1).
 - Every stage runs on four threads, and two clean builds give byte-equal
   layouts. Repair on global routes and a narrow ECO rule replace the blanket
   driver buffering. Each stage has one script.
 - Clock-path slew is limited to 0.4 ns and read at every clock-tree pin of
-  both levels at each corner and mode (0.375 ns worst). The skew check takes
-  every `clk` sink (runs record clock_checks_1).
-- The four-state simulation runs on the committed RTL.
-- Power comes from simulation of the final netlists with every pin
-  annotated (runs record power_1). `make handoff` writes the hand-off views
-  of both levels, and the tile's timing models are compared with flat
-  timing (runs record corr_tile_models_1). The integration notes are in
-  doc/integration.rst.
+  both levels at each corner and mode. The skew check takes every `clk`
+  sink (runs record clock_checks_1).
+- Reset race: READY after `hresetn` waits for the echo of the first control
+  snapshot, so a swap request made as soon as READY reads 1 is never lost.
+  The bench run `reset_race` passes, with a second sweep of two resets that
+  catches the one mutant of the fix that had survived.
+- Skew: the ECO balances `clk` and `hclk` on the extraction of the routed
+  top (runs record corr_top_closure_2). Sign-off's port skew covers every
+  `hclk` register, since all 216 sit on port paths.
+- The top's floorplan takes the frozen outline as a setting, and the global
+  route stage routes every net again after each repair, which the reset fix's
+  layout needed (runs record corr_top_closure_2).
+- The four-state simulation runs on the committed RTL. Power comes from
+  simulation of the final netlists (runs record power_1). `make handoff`
+  writes the hand-off views of both levels, and the tile's timing models are
+  compared with flat timing (runs record corr_tile_models_1). The integration
+  notes are in doc/integration.rst.
 
 ## Open items
 
-Each stands in signoff/pending with its figure and cause.
-
-- Reset race (the bench run `reset_race`): a swap committed just before the
-  first control snapshot after `hresetn` sends a commit report that clears
-  the PENDING of a request made right after READY, and the next settings
-  snapshot withdraws that request, so the next frame runs on the old bank
-  (10 of 57 points). The interface asks software to wait 1 us after
-  `hresetn` before a swap request. An RTL fix (commit ea5ec3f: READY waits
-  for the echo of the first snapshot after the reset) passed the bench, but
-  its clean build stopped in global routing (GRT-0232) and was taken back.
-  While the run fails, sign-off does not judge coverage and mutants on the
-  top.
-- Skew across the hierarchy, 0.845 ns against 0.6 ns, and the skew of the
-  `hclk` port registers, 0.817 ns against 0.6 ns: two clock gates of the
-  crossings sit 650 to 740 um from the roots of their trees, and their trunk
-  buffers and the ECO's clock sink buffers delay those branches after the
-  tree was balanced.
-- The top's die is 2,659.20 um wide against the frozen 2,656.80 um, because
-  the floorplan sizes the die from the netlist's area and the crossing
-  copies added 59 flops. The outline must become a setting of the floorplan.
-- The tile views at the tile boundary are optimistic by up to 0.28 ns of
+- The worst clock-path slew is 0.397 ns at slow against the 0.4 ns limit,
+  at the input of an ECO clock sink buffer, which leaves 3 ps.
+- The ECO's clock balance judges the tiles' flops through their Liberty
+  insertion. It expected 0.382 ns where the flat check then read 0.468 ns on
+  a trial layout, and read 0.402 ns against the flat check's 0.390 ns on the
+  clean build. The flat check is the reference.
+- The tile views at the tile boundary are optimistic by up to 0.3 ns of
   setup (OpenSTA's timing models ignore the derates), so the boundary is
   judged by flat timing (runs record corr_tile_models_1).
-- No own check holds the `hclk` skew over all its registers; sign-off's
-  `clock_skew_ns` figure spans the top's own flops of the worst clock.
-- A mutant of the taken-back reset fix, and `ctl_active` never reset
-  (argued equivalent in tb/README.rst), survive the bench alone.
+- The hand-off SDCs source sign-off's `sdc.tcl` for the mean clock arrival,
+  which an integrator without the `signoff` tool cannot read.
+- `ctl_active` never reset survives the mutant run and is argued equivalent
+  in tb/README.rst.
 
 ## Layout of the repository
 
@@ -131,7 +125,7 @@ project's own checks (`make checks`: flat timing, clock tree, gated flops,
 power ratios, IR drop and current density, TopMetal2 spacing, the four-state
 simulation and the outline, and the slew at every clock-tree pin), which
 `make checks-selftest` shows failing on planted faults. It takes about two
-hours on four threads and runs outside CI. Every stage runs on four threads,
+hours and ten minutes on four threads and runs outside CI. Every stage runs on four threads,
 because placement and routing repeat exactly only at one thread count.
 `make handoff` writes the hand-off views of both levels (GDS, LEF, Liberty
 and SPEF per corner, netlist, SDC per mode) with a manifest into
