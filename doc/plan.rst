@@ -310,7 +310,7 @@ Crossings
    * - crossing
      - direction
      - scheme
-   * - control snapshot (RX_EN, CODE_SEQ, PERIODS, swap request)
+   * - control snapshot (RX_EN, CODE_SEQ, PERIODS, swap request, resync)
      - hclk to clk
      - four-phase handshake, data held until acknowledged
    * - code memory access (bank, address, write, data) and its response
@@ -319,7 +319,7 @@ Crossings
      - four-phase handshake, request held until acknowledged, response held
        until the request falls
    * - status events (GAP, OVERFLOW, SYNC_IGNORED, FRAME_DONE, swap
-       committed) and levels (ACTIVE, BUSY)
+       committed), levels (ACTIVE, BUSY) and the resync echo
      - clk to hclk
      - four-phase handshake, events gathered until sent
    * - READY
