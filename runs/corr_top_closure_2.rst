@@ -131,6 +131,12 @@ commit, made from the tile of cf8f68b and with its detailed routing started
 twice, gave a byte-equal top DEF (md5 7e8b2712...). Its configuration
 differed from the commit's in comments only.
 
+A clean ``make signoff`` of 2b0e194, which adds the record and the
+documents to 76cb9d7, gave SIGNOFF PASS on the tile (28 checks passed) and
+on the top (30 checks passed, record included), and ``make checks`` passed,
+with the figures below. Its DEFs are byte-equal to those of the clean build
+of 76cb9d7 (top md5 7e8b2712..., tile 8d4713a0...).
+
 The global route stage repaired at global route (setup -0.948 ns before,
 +0.288 ns after) and ran one electrical round (4 violations before, 4
 after). Detailed routing ended with no violation. The ECO ran five rounds

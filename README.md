@@ -15,15 +15,14 @@ valid/ready port, and is set up over AHB-Lite on the 50 MHz fabric clock.
 ## Status
 
 The design is signed off at both levels. A clean `make signoff` of commit
-76cb9d7 built both levels to GDS. The tile gave SIGNOFF PASS. The top passed
+2b0e194 gives SIGNOFF PASS on the tile and on the top, and `make checks`
+passes on its databases. Its layouts are byte-equal to those of the clean
+build of 76cb9d7, whose figures the table gives. That build's top passed
 every check except `record`, because its figures had moved from those
-recorded for the previous layout, and its sign-off run again on the same
-build with `--record`, as that check asks, gave SIGNOFF PASS. `signoff run
---release` gave SIGNOFF PASS at both levels, and `make checks` passes on that
-build. A scratch build with the same RTL, flow and constraints gave a
-byte-equal top layout.
-Later commits change documents and records only (runs record
-corr_top_closure_2).
+recorded for the previous layout; its sign-off run again with `--record`
+gave SIGNOFF PASS, 2b0e194 commits that record, and `signoff run --release`
+gave SIGNOFF PASS at both levels. Later commits change documents only (runs
+record corr_top_closure_2).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
