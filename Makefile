@@ -352,26 +352,21 @@ eco: $(BUILD)/$(FINAL_SOURCE).odb
 $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(COMMON)/extract.tcl $(COMMON)/rc_corners.tcl
 	EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) $(COMMON)/extract.tcl > $(BUILD)/5_route.extract.log 2>&1 \
 	  || (tail -20 $(BUILD)/5_route.extract.log; exit 1)
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(ECO_PARTS)
-	@$(call eco_round,5_route,5_3_eco)
-$(call RC_CORNER_FILES,$(BUILD)/5_3_eco): $(BUILD)/5_3_eco.odb
-$(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef $(ECO_PARTS)
-	@$(call eco_round,5_3_eco,5_4_eco)
-$(call RC_CORNER_FILES,$(BUILD)/5_4_eco): $(BUILD)/5_4_eco.odb
-$(BUILD)/5_5_eco.odb: $(BUILD)/5_4_eco.odb $(BUILD)/5_4_eco.spef $(ECO_PARTS)
-	@$(call eco_round,5_4_eco,5_5_eco)
-$(call RC_CORNER_FILES,$(BUILD)/5_5_eco): $(BUILD)/5_5_eco.odb
-$(BUILD)/5_6_eco.odb: $(BUILD)/5_5_eco.odb $(BUILD)/5_5_eco.spef $(ECO_PARTS)
-	@$(call eco_round,5_5_eco,5_6_eco)
-$(call RC_CORNER_FILES,$(BUILD)/5_6_eco): $(BUILD)/5_6_eco.odb
-$(BUILD)/5_7_eco.odb: $(BUILD)/5_6_eco.odb $(BUILD)/5_6_eco.spef $(ECO_PARTS)
-	@$(call eco_round,5_6_eco,5_7_eco)
-$(call RC_CORNER_FILES,$(BUILD)/5_7_eco): $(BUILD)/5_7_eco.odb
-$(BUILD)/5_8_eco.odb: $(BUILD)/5_7_eco.odb $(BUILD)/5_7_eco.spef $(ECO_PARTS)
-	@$(call eco_round,5_7_eco,5_8_eco)
-$(call RC_CORNER_FILES,$(BUILD)/5_8_eco): $(BUILD)/5_8_eco.odb
-$(BUILD)/5_9_eco.odb: $(BUILD)/5_8_eco.odb $(BUILD)/5_8_eco.spef $(ECO_PARTS)
-	@$(call eco_round,5_8_eco,5_9_eco)
+# Each round reads the database and parasitics of the stage before it
+ECO_ROUNDS = 5_3_eco 5_4_eco 5_5_eco 5_6_eco 5_7_eco 5_8_eco 5_9_eco
+$(BUILD)/5_3_eco.odb: ECO_ROUND_INPUT = 5_route
+$(BUILD)/5_4_eco.odb: ECO_ROUND_INPUT = 5_3_eco
+$(BUILD)/5_5_eco.odb: ECO_ROUND_INPUT = 5_4_eco
+$(BUILD)/5_6_eco.odb: ECO_ROUND_INPUT = 5_5_eco
+$(BUILD)/5_7_eco.odb: ECO_ROUND_INPUT = 5_6_eco
+$(BUILD)/5_8_eco.odb: ECO_ROUND_INPUT = 5_7_eco
+$(BUILD)/5_9_eco.odb: ECO_ROUND_INPUT = 5_8_eco
+
+.SECONDEXPANSION:
+$(ECO_ROUNDS:%=$(BUILD)/%.odb): $(BUILD)/%.odb: $$(BUILD)/$$(ECO_ROUND_INPUT).odb $$(BUILD)/$$(ECO_ROUND_INPUT).spef $(ECO_PARTS)
+	@$(call eco_round,$(ECO_ROUND_INPUT),$*)
+ECO_SPEFS = $(foreach round,$(ECO_ROUNDS),$(call RC_CORNER_FILES,$(BUILD)/$(round)))
+$(ECO_SPEFS): $$(firstword $$(subst ., ,$$@)).odb
 
 # Own sign-off checks of what the signoff command leaves out, on the final
 # databases unless the inputs are given. Each script prints one PASS or FAIL

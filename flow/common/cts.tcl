@@ -1,5 +1,6 @@
 # Clock tree and timing repair
 source $::env(FLOW_DIR)/common/platform.tcl
+source $::env(FLOW_DIR)/common/slack.tcl
 read_db $::env(BUILD)/4_2_stitch.odb
 read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -60,19 +61,6 @@ proc branch_pin {term} {
   }
 }
 
-proc latest_arrival {pin} {
-  set found ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set time [[$paths next] arrival]
-    if {$found eq "" || $time > $found} {
-      set found $time
-    }
-  }
-  $paths finish
-  return $found
-}
-
 set registers {}
 foreach pin [sta::all_registers -clock_pins] {
   set term [branch_pin [sta::sta_to_db_pin $pin]]
@@ -93,7 +81,7 @@ for {set round 1} {$round <= 3} {incr round} {
   dict for {branch pins} $registers {
     set times {}
     foreach pin $pins {
-      lappend times [sta::time_sta_ui [latest_arrival $pin]]
+      lappend times [late_arrival $pin]
     }
     dict set means $branch [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     dict set latest $branch [tcl::mathfunc::max {*}$times]
@@ -123,7 +111,6 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "balance: $inserted buffers"
 
-source $::env(FLOW_DIR)/common/slack.tcl
 slack_summary "after the tree"
 report_checks -path_delay max -corner slow -group_path_count 3 -digits 3
 

@@ -8,3 +8,21 @@ proc slack_summary {title} {
     [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
 }
+
+# Latest rising arrival at a pin over the loaded corners, which is the slow
+# corner's, or empty where no path arrives
+proc late_arrival {pin} {
+  set found ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set time [[$paths next] arrival]
+    if {$found eq "" || $time > $found} {
+      set found $time
+    }
+  }
+  $paths finish
+  if {$found eq ""} {
+    return ""
+  }
+  return [sta::time_sta_ui $found]
+}

@@ -22,23 +22,6 @@ proc tile_insertion {} {
   return $times
 }
 
-# Latest arrival at a pin over both corners, which is the slow corner's
-proc late_arrival {pin} {
-  set found ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set time [[$paths next] arrival]
-    if {$found eq "" || $time > $found} {
-      set found $time
-    }
-  }
-  $paths finish
-  if {$found eq ""} {
-    return ""
-  }
-  return [sta::time_sta_ui $found]
-}
-
 proc tree_output {inst} {
   set master [[$inst getMaster] getName]
   if {[string match *gcp* $master]} {

@@ -206,20 +206,6 @@ proc trace {term} {
   return [list $branch $delays]
 }
 
-# Late arrival at the slow corner, which is the latest of both corners
-proc arrival {pin} {
-  set found ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set time [[$paths next] arrival]
-    if {$found eq "" || $time > $found} {
-      set found $time
-    }
-  }
-  $paths finish
-  return [sta::time_sta_ui $found]
-}
-
 set inserted 0
 set removed 0
 for {set round 1} {$round <= 3} {incr round} {
@@ -229,7 +215,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set above {}
   foreach pin [sta::all_registers -clock clk -clock_pins] {
     lassign [trace [sta::sta_to_db_pin $pin]] branch delays
-    set time [arrival $pin]
+    set time [late_arrival $pin]
     if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName] eq "corr_tile"} {
       dict set tiles $branch [list [get_full_name $pin] $time]
     } else {
@@ -259,12 +245,12 @@ for {set round 1} {$round <= 3} {incr round} {
   # can't follow odb edits
   set candidates {}
   dict for {name branches} $above {
-    lappend candidates [list [arrival [get_pins $name/A]] $name]
+    lappend candidates [list [late_arrival [get_pins $name/A]] $name]
   }
   set removals {}
   foreach candidate [lsort -real -index 0 $candidates] {
     set name [lindex $candidate 1]
-    set delay [expr {[arrival [get_pins $name/X]] - [arrival [get_pins $name/A]]}]
+    set delay [expr {[late_arrival [get_pins $name/X]] - [late_arrival [get_pins $name/A]]}]
     set below [dict keys [dict get $above $name]]
     set least [tcl::mathfunc::min {*}[lmap branch $below {dict get $excess $branch}]]
     if {$least < $delay - $::env(CTS_BALANCE_STEP) / 2} continue
