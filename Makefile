@@ -559,19 +559,17 @@ checks-selftest:
 	  --reports $(POWER)/workload.rpt $(POWER)/partial.rpt $(POWER)/idle.rpt,power,^FAIL.*over: idle)
 	@echo "checks-selftest: every check failed on its faulty input"
 
-# Hand-off views of a level, from its routed database and extracted
-# parasitics, one corner a session. The tile hands off the views that the top
-# is built from. The top's are written the same way, with the tile's and the
-# SRAMs' Liberty of the same corner.
+# Views of a level from its routed database and extracted parasitics, one
+# corner a session. The tile's are written by the views target above, and the
+# top's here, with the tile's and the SRAMs' Liberty of the same corner.
 LEVEL_VIEW_DIR = $(if $(filter corr_tile,$(LEVEL)),$(TILE_VIEW_DIR),$(BUILD)/block_views)
-LEVEL_VIEWS = $(LEVEL_VIEW_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(LEVEL_VIEW_DIR)/$(TOP)_$(corner).lib)
 corner_kind = $(if $(filter slow%,$(1)),SLOW,$(if $(filter fast%,$(1)),FAST,TYP))
 
 # The typical corner takes the nominal extraction
 corner_spef = $(1)$(foreach name,$(filter $(firstword $(subst _, ,$(2))),slow fast),.$(name)).spef
 
-.PHONY: block-views handoff handoff-level handoff-manifest model-compare
-block-views: $(LEVEL_VIEWS)
+.PHONY: block-views bounded-views handoff handoff-level handoff-sdc-test handoff-sdc-selftest model-compare model-compare-selftest
+block-views: $(BUILD)/block_views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/block_views/$(TOP)_$(corner).lib)
 
 $(BUILD)/block_views/$(TOP).lef: $(BUILD)/6_final.odb $(COMMON)/write_views.tcl
 	@mkdir -p $(@D)
@@ -585,82 +583,148 @@ $(BUILD)/block_views/$(TOP)_%.lib: $(BUILD)/6_final.odb $(call RC_CORNER_FILES,$
 	  VIEW_PROPAGATED=1 VIEW_MACRO_LIBS='$(MACRO_$(call corner_kind,$*)_LIBS)' $(OPENROAD) $(COMMON)/write_views.tcl \
 	  > $(@D)/$(TOP)_$*.log 2>&1 || (tail -20 $(@D)/$(TOP)_$*.log; exit 1)
 
-# Hand-off files of both levels, one folder a level, each file named with
-# its level, corner and mode. Entries are NAME:KIND:CORNER:MODE, and a
-# Liberty view is timed in the functional mode.
+# Bounded views. The model writer drops the derates and takes every input as
+# ideal, so each written view gets check margins over the data transition and
+# clock-to-output shifts over the load, fitted to flat timing of the final
+# layout: the tile's inside the top, the top's in a wrapper under the top's
+# hand-off constraints. The top itself is built from the written tile views.
+COMPARE_DIR = build/model_compare
 HANDOFF_DIR = build/handoff
-HANDOFF_LEVELS = corr_tile corr_top
-HANDOFF_MODES = func shift
-handoff_files = $(1).gds:gds:all:all $(1).lef:lef:all:all \
-  $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib:liberty:$(corner):func) $(1).v:netlist:all:all \
-  $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).spef:spef:$(corner):all) \
-  $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc:sdc:all:$(mode))
-field = $(word $(1),$(subst :, ,$(2)))
+TILE_FINAL = build/corr_tile/6_final
+TOP_FINAL = build/corr_top/6_final
+TILE_BOUNDED_DIR = $(TILE_VIEW_DIR)/bounded
+TOP_BOUNDED_DIR = build/corr_top/block_views/bounded
+TILE_BOUNDED_LIBS = $(foreach corner,$(VIEW_CORNERS),$(TILE_BOUNDED_DIR)/corr_tile_$(corner).lib)
+TOP_BOUNDED_LIBS = $(foreach corner,$(VIEW_CORNERS),$(TOP_BOUNDED_DIR)/corr_top_$(corner).lib)
+FINAL_FILES = $(TILE_FINAL).v $(TOP_FINAL).v $(call RC_CORNER_FILES,$(TILE_FINAL)) $(call RC_CORNER_FILES,$(TOP_FINAL))
+COMPARE_PARTS = $(COMMON)/model_compare.py $(COMMON)/bound_views.py $(COMMON)/view_timing.tcl $(FINAL_FILES)
+TILE_COMPARE = PDK_ROOT=$(or $(PDK_ROOT),/opt/pdk) python3 -B $(COMMON)/model_compare.py tile --out $(COMPARE_DIR)/tile --tile $(TILE_FINAL) \
+  --top $(TOP_FINAL) --raw $(TILE_VIEW_DIR) --bounded $(TILE_BOUNDED_DIR) --sdc constraints/corr_tile.func.sdc
+TOP_COMPARE = PDK_ROOT=$(or $(PDK_ROOT),/opt/pdk) python3 -B $(COMMON)/model_compare.py top --out $(COMPARE_DIR)/top --tile $(TILE_FINAL) \
+  --top $(TOP_FINAL) --raw build/corr_top/block_views --bounded $(TOP_BOUNDED_DIR) --sdc constraints/corr_top.func.sdc \
+  --wrapper $(COMPARE_DIR)/corr_top_wrapper.v --handoff-sdc $(HANDOFF_DIR)/corr_top
 
-# Source of each kind, given its corner and mode
-handoff_gds = $(BUILD)/6_final.gds
-handoff_lef = $(LEVEL_VIEW_DIR)/$(TOP).lef
-handoff_liberty = $(LEVEL_VIEW_DIR)/$(TOP)_$(1).lib
-handoff_netlist = $(BUILD)/6_final.v
-handoff_spef = $(call corner_spef,$(BUILD)/6_final,$(1))
-handoff_sdc = constraints/$(TOP).$(2).sdc
+bounded-views: $(TILE_BOUNDED_LIBS) $(TOP_BOUNDED_LIBS)
 
-define handoff_copy
-$(HANDOFF_DIR)/$(TOP)/$(call field,1,$(1)): $(call handoff_$(call field,2,$(1)),$(call field,3,$(1)),$(call field,4,$(1)))
-	@mkdir -p $$(@D)
-	cp $$< $$@
-endef
-$(foreach file,$(call handoff_files,$(TOP)),$(eval $(call handoff_copy,$(file))))
+$(TILE_BOUNDED_LIBS) &: $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEW_DIR)/corr_tile_$(corner).lib) \
+    $(COMMON)/model_timing.tcl $(COMPARE_PARTS)
+	$(TILE_COMPARE) bound > $(COMPARE_DIR).tile.log 2>&1 || (tail -20 $(COMPARE_DIR).tile.log; exit 1)
 
-handoff-level: $(foreach file,$(call handoff_files,$(TOP)),$(HANDOFF_DIR)/$(TOP)/$(call field,1,$(file)))
+$(COMPARE_DIR)/corr_top_wrapper.v: $(TOP_FINAL).v $(COMMON)/wrapper.py
+	@mkdir -p $(@D)
+	python3 -B $(COMMON)/wrapper.py $< corr_top $@
 
-# The tile goes first, because the top is built from its views and layout
+$(TOP_BOUNDED_LIBS) &: $(foreach corner,$(VIEW_CORNERS),build/corr_top/block_views/corr_top_$(corner).lib) \
+    $(COMMON)/port_timing.tcl $(COMPARE_DIR)/corr_top_wrapper.v $(HANDOFF_DIR)/corr_top/corr_top.func.sdc \
+    $(HANDOFF_DIR)/corr_top/corr_top.shift.sdc $(COMPARE_PARTS)
+	$(TOP_COMPARE) bound > $(COMPARE_DIR).top.log 2>&1 || (tail -20 $(COMPARE_DIR).top.log; exit 1)
+
+# Both levels' bounded views timed against flat, with tables of the path
+# groups and the largest excess and pessimism over every pin
+model-compare:
+	$(MAKE) handoff
+	$(TILE_COMPARE) compare
+	$(TOP_COMPARE) compare
+
+# The written tile views in place of the bounded ones must fail the comparison
+COMPARE_SELFTEST = $(COMPARE_DIR)/selftest
+model-compare-selftest:
+	@mkdir -p $(COMPARE_SELFTEST)
+	cp $(COMPARE_DIR)/tile/raw.*.log $(COMPARE_DIR)/tile/flat.*.log $(COMPARE_SELFTEST)/
+	@if $(TILE_COMPARE) --out $(COMPARE_SELFTEST) --bounded $(TILE_VIEW_DIR) compare > $(COMPARE_SELFTEST).log 2>&1; then \
+	  echo "selftest: the comparison passed the written views"; exit 1; fi
+	@grep -m 1 '^FAIL tile' $(COMPARE_SELFTEST).log || { tail -3 $(COMPARE_SELFTEST).log; exit 1; }
+	@echo "selftest: the written views failed the comparison"
+
+# Self-contained SDCs. Each corner's session finds the register whose clock
+# arrival the port budgets count from, and the arrivals of all three corners
+# replace the sign-off command's own procedures in a copy of the SDC.
+HANDOFF_SDC_DIR = $(BUILD)/handoff_sdc
+HANDOFF_TILE_LIBS = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/corr_tile/corr_tile_$(corner).lib)
+SRAM_LIB_DIR = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+handoff_liberty = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(if $(filter corr_top,$(TOP)),\
+  $(HANDOFF_DIR)/corr_tile/corr_tile_$(1).lib \
+  $(foreach sram,$(SRAMS),$(SRAM_LIB_DIR)/$(sram)_$(subst m40C,m55C,$(1)).lib))
+stem_word = $(word $(1),$(subst ., ,$(2)))
+
+$(HANDOFF_SDC_DIR)/$(TOP).%.tsv: $(HANDOFF_DIR)/$(TOP)/$(TOP).v $$(HANDOFF_DIR)/$(TOP)/$(TOP)_$$(call stem_word,2,$$*).spef \
+    constraints/$(TOP).$$(call stem_word,1,$$*).sdc $(COMMON)/handoff_sdc.tcl $(if $(filter corr_top,$(TOP)),$(HANDOFF_TILE_LIBS))
+	@mkdir -p $(@D)
+	HANDOFF_TOP=$(TOP) HANDOFF_LIBERTY="$(call handoff_liberty,$(call stem_word,2,$*))" \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP)/$(TOP).v HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)/$(TOP)_$(call stem_word,2,$*).spef \
+	  HANDOFF_SDC=constraints/$(TOP).$(call stem_word,1,$*).sdc HANDOFF_ARRIVALS=$@ \
+	  $(STA) $(COMMON)/handoff_sdc.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
+
+.PRECIOUS: $(HANDOFF_SDC_DIR)/$(TOP).%.tsv $(HANDOFF_SDC_DIR)/$(TOP).%.sdc
+$(HANDOFF_SDC_DIR)/$(TOP).%.sdc: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SDC_DIR)/$(TOP).%.$(corner).tsv) $(COMMON)/handoff_sdc.py
+	python3 -B $(COMMON)/handoff_sdc.py --out $@ $(filter %.tsv,$^)
+
+# Hand-off files of a level, one folder a level, each named with its level,
+# corner and mode. The Liberty views are the bounded ones.
+HANDOFF_LEVEL_DIR = $(HANDOFF_DIR)/$(TOP)
+LEVEL_BOUNDED_DIR = $(if $(filter corr_tile,$(LEVEL)),$(TILE_BOUNDED_DIR),$(TOP_BOUNDED_DIR))
+HANDOFF_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).func.sdc $(TOP).shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
+
+$(HANDOFF_LEVEL_DIR)/$(TOP).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_LEVEL_DIR)/$(TOP).lef: $(LEVEL_VIEW_DIR)/$(TOP).lef
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_LEVEL_DIR)/$(TOP).v: $(BUILD)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_LEVEL_DIR)/$(TOP)_%.lib: $(LEVEL_BOUNDED_DIR)/$(TOP)_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_LEVEL_DIR)/$(TOP)_slow_1p08V_125C.spef: $(BUILD)/6_final.slow.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_LEVEL_DIR)/$(TOP)_typ_1p20V_25C.spef: $(BUILD)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_LEVEL_DIR)/$(TOP)_fast_1p32V_m40C.spef: $(BUILD)/6_final.fast.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_LEVEL_DIR)/$(TOP).%.sdc: $(HANDOFF_SDC_DIR)/$(TOP).%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff-level: $(addprefix $(HANDOFF_LEVEL_DIR)/,$(HANDOFF_FILES))
+
+# The tile goes first, because the top's constraints and views are resolved
+# on its views. The manifest fails on a missing file, and on a file in a
+# level's folder that it does not list.
 handoff:
 	$(MAKE) LEVEL=corr_tile handoff-level
 	$(MAKE) LEVEL=corr_top handoff-level
-	@$(MAKE) --no-print-directory handoff-manifest
+	python3 -B $(COMMON)/handoff_manifest.py $(HANDOFF_DIR) corr_tile corr_top
+	$(MAKE) handoff-sdc-test
 
-# The manifest fails on a missing file, and on a file in a level's folder
-# that it does not list
-handoff-manifest:
-	@{ echo "# Generated by make handoff-manifest: file, kind, corner, mode, SHA-256"; \
-	  $(foreach level,$(HANDOFF_LEVELS), \
-	    for path in $(HANDOFF_DIR)/$(level)/*; do \
-	      echo " $(foreach file,$(call handoff_files,$(level)),$(call field,1,$(file))) " | grep -qF " $${path##*/} " \
-	        || { echo "handoff-manifest: $$path is not a hand-off file" >&2; exit 1; }; \
-	    done; \
-	    $(foreach file,$(call handoff_files,$(level)), \
-	      sum=$$(sha256sum < $(HANDOFF_DIR)/$(level)/$(call field,1,$(file))) || exit 1; \
-	      printf '%-40s %-8s %-16s %-6s %s\n' $(level)/$(call field,1,$(file)) $(call field,2,$(file)) \
-	        $(call field,3,$(file)) $(call field,4,$(file)) $${sum%% *};)) \
-	} > $(HANDOFF_DIR)/MANIFEST.new
-	@mv $(HANDOFF_DIR)/MANIFEST.new $(HANDOFF_DIR)/MANIFEST
-	@cat $(HANDOFF_DIR)/MANIFEST
+# Each hand-off SDC against the project's, worst slack of each path group at
+# slow and fast in both modes, in plain sta sessions that may read no file
+handoff-sdc-test:
+	python3 -B tests/handoff/sdc_compare.py --handoff $(HANDOFF_DIR) --out build/handoff_sdc_test
 
-# The top timed with the tiles as their views and flat, at slow and fast in
-# each mode, and the worst slack of each path group side by side
-COMPARE_DIR ?= build/model_compare
-COMPARE_TILE ?= build/corr_tile/6_final
-COMPARE_TOP ?= build/corr_top/6_final
-COMPARE_CORNERS = slow_1p08V_125C fast_1p32V_m40C
-compare_run = COMPARE_VIEW=$(1) COMPARE_MODE=$(2) COMPARE_CORNER=$(3) PDK_ROOT=$(or $(PDK_ROOT),/opt/pdk) \
-  PLATFORM_DIR=$(PLATFORM_DIR) COMPARE_TILE_LIB=$(TILE_VIEW_DIR)/corr_tile_$(3).lib \
-  COMPARE_TILE_NETLIST=$(COMPARE_TILE).v COMPARE_TILE_SPEF=$(call corner_spef,$(COMPARE_TILE),$(3)) \
-  COMPARE_TOP_NETLIST=$(COMPARE_TOP).v COMPARE_TOP_SPEF=$(call corner_spef,$(COMPARE_TOP),$(3)) \
-  $(STA) $(COMMON)/model_timing.tcl > $(COMPARE_DIR)/$(1).$(2).$(3).log 2>&1 \
-  || { tail -5 $(COMPARE_DIR)/$(1).$(2).$(3).log; status=1; };
-
-model-compare:
-	@mkdir -p $(COMPARE_DIR)
-	@status=0; $(foreach view,models flat,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(COMPARE_CORNERS), \
-	  $(call compare_run,$(view),$(mode),$(corner))))) \
-	[ $$status = 0 ] && python3 -B $(COMMON)/model_compare.py $(COMPARE_DIR) > $(COMPARE_DIR)/table.rst \
-	  && cat $(COMPARE_DIR)/table.rst
+# The project's own SDCs, which source the sign-off command's procedures,
+# must fail that test in every session
+SDC_SELFTEST = build/handoff_sdc_selftest
+handoff-sdc-selftest:
+	@mkdir -p $(SDC_SELFTEST)/sdc/corr_tile $(SDC_SELFTEST)/sdc/corr_top
+	cp constraints/corr_tile.func.sdc constraints/corr_tile.shift.sdc $(SDC_SELFTEST)/sdc/corr_tile/
+	cp constraints/corr_top.func.sdc constraints/corr_top.shift.sdc $(SDC_SELFTEST)/sdc/corr_top/
+	@if python3 -B tests/handoff/sdc_compare.py --handoff $(HANDOFF_DIR) --sdc $(SDC_SELFTEST)/sdc --out $(SDC_SELFTEST) \
+	    > $(SDC_SELFTEST)/test.log 2>&1; then echo "selftest: the test passed the project's SDCs"; exit 1; fi
+	@test $$(grep -c '^FAIL.*file access' $(SDC_SELFTEST)/test.log) = 8 \
+	  || { echo "selftest: not every session failed on file access"; cat $(SDC_SELFTEST)/test.log; exit 1; }
+	@grep -m 1 '^FAIL' $(SDC_SELFTEST)/test.log | cut -c 1-160
+	@echo "selftest: the SDCs that read a file failed the test"
 
 # Full sign-off: every level from a clean checkout to GDS, the signoff command
-# at each level, then the project's own checks. Every step runs, and the
+# at each level, the views against flat timing, then the project's own checks. Every step runs, and the
 # failures are listed at the end.
-SIGNOFF_STEPS = signoff-tile signoff-top checks
+SIGNOFF_STEPS = signoff-tile signoff-top model-compare checks
 
 .PHONY: signoff signoff-tile signoff-top
 signoff:

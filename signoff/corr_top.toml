@@ -25,7 +25,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "corr_tile"
 lef = "build/corr_tile/views/corr_tile.lef"
 gds = "build/corr_tile/6_final.gds"
-lib = { slow = "build/corr_tile/views/corr_tile_slow_1p08V_125C.lib", typical = "build/corr_tile/views/corr_tile_typ_1p20V_25C.lib", fast = "build/corr_tile/views/corr_tile_fast_1p32V_m40C.lib" }
+lib = { slow = "build/corr_tile/views/bounded/corr_tile_slow_1p08V_125C.lib", typical = "build/corr_tile/views/bounded/corr_tile_typ_1p20V_25C.lib", fast = "build/corr_tile/views/bounded/corr_tile_fast_1p32V_m40C.lib" }
 
 # scan chains are stitched after placement
 [[inserted]]

@@ -1,71 +1,256 @@
-"""Worst slack of each path group, top on the tile views against flat."""
+"""Liberty views of a level against flat timing of the final layout: sessions, bounded views and tables."""
 import argparse
+import concurrent.futures
+import os
 import pathlib
 import re
+import subprocess
 import sys
 
-GROUPS = ["top_clk", "top_to_tile", "tile_to_top", "tile_to_tile", "inputs", "outputs",
-          "top_hclk", "clk_to_hclk", "hclk_to_clk", "all"]
-MODES = ["func", "shift"]
+CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 SLOW = "slow_1p08V_125C"
 FAST = "fast_1p32V_m40C"
-LINE = re.compile(r"^group (\w+) (setup|hold) (?:(none)|(-?\d+\.\d+) (\S+) (\S+))$")
+MODES = ["func", "shift"]
+TOLERANCE = 0.005
+SESSIONS = 4
+TILE_GROUPS = ["top_clk", "top_to_tile", "tile_to_top", "tile_to_tile", "inputs", "outputs",
+               "top_hclk", "clk_to_hclk", "hclk_to_clk", "all"]
+
+# Port groups of the top, as its constraints set their budgets
+PORT_GROUPS = [
+    ("receivers", r"rx\d_"),
+    ("frame_sync", r"frame_sync$"),
+    ("res_ready", r"res_ready$"),
+    ("results", r"res_(data|valid|last|rx|period|frame)"),
+    ("bus inputs", r"(hsel|haddr|htrans|hwrite|hsize|hwdata|hready|hresetn)(\[|$)"),
+    ("bus outputs", r"(hreadyout|hrdata|hresp|irq)(\[|$)"),
+    ("rst_n", r"rst_n$"),
+    ("scan_in", r"scan_in\["),
+    ("scan_out", r"scan_out\["),
+    ("scan_en, test_mode", r"(scan_en|test_mode)$"),
+]
+GROUP_LINE = re.compile(r"^group (\w+) (setup|hold) (?:(none)|(-?\d+\.\d+) (\S+) (\S+))$")
+PIN_LINE = re.compile(r"^pin (\S+) (input|output)((?: (?:-?\d+\.\d+|none)){8})$")
+CHECKS = ["setup rise", "setup fall", "hold rise", "hold fall"]
 
 
-def read_run(path):
+def corner_spef(prefix, corner):
+    kind = corner.split("_")[0]
+    return f"{prefix}.{kind}.spef" if kind in ("slow", "fast") else f"{prefix}.spef"
+
+
+def session_env(args, view, mode, corner):
+    """Environment of one sta session; view is raw, bounded or flat."""
+    env = dict(os.environ, COMPARE_VIEW="flat" if view == "flat" else "models", COMPARE_MODE=mode,
+               COMPARE_CORNER=corner, COMPARE_DIR=str(args.out),
+               COMPARE_TILE_NETLIST=f"{args.tile}.v", COMPARE_TILE_SPEF=corner_spef(args.tile, corner),
+               COMPARE_TOP_NETLIST=f"{args.top}.v", COMPARE_TOP_SPEF=corner_spef(args.top, corner))
+    library = str(view_library(args, view, corner))
+    if args.level == "tile":
+        env["COMPARE_TILE_LIB"] = library
+    else:
+        env.update(COMPARE_TOP_LIB=library, COMPARE_WRAPPER=str(args.wrapper),
+                   COMPARE_SDC=str(args.handoff_sdc / f"corr_top.{mode}.sdc"))
+    return env
+
+
+def view_library(args, view, corner):
+    if view == "complete":
+        return args.bounded / f"{args.name}_{corner}.complete.lib"
+    folder = args.bounded if view == "bounded" else args.raw
+    return folder / f"{args.name}_{corner}.lib"
+
+
+def log_path(args, view, mode, corner):
+    return args.out / f"{view}.{mode}.{corner}.log"
+
+
+def run_sessions(args, views):
+    jobs = [(view, mode, corner) for view in views for mode in MODES for corner in CORNERS]
+
+    def run(job):
+        path = log_path(args, *job)
+        with open(path, "w") as log:
+            result = subprocess.run(["sta", "-no_splash", "-exit", str(args.script)], stdout=log,
+                                    stderr=subprocess.STDOUT, env=session_env(args, *job))
+        return job, path, result.returncode
+
+    failed = []
+    with concurrent.futures.ThreadPoolExecutor(SESSIONS) as pool:
+        for job, path, code in pool.map(run, jobs):
+            if code != 0:
+                failed.append(f"{path} (exit {code}): {path.read_text().splitlines()[-1:]}")
+    if failed:
+        sys.exit("model_compare: sessions failed: " + "; ".join(failed))
+
+
+def bound_views(args, base, out, extra):
+    for corner in CORNERS:
+        command = [sys.executable, "-B", str(pathlib.Path(__file__).with_name("bound_views.py")),
+                   str(view_library(args, base, corner)), str(view_library(args, out, corner)), "--sdc", str(args.sdc)]
+        for mode in MODES:
+            command += ["--pair", str(log_path(args, base, mode, corner)), str(log_path(args, "flat", mode, corner))]
+        if args.level == "tile":
+            command.append("--instances")
+        if subprocess.run(command + extra(corner)).returncode != 0:
+            sys.exit(f"model_compare: bound_views failed at {corner}")
+
+
+# The written views first get the checks that flat timing has and they lack,
+# then margins fitted to the sessions of those completed views
+def bound(args):
+    args.bounded.mkdir(parents=True, exist_ok=True)
+    bound_views(args, "raw", "complete", lambda corner: ["--complete"])
+    run_sessions(args, ["complete"])
+    bound_views(args, "complete", "bounded",
+                lambda corner: ["--table", str(args.bounded / f"{args.name}_{corner}.margins")])
+
+
+def read_log(path):
     if not path.exists():
         sys.exit(f"model_compare: {path} is missing")
-    slacks = {}
+    groups = {}
+    pins = {}
     for line in path.read_text().splitlines():
-        if not line.startswith("group "):
-            continue
-        match = LINE.match(line)
-        if not match:
-            sys.exit(f"model_compare: {path}: cannot read '{line}'")
-        name, check, none, slack = match.group(1, 2, 3, 4)
-        slacks[name, check] = None if none else float(slack)
-    for name in GROUPS:
+        if line.startswith("group "):
+            match = GROUP_LINE.match(line)
+            if not match:
+                sys.exit(f"model_compare: {path}: cannot read '{line}'")
+            name, check, none, slack = match.group(1, 2, 3, 4)
+            groups[name, check] = None if none else float(slack)
+        elif line.startswith("pin "):
+            match = PIN_LINE.match(line)
+            if not match:
+                sys.exit(f"model_compare: {path}: cannot read '{line}'")
+            values = [None if text == "none" else float(text) for text in match.group(3).split()]
+            pins[match.group(1)] = values[:4]
+    if not pins:
+        sys.exit(f"model_compare: {path} has no pin lines")
+    return groups, pins
+
+
+def port_groups(pins):
+    """Worst slack of each port group and check, from the pin lines."""
+    groups = {}
+    for name, slacks in pins.items():
+        label = next((label for label, pattern in PORT_GROUPS if re.match(pattern, name)), None)
+        if label is None:
+            sys.exit(f"model_compare: port {name} is in no group")
         for check in ("setup", "hold"):
-            if (name, check) not in slacks:
-                sys.exit(f"model_compare: {path} has no {check} line for {name}")
-    return slacks
+            values = [slack for slack, kind in zip(slacks, CHECKS) if kind.startswith(check) and slack is not None]
+            key = (label, check)
+            if values:
+                groups[key] = min(values + ([groups[key]] if groups.get(key) is not None else []))
+            else:
+                groups.setdefault(key, None)
+    return groups
 
 
 def cell(value):
     return "--" if value is None else f"{value:+.3f}"
 
 
-def difference(models, flat):
-    if models is None or flat is None:
-        return "--"
-    return f"{models - flat:+.3f}"
+def difference(view, flat):
+    return "--" if view is None or flat is None else f"{view - flat:+.3f}"
+
+
+def table(title, names, runs):
+    """Setup at slow and hold at fast, raw and bounded views against flat."""
+    header = ["group", "setup raw", "setup bound", "setup flat", "hold raw", "hold bound", "hold flat"]
+    widths = [20, 11, 11, 11, 11, 11, 11]
+    rule = " ".join("=" * width for width in widths)
+    lines = [title, "", rule, " ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    for name in names:
+        row = [name]
+        for check, corner in (("setup", SLOW), ("hold", FAST)):
+            row += [cell(runs[view, corner][name, check]) for view in ("raw", "bounded", "flat")]
+        lines.append(" ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
+    lines += [rule, ""]
+    return lines
+
+
+def compare(args):
+    """Tables, and the largest excess and pessimism of the views over every pin."""
+    lines = []
+    failed = False
+    for mode in MODES:
+        runs = {}
+        pin_runs = {}
+        for view in ("raw", "bounded", "flat"):
+            for corner in CORNERS:
+                groups, pins = read_log(log_path(args, view, mode, corner))
+                if args.level == "top":
+                    groups = port_groups(pins)
+                runs[view, corner] = groups
+                pin_runs[view, corner] = pins
+        names = TILE_GROUPS if args.level == "tile" else [label for label, _ in PORT_GROUPS]
+        for name in names:
+            for check in ("setup", "hold"):
+                for key, groups in runs.items():
+                    if (name, check) not in groups:
+                        sys.exit(f"model_compare: no {check} of {name} in the {key[0]} run at {key[1]}")
+        lines += table(f"{args.level}, {mode}: setup at {SLOW} and hold at {FAST} (ns)", names, runs)
+
+        # Every pin, check and corner: view less flat, raw and bounded
+        for corner in CORNERS:
+            flat = pin_runs["flat", corner]
+            for view in ("raw", "bounded"):
+                pins = pin_runs[view, corner]
+                if set(pins) != set(flat):
+                    sys.exit(f"model_compare: the {view} and flat runs at {corner} name other pins")
+                worst = None
+                least = None
+                for name, slacks in pins.items():
+                    for check, slack, layout in zip(CHECKS, slacks, flat[name]):
+                        if layout is None:
+                            continue
+                        if slack is None:
+                            worst = (float("inf"), name, check)
+                            continue
+                        excess = slack - layout
+                        if worst is None or excess > worst[0]:
+                            worst = (excess, name, check)
+                        if least is None or excess < least[0]:
+                            least = (excess, name, check)
+                verdict = "PASS" if worst[0] <= TOLERANCE else "FAIL"
+                if view == "bounded" and verdict == "FAIL":
+                    failed = True
+                lines.append(f"{verdict if view == 'bounded' else 'raw '} {args.level} {mode} {corner} {view}:"
+                             f" largest excess over flat {worst[0]:+.4f} ns ({worst[1]} {worst[2]}),"
+                             f" largest pessimism {-least[0]:.4f} ns ({least[1]} {least[2]})")
+        lines.append("")
+    (args.out / "table.rst").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    if failed:
+        sys.exit(f"model_compare: a bounded {args.level} view times better than flat by over {TOLERANCE} ns")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("folder", type=pathlib.Path)
-    folder = parser.parse_args().folder
+    parser.add_argument("level", choices=["tile", "top"])
+    parser.add_argument("stage", choices=["bound", "compare"])
+    parser.add_argument("--out", type=pathlib.Path, required=True)
+    parser.add_argument("--tile", required=True, help="final files of the tile, without suffix")
+    parser.add_argument("--top", required=True, help="final files of the top, without suffix")
+    parser.add_argument("--raw", type=pathlib.Path, required=True, help="folder of the written views")
+    parser.add_argument("--bounded", type=pathlib.Path, required=True, help="folder of the bounded views")
+    parser.add_argument("--sdc", type=pathlib.Path, required=True, help="the level's SDC, for its derates")
+    parser.add_argument("--wrapper", type=pathlib.Path, help="wrapper netlist of the top")
+    parser.add_argument("--handoff-sdc", type=pathlib.Path, help="folder of the top's self-contained SDCs")
+    args = parser.parse_args()
+    args.name = "corr_tile" if args.level == "tile" else "corr_top"
+    flow = pathlib.Path(__file__).parent
+    args.script = flow / ("model_timing.tcl" if args.level == "tile" else "port_timing.tcl")
+    if args.level == "top" and not (args.wrapper and args.handoff_sdc):
+        sys.exit("model_compare: the top needs --wrapper and --handoff-sdc")
+    args.out.mkdir(parents=True, exist_ok=True)
 
-    # Slack in ns, and the models' figure less the flat one
-    header = ["group", "setup models", "setup flat", "difference", "hold models", "hold flat", "difference"]
-    widths = [14, 12, 12, 10, 12, 12, 10]
-    rule = " ".join("=" * width for width in widths)
-    for mode in MODES:
-        runs = {(view, corner): read_run(folder / f"{view}.{mode}.{corner}.log")
-                for view in ("models", "flat") for corner in (SLOW, FAST)}
-        print(f"{mode}, setup at {SLOW} and hold at {FAST} (ns)")
-        print()
-        print(rule)
-        print(" ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
-        print(rule)
-        for name in GROUPS:
-            setup = [runs[view, SLOW][name, "setup"] for view in ("models", "flat")]
-            hold = [runs[view, FAST][name, "hold"] for view in ("models", "flat")]
-            row = [name, cell(setup[0]), cell(setup[1]), difference(*setup),
-                   cell(hold[0]), cell(hold[1]), difference(*hold)]
-            print(" ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
-        print(rule)
-        print()
+    if args.stage == "bound":
+        run_sessions(args, ["raw", "flat"])
+        bound(args)
+    else:
+        run_sessions(args, ["bounded"])
+        compare(args)
 
 
 if __name__ == "__main__":

@@ -1,17 +1,6 @@
 # Worst slack of each path group at the top, with the tiles as their Liberty
 # views or flat, one corner and mode a session
-set view $::env(COMPARE_VIEW)
-set corner $::env(COMPARE_CORNER)
-set mode $::env(COMPARE_MODE)
-puts "session $view $mode $corner"
-
-# Kit and SRAM views of the corner. The SRAMs' fast corner is at -55 C.
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set sram_corner [string map {m40C m55C} $corner]
-read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$corner.lib
-foreach sram {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
-  read_liberty $sram_dir/${sram}_$sram_corner.lib
-}
+source [file join [file dirname [info script]] view_timing.tcl]
 
 # The tiles as views, or as their netlist read ahead of the top's
 if {$view eq "models"} {
@@ -67,7 +56,7 @@ set top_registers [concat $clk_registers $hclk_registers]
 set tile_inputs {}
 set tile_outputs {}
 foreach pin [get_pins -of_objects $tiles] {
-  if {[string match */clk [get_full_name $pin]]} {
+  if {[regexp {/(clk|VDD|VSS)$} [get_full_name $pin]]} {
     continue
   }
   if {[get_property $pin direction] eq "input"} {
@@ -127,4 +116,25 @@ foreach check {setup hold} {
   worst clk_to_hclk $check clk>hclk -from $clk_registers -to $hclk_registers
   worst hclk_to_clk $check hclk>clk -from $hclk_registers -to $clk_registers
   worst all $check *
+}
+
+# Slack at each tile pin but the clock. An input is read at its own check
+# with views and at its loads inside the tile flat, and an output at its
+# loads in the top either way.
+foreach tile $tile_names {
+  foreach pin [concat $tile_inputs $tile_outputs] {
+    set name [get_full_name $pin]
+    if {![string match $tile/* $name]} {
+      continue
+    }
+    set direction [get_property $pin direction]
+    if {$direction eq "output"} {
+      set loads [pin_loads [get_nets -of_objects $pin]]
+    } elseif {$view eq "models"} {
+      set loads [list $pin]
+    } else {
+      set loads [pin_loads [get_nets $name]]
+    }
+    pin_line $name $direction $loads $pin
+  }
 }

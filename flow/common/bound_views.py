@@ -1,0 +1,320 @@
+"""Liberty view of a level with margins that keep it from timing better than the layout."""
+import argparse
+import pathlib
+import re
+import sys
+
+CHECKS = ["setup_rise", "setup_fall", "hold_rise", "hold_fall"]
+NUMBER = r"(-?\d+\.\d+|none)"
+PIN_LINE = re.compile(rf"^pin (\S+) (input|output)" + rf" {NUMBER}" * 8 + "$")
+DERATE = re.compile(r"^\s*set_timing_derate -(early|late) -cell_delay ([0-9.]+)\s*$", re.M)
+GUARD = 0.0005
+TOLERANCE = 0.005
+
+# Check tables over the data transition at the pin, in ns
+SLEW_INDEX = (0.0, 3.0)
+TEMPLATE = "check_slew"
+
+
+def number(text):
+    return None if text == "none" else float(text)
+
+
+def read_pins(path, strip):
+    """Slacks and input transitions of each pin instance, by check."""
+    if not path.exists():
+        sys.exit(f"bound_views: {path} is missing")
+    pins = {}
+    for line in path.read_text().splitlines():
+        if not line.startswith("pin "):
+            continue
+        match = PIN_LINE.match(line)
+        if not match:
+            sys.exit(f"bound_views: {path}: cannot read '{line}'")
+        name, direction = match.group(1, 2)
+        instance = ""
+        if strip:
+            instance, name = name.split("/", 1)
+        values = [number(text) for text in match.groups()[2:]]
+        entry = pins.setdefault(name, {"direction": direction, "instances": {}})
+        entry["instances"][instance] = (values[:4], values[4:])
+    if not pins:
+        sys.exit(f"bound_views: {path} has no pin lines")
+    return pins
+
+
+def differences(pairs, strip):
+    """Per pin and check, (view transition, view - flat slack) of every instance and run."""
+    found = {}
+    for models_path, flat_path in pairs:
+        models = read_pins(models_path, strip)
+        flat = read_pins(flat_path, strip)
+        if set(models) != set(flat):
+            sys.exit(f"bound_views: {models_path} and {flat_path} name other pins")
+        for name, entry in models.items():
+            record = found.setdefault(name, {"direction": entry["direction"],
+                                             "points": {check: [] for check in CHECKS}, "unbounded": []})
+            for instance, (view_slacks, slews) in entry["instances"].items():
+                flat_slacks = flat[name]["instances"][instance][0]
+                for check, view, layout, slew in zip(CHECKS, view_slacks, flat_slacks, slews):
+                    if layout is None:
+                        continue
+                    if view is None:
+                        record["unbounded"].append(f"{check} at {instance or name} in {models_path.name}")
+                        continue
+                    record["points"][check].append((slew, view - layout))
+    return found
+
+
+def envelope(points):
+    """Line over the transition that bounds every point, with the least pessimism
+    left at the worst of them. The best slope joins two of the points."""
+    if any(slew is None for slew, _ in points):
+        sys.exit("bound_views: an input without its transition")
+    slopes = {0.0}
+    for slew, excess in points:
+        for other_slew, other_excess in points:
+            if other_slew - slew > 0.01:
+                slopes.add((other_excess - excess) / (other_slew - slew))
+
+    def spread(slope):
+        rest = [excess - slope * slew for slew, excess in points]
+        return max(rest) - min(rest)
+
+    slope = min(sorted(slopes), key=spread)
+    offset = max(excess - slope * slew for slew, excess in points) + GUARD
+    return offset, slope, spread(slope) + GUARD
+
+
+def delay_shift(setup, hold, late, early):
+    """Clock-to-output shift over the load, offset plus slope, that leaves the
+    least excess of view over flat in either check."""
+    if any(load is None for load, _ in setup + hold):
+        sys.exit("bound_views: an output without its load")
+
+    def fit(slope):
+        # Excess left at an offset: late shift lowers setup, early raises hold
+        top_setup = max((excess - late * slope * load for load, excess in setup), default=None)
+        top_hold = max((excess + early * slope * load for load, excess in hold), default=None)
+        if top_hold is None:
+            offset = top_setup / late
+        elif top_setup is None:
+            offset = -top_hold / early
+        else:
+            offset = (top_setup - top_hold) / (late + early)
+        left = []
+        if setup:
+            left.append(top_setup - late * offset)
+        if hold:
+            left.append(top_hold + early * offset)
+        return offset, max(left)
+
+    # A slope needs loads to tell it; with one load the shift is flat
+    loads = [load for load, _ in setup + hold]
+    low, high = (-2.0, 2.0) if max(loads) - min(loads) > 0.002 else (0.0, 0.0)
+    for _ in range(100):
+        left = low + (high - low) / 3
+        right = high - (high - low) / 3
+        if fit(left)[1] <= fit(right)[1]:
+            high = right
+        else:
+            low = left
+    slope = (low + high) / 2
+    offset, worst = fit(slope)
+    offset += GUARD / late if setup else -GUARD / early
+    excess = worst + GUARD
+    pessimism = max([late * (offset + slope * load) - better for load, better in setup] +
+                    [-early * (offset + slope * load) - better for load, better in hold])
+    return offset, slope, excess, pessimism
+
+
+def margins(found, late, early):
+    """Check margins of inputs (offset and slope over the transition) and delay
+    shifts of outputs, with the largest pessimism left at any instance."""
+    result = {}
+    misses = []
+    for name, record in found.items():
+        points = record["points"]
+        for edge in ("rise", "fall"):
+            setup = points[f"setup_{edge}"]
+            hold = points[f"hold_{edge}"]
+            if record["direction"] == "input":
+                for check, data in (("setup", setup), ("hold", hold)):
+                    if data:
+                        result[name, check, edge] = envelope(data)
+                continue
+
+            # One delay table serves both checks and is derated at the level
+            # above, late for setup and early for hold. The shift over the load
+            # leaves the same excess on both, which the tolerance must cover.
+            if not setup and not hold:
+                continue
+            offset, slope, excess, pessimism = delay_shift(setup, hold, late, early)
+            if excess > TOLERANCE:
+                misses.append(f"{name} {edge}: {excess:+.4f} ns better than flat in setup or hold")
+            result[name, "delay", edge] = (offset, slope, pessimism)
+        for check in record["unbounded"]:
+            misses.append(f"{name}: the view has no {check} where the layout has one")
+    return result, misses
+
+
+def complete_view(raw, out, found, header):
+    """Copy of the view with a check for every pin and edge that flat timing
+    checks and the view does not: the other edge's value where the pin has
+    the check, else zero, for the margins to set."""
+    missing = {}
+    for name, record in found.items():
+        for entry in record["unbounded"]:
+            check, edge = entry.split()[0].split("_")
+            missing.setdefault(name, set()).add((check, edge))
+    lines = raw.read_text().splitlines()
+    output = [f"/* {line} */" for line in header]
+    index = 0
+    added = 0
+    while index < len(lines):
+        line = lines[index]
+        match = re.match(r'^(\s*)pin\("([^"]+)"\) \{', line)
+        if not match or match.group(2) not in missing:
+            output.append(line)
+            index += 1
+            continue
+        indent, name = match.groups()
+        end = next(position for position in range(index + 1, len(lines)) if lines[position] == indent + "}")
+        block = lines[index:end]
+        for check, edge in sorted(missing[name]):
+            block, count = add_check(block, check, edge, indent)
+            added += count
+        output += block + [lines[end]]
+        index = end + 1
+    out.write_text("\n".join(output) + "\n")
+    return added
+
+
+def add_check(block, check, edge, indent):
+    """One pin's lines with a check of that edge added."""
+    kind = f"timing_type : {check}_rising;"
+    other = "fall" if edge == "rise" else "rise"
+    related = None
+    start = None
+    for position, line in enumerate(block):
+        if re.match(r"^\s*timing\(\) \{$", line):
+            start = position
+            group_indent = line[: len(line) - len(line.lstrip())]
+        elif start is not None and line == group_indent + "}":
+            group = block[start:position]
+            related = related or next(re.search(r'related_pin : "([^"]+)"', text).group(1)
+                                      for text in group if "related_pin" in text)
+            if any(kind in text for text in group):
+                copy = [f"{group_indent}  {edge}_constraint(scalar) {{", f'{group_indent}    values("0.00000");',
+                        f"{group_indent}  }}"]
+                for offset, text in enumerate(group):
+                    if text.strip() == f"{other}_constraint(scalar) {{":
+                        copy[1] = group[offset + 1]
+                return block[:position] + copy + block[position:], 1
+            start = None
+    if related is None:
+        return block, 0
+    pad = indent + "  "
+    addition = [f"{pad}timing() {{", f'{pad}  related_pin : "{related}";', f"{pad}  {kind}",
+                f"{pad}  {edge}_constraint(scalar) {{", f'{pad}    values("0.00000");', f"{pad}  }}", f"{pad}}}"]
+    return block + addition, 1
+
+
+def write_view(raw, out, shifts, header):
+    lines = raw.read_text().splitlines()
+    output = [f"/* {line} */" for line in header]
+    pin = None
+    kind = None
+    current = None
+    template = False
+    edited = set()
+    index = ", ".join(f"{slew:.5f}" for slew in SLEW_INDEX)
+    for line in lines:
+        if re.match(r"^\s*lu_table_template\(", line) and not template:
+            template = True
+            output += [f"  lu_table_template({TEMPLATE}) {{", "    variable_1 : constrained_pin_transition;",
+                       f'    index_1("{index}");', "  }"]
+        match = re.match(r'^\s*pin\("([^"]+)"\)', line)
+        if match:
+            pin = match.group(1)
+        match = re.match(r"^\s*timing_type : (\w+);", line)
+        if match:
+            kind = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "delay"}.get(match.group(1))
+        match = re.match(r"^(\s*)(rise|fall)_constraint\(scalar\)|^(\s*)cell_(rise|fall)\(", line)
+        if match:
+            current = (pin, kind, match.group(2) or match.group(4))
+            if match.group(2) and current in shifts:
+                line = line.replace("(scalar)", f"({TEMPLATE})")
+                output.append(line)
+                output.append(f'{match.group(1)}  index_1("{index}");')
+                continue
+        match = re.match(r'^\s*index_1\("([^"]+)"\);', line)
+        if match:
+            loads = [float(value) for value in match.group(1).split(",")]
+        match = re.match(r'^(\s*values\(")([^"]+)("\);\s*)$', line)
+        if match and current:
+            if current in shifts:
+                offset, slope, _ = shifts[current]
+                values = [float(value) for value in match.group(2).split(",")]
+                if current[1] == "delay":
+                    values = [value + offset + slope * load for value, load in zip(values, loads)]
+                else:
+                    values = [values[0] + offset + slope * slew for slew in SLEW_INDEX]
+                line = match.group(1) + ", ".join(f"{value:.5f}" for value in values) + match.group(3)
+                edited.add(current)
+            current = None
+        output.append(line)
+    missing = [key for key in shifts if key not in edited]
+    if missing:
+        sys.exit(f"bound_views: no arc in {raw} for {missing[:5]}")
+    out.write_text("\n".join(output) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("raw", type=pathlib.Path)
+    parser.add_argument("out", type=pathlib.Path)
+    parser.add_argument("--sdc", type=pathlib.Path, required=True)
+    parser.add_argument("--pair", nargs=2, type=pathlib.Path, action="append", required=True,
+                        metavar=("MODELS_LOG", "FLAT_LOG"))
+    parser.add_argument("--instances", action="store_true", help="pin names carry an instance path")
+    parser.add_argument("--strict", action="store_true", help="fail on a miss")
+    parser.add_argument("--table", type=pathlib.Path)
+    parser.add_argument("--complete", action="store_true",
+                        help="only add the checks that the view lacks, with no margins")
+    args = parser.parse_args()
+
+    derates = dict(DERATE.findall(args.sdc.read_text()))
+    if set(derates) != {"early", "late"}:
+        sys.exit(f"bound_views: {args.sdc} has no early and late cell derate")
+    late = float(derates["late"])
+    early = float(derates["early"])
+
+    found = differences(args.pair, args.instances)
+    if args.complete:
+        added = complete_view(args.raw, args.out, found, [f"Generated by flow/common/bound_views.py from {args.raw},"
+                                                          " with the checks that flat timing has and the view lacks."])
+        print(f"bound_views: {args.out}: {added} checks added")
+        return
+    shifts, misses = margins(found, late, early)
+
+    rows = ["# pin, arc, edge, margin at no transition (ns), slope (ns/ns), largest pessimism left (ns)"]
+    for (name, kind, edge), (offset, slope, pessimism) in sorted(shifts.items()):
+        rows.append(f"{name} {kind} {edge} {offset:+.4f} {slope:+.4f} {pessimism:.4f}")
+    args.table.write_text("\n".join(rows) + "\n")
+
+    header = [f"Generated by flow/common/bound_views.py from {args.raw}.",
+              "Check margins over the data transition and clock-to-output shifts from flat",
+              "timing of the final layout (" + ", ".join(f"{models.name} against {flat.name}"
+                                                       for models, flat in args.pair) + ")."]
+    write_view(args.raw, args.out, shifts, header)
+    for miss in misses:
+        print(f"bound_views: {miss}")
+    worst = max(shifts.items(), key=lambda item: item[1][2])
+    print(f"bound_views: {args.out}: {len(shifts)} arcs with margins, largest pessimism left"
+          f" {worst[1][2]:.4f} ns ({' '.join(worst[0])}), {len(misses)} misses")
+    sys.exit(1 if misses and args.strict else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,60 @@
+# Slack at the top's ports in a wrapper, with the top as its Liberty view or
+# flat with the tiles flat inside, one corner and mode a session
+source [file join [file dirname [info script]] view_timing.tcl]
+
+if {$view eq "models"} {
+  puts "liberty $::env(COMPARE_TOP_LIB)"
+  read_liberty $::env(COMPARE_TOP_LIB)
+} elseif {$view eq "flat"} {
+  puts "netlist $::env(COMPARE_TILE_NETLIST) $::env(COMPARE_TOP_NETLIST)"
+  read_verilog $::env(COMPARE_TILE_NETLIST)
+  read_verilog $::env(COMPARE_TOP_NETLIST)
+} else {
+  error "unknown view $view"
+}
+read_verilog $::env(COMPARE_WRAPPER)
+link_design corr_top_wrapper
+
+if {$view eq "flat"} {
+  puts "parasitics $::env(COMPARE_TOP_SPEF), $::env(COMPARE_TILE_SPEF) for each tile"
+  read_spef -path u_top $::env(COMPARE_TOP_SPEF)
+  set tiles [get_cells -hierarchical -filter "ref_name == corr_tile" *]
+  if {[llength $tiles] != 4} {
+    error "[llength $tiles] corr_tile instances, not 4"
+  }
+  foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $::env(COMPARE_TILE_SPEF)
+  }
+}
+
+# The port budgets of the top's own hand-off constraints, which name the
+# top's ports and, in their case analysis, pins inside the tiles. Those lines
+# are left out: with views the pins do not exist, and flat they are tied.
+puts "constraints $::env(COMPARE_SDC)"
+set in [open $::env(COMPARE_SDC)]
+set text [read $in]
+close $in
+set sdc [file join $::env(COMPARE_DIR) wrapper.$view.$mode.$corner.sdc]
+set out [open $sdc w]
+puts $out [join [lsearch -all -inline -not -regexp [split $text \n] {u_tile}] \n]
+close $out
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# An input is read at the view's own check, or flat at its loads inside the
+# top, and an output at its port
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in {clk hclk}} {
+    continue
+  }
+  set direction [get_property $port direction]
+  if {$direction eq "output"} {
+    set loads [list $port]
+  } elseif {$view eq "models"} {
+    set loads [get_pins u_top/$name]
+  } else {
+    set loads [pin_loads [get_nets u_top/$name]]
+  }
+  pin_line $name $direction $loads [get_pins u_top/$name]
+}
