@@ -323,6 +323,9 @@ ci:
 	$(MAKE) LEVEL=corr_tile check-floorplan-selftest
 	$(MAKE) LEVEL=corr_top TILE_VIEW_DB=build/corr_tile/4_place.odb views place
 	$(MAKE) LEVEL=corr_top check-floorplan CHECK_DB=build/corr_top/4_place.odb
+	@# Bounding needs the routed top, so the written views stand in here
+	mkdir -p $(TILE_VIEW_DIR)/bounded
+	cp $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEW_DIR)/corr_tile_$(corner).lib) $(TILE_VIEW_DIR)/bounded/
 	signoff run signoff/corr_top.toml --early build/corr_top/4_place.odb -j $(SIGNOFF_JOBS) \
 	  --out $(CI_OUT)/top_early
 
