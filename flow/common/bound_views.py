@@ -87,8 +87,36 @@ def envelope(points):
 
 
 def delay_shift(setup, hold, late, early):
-    """Clock-to-output shift over the load, offset plus slope, that leaves the
-    least excess of view over flat in either check."""
+    """Clock-to-output shift at each load that timing saw, leaving the same
+    excess of view over flat on both checks, with the largest excess and
+    pessimism left."""
+    if any(load is None for load, _ in setup + hold):
+        sys.exit("bound_views: an output without its load")
+    knots = []
+    excess = pessimism = -1.0
+    for load in sorted({round(load, 4) for load, _ in setup + hold}):
+        at_setup = [better for point, better in setup if round(point, 4) == load]
+        at_hold = [better for point, better in hold if round(point, 4) == load]
+        if at_setup and at_hold:
+            shift = (max(at_setup) - max(at_hold)) / (late + early)
+        elif at_setup:
+            shift = max(at_setup) / late
+        else:
+            shift = -max(at_hold) / early
+        left = [max(at_setup) - late * shift] if at_setup else []
+        left += [max(at_hold) + early * shift] if at_hold else []
+        excess = max(excess, max(left) + GUARD)
+        shift += GUARD / late if at_setup else -GUARD / early
+        pessimism = max([pessimism] + [late * shift - better for better in at_setup] +
+                        [-early * shift - better for better in at_hold])
+        knots.append((load, shift))
+    return knots, excess, pessimism
+
+
+def delay_line(setup, hold, late, early):
+    """Clock-to-output shift as a line over the load, for loads that the
+    tables read as an effective capacitance, which leaves the least excess of
+    view over flat in either check."""
     if any(load is None for load, _ in setup + hold):
         sys.exit("bound_views: an output without its load")
 
@@ -128,7 +156,26 @@ def delay_shift(setup, hold, late, early):
     return offset, slope, excess, pessimism
 
 
-def margins(found, late, early):
+def shift_at(knots, load):
+    """Piecewise-linear shift over the knots, held beyond the ends."""
+    if load <= knots[0][0]:
+        return knots[0][1]
+    for (left, left_shift), (right, right_shift) in zip(knots, knots[1:]):
+        if load <= right:
+            return left_shift + (right_shift - left_shift) * (load - left) / (right - left)
+    return knots[-1][1]
+
+
+def interpolate(index, values, point):
+    """Linear interpolation of a table, extrapolated at the ends as OpenSTA does."""
+    for position in range(len(index) - 1):
+        if point <= index[position + 1] or position == len(index) - 2:
+            left, right = index[position], index[position + 1]
+            return values[position] + (values[position + 1] - values[position]) * (point - left) / (right - left)
+    return values[0]
+
+
+def margins(found, late, early, instances):
     """Check margins of inputs (offset and slope over the transition) and delay
     shifts of outputs, with the largest pessimism left at any instance."""
     result = {}
@@ -149,7 +196,13 @@ def margins(found, late, early):
             # leaves the same excess on both, which the tolerance must cover.
             if not setup and not hold:
                 continue
-            offset, slope, excess, pessimism = delay_shift(setup, hold, late, early)
+            # Instances see RC loads, which the tables read as an effective
+            # capacitance, so a line over the load serves them. Runs with set
+            # loads get the shift at each of those loads.
+            if instances:
+                offset, slope, excess, pessimism = delay_line(setup, hold, late, early)
+            else:
+                (offset, excess, pessimism), slope = delay_shift(setup, hold, late, early), None
             if excess > TOLERANCE:
                 misses.append(f"{name} {edge}: {excess:+.4f} ns better than flat in setup or hold")
             result[name, "delay", edge] = (offset, slope, pessimism)
@@ -248,17 +301,27 @@ def write_view(raw, out, shifts, header):
                 output.append(line)
                 output.append(f'{match.group(1)}  index_1("{index}");')
                 continue
-        match = re.match(r'^\s*index_1\("([^"]+)"\);', line)
-        if match:
-            loads = [float(value) for value in match.group(1).split(",")]
+        match = re.match(r'^(\s*)index_1\("([^"]+)"\);', line)
+        if match and current and current[1] == "delay" and current in shifts:
+            loads = [float(value) for value in match.group(2).split(",")]
+            index_indent = match.group(1)
+            if shifts[current][1] is None:
+                continue
         match = re.match(r'^(\s*values\(")([^"]+)("\);\s*)$', line)
         if match and current:
             if current in shifts:
-                offset, slope, _ = shifts[current]
                 values = [float(value) for value in match.group(2).split(",")]
-                if current[1] == "delay":
+                if current[1] == "delay" and shifts[current][1] is not None:
+                    offset, slope, _ = shifts[current]
                     values = [value + offset + slope * load for value, load in zip(values, loads)]
+                elif current[1] == "delay":
+                    # The table gains the loads that timing saw as index points
+                    knots = shifts[current][0]
+                    points = sorted(set(loads) | {load for load, _ in knots})
+                    values = [interpolate(loads, values, point) + shift_at(knots, point) for point in points]
+                    output.append(f'{index_indent}index_1("{", ".join(f"{point:.5f}" for point in points)}");')
                 else:
+                    offset, slope, _ = shifts[current]
                     values = [values[0] + offset + slope * slew for slew in SLEW_INDEX]
                 line = match.group(1) + ", ".join(f"{value:.5f}" for value in values) + match.group(3)
                 edited.add(current)
@@ -296,11 +359,16 @@ def main():
                                                           " with the checks that flat timing has and the view lacks."])
         print(f"bound_views: {args.out}: {added} checks added")
         return
-    shifts, misses = margins(found, late, early)
+    shifts, misses = margins(found, late, early, args.instances)
 
-    rows = ["# pin, arc, edge, margin at no transition (ns), slope (ns/ns), largest pessimism left (ns)"]
+    rows = ["# pin, arc, edge, check margin at no transition (ns) and slope (ns/ns) or delay shift at each load (pF:ns),"
+            " largest pessimism left (ns)"]
     for (name, kind, edge), (offset, slope, pessimism) in sorted(shifts.items()):
-        rows.append(f"{name} {kind} {edge} {offset:+.4f} {slope:+.4f} {pessimism:.4f}")
+        if kind == "delay" and slope is None:
+            knots = " ".join(f"{load:.4f}:{shift:+.4f}" for load, shift in offset)
+            rows.append(f"{name} {kind} {edge} {knots} {pessimism:.4f}")
+        else:
+            rows.append(f"{name} {kind} {edge} {offset:+.4f} {slope:+.4f} {pessimism:.4f}")
     args.table.write_text("\n".join(rows) + "\n")
 
     header = [f"Generated by flow/common/bound_views.py from {args.raw}.",

@@ -11,6 +11,12 @@ CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 SLOW = "slow_1p08V_125C"
 FAST = "fast_1p32V_m40C"
 MODES = ["func", "shift"]
+
+# The top's view is also fitted and compared with heavier drives and loads
+# than its constraints set, so that its tables follow both: input transition
+# (ns) and output load (pF) of each extra functional run
+LOADED = {f"func_{load}fF": (transition, f"{int(load) / 1000:g}") for transition, load in
+          [("0.15", "20"), ("0.3", "40"), ("0.55", "70"), ("0.8", "100"), ("1.1", "170"), ("1.5", "250")]}
 TOLERANCE = 0.005
 SESSIONS = 4
 TILE_GROUPS = ["top_clk", "top_to_tile", "tile_to_top", "tile_to_tile", "inputs", "outputs",
@@ -41,6 +47,7 @@ def corner_spef(prefix, corner):
 
 def session_env(args, view, mode, corner):
     """Environment of one sta session; view is raw, bounded or flat."""
+    run, mode = mode, mode.split("_")[0]
     env = dict(os.environ, COMPARE_VIEW="flat" if view == "flat" else "models", COMPARE_MODE=mode,
                COMPARE_CORNER=corner, COMPARE_DIR=str(args.out),
                COMPARE_TILE_NETLIST=f"{args.tile}.v", COMPARE_TILE_SPEF=corner_spef(args.tile, corner),
@@ -51,6 +58,8 @@ def session_env(args, view, mode, corner):
     else:
         env.update(COMPARE_TOP_LIB=library, COMPARE_WRAPPER=str(args.wrapper),
                    COMPARE_SDC=str(args.handoff_sdc / f"corr_top.{mode}.sdc"))
+    if run in LOADED:
+        env.update(COMPARE_INPUT_TRANSITION=LOADED[run][0], COMPARE_OUTPUT_LOAD=LOADED[run][1])
     return env
 
 
@@ -66,7 +75,7 @@ def log_path(args, view, mode, corner):
 
 
 def run_sessions(args, views):
-    jobs = [(view, mode, corner) for view in views for mode in MODES for corner in CORNERS]
+    jobs = [(view, mode, corner) for view in views for mode in args.runs for corner in CORNERS]
 
     def run(job):
         path = log_path(args, *job)
@@ -88,7 +97,7 @@ def bound_views(args, base, out, extra):
     for corner in CORNERS:
         command = [sys.executable, "-B", str(pathlib.Path(__file__).with_name("bound_views.py")),
                    str(view_library(args, base, corner)), str(view_library(args, out, corner)), "--sdc", str(args.sdc)]
-        for mode in MODES:
+        for mode in args.runs:
             command += ["--pair", str(log_path(args, base, mode, corner)), str(log_path(args, "flat", mode, corner))]
         if args.level == "tile":
             command.append("--instances")
@@ -173,7 +182,7 @@ def compare(args):
     """Tables, and the largest excess and pessimism of the views over every pin."""
     lines = []
     failed = False
-    for mode in MODES:
+    for mode in args.runs:
         runs = {}
         pin_runs = {}
         for view in ("raw", "bounded", "flat"):
@@ -189,7 +198,10 @@ def compare(args):
                 for key, groups in runs.items():
                     if (name, check) not in groups:
                         sys.exit(f"model_compare: no {check} of {name} in the {key[0]} run at {key[1]}")
-        lines += table(f"{args.level}, {mode}: setup at {SLOW} and hold at {FAST} (ns)", names, runs)
+        title = mode
+        if mode in LOADED:
+            title = f"func with {LOADED[mode][0]} ns at the inputs and {LOADED[mode][1]} pF at the outputs"
+        lines += table(f"{args.level}, {title}: setup at {SLOW} and hold at {FAST} (ns)", names, runs)
 
         # Every pin, check and corner: view less flat, raw and bounded
         for corner in CORNERS:
@@ -241,6 +253,7 @@ def main():
     args.name = "corr_tile" if args.level == "tile" else "corr_top"
     flow = pathlib.Path(__file__).parent
     args.script = flow / ("model_timing.tcl" if args.level == "tile" else "port_timing.tcl")
+    args.runs = MODES if args.level == "tile" else MODES + list(LOADED)
     if args.level == "top" and not (args.wrapper and args.handoff_sdc):
         sys.exit("model_compare: the top needs --wrapper and --handoff-sdc")
     args.out.mkdir(parents=True, exist_ok=True)

@@ -15,18 +15,6 @@ if {$view eq "models"} {
 read_verilog $::env(COMPARE_WRAPPER)
 link_design corr_top_wrapper
 
-if {$view eq "flat"} {
-  puts "parasitics $::env(COMPARE_TOP_SPEF), $::env(COMPARE_TILE_SPEF) for each tile"
-  read_spef -path u_top $::env(COMPARE_TOP_SPEF)
-  set tiles [get_cells -hierarchical -filter "ref_name == corr_tile" *]
-  if {[llength $tiles] != 4} {
-    error "[llength $tiles] corr_tile instances, not 4"
-  }
-  foreach tile $tiles {
-    read_spef -path [get_full_name $tile] $::env(COMPARE_TILE_SPEF)
-  }
-}
-
 # The port budgets of the top's own hand-off constraints, which name the
 # top's ports and, in their case analysis, pins inside the tiles. Those lines
 # are left out: with views the pins do not exist, and flat they are tied.
@@ -40,6 +28,25 @@ puts $out [join [lsearch -all -inline -not -regexp [split $text \n] {u_tile}] \n
 close $out
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# A heavier drive and load than the constraints', for the view's slopes
+if {[info exists ::env(COMPARE_INPUT_TRANSITION)]} {
+  set_input_transition $::env(COMPARE_INPUT_TRANSITION) [all_inputs -no_clocks]
+  set_load $::env(COMPARE_OUTPUT_LOAD) [all_outputs]
+}
+
+# Parasitics after the loads, which OpenSTA takes in only when it reads them
+if {$view eq "flat"} {
+  puts "parasitics $::env(COMPARE_TOP_SPEF), $::env(COMPARE_TILE_SPEF) for each tile"
+  read_spef -path u_top $::env(COMPARE_TOP_SPEF)
+  set tiles [get_cells -hierarchical -filter "ref_name == corr_tile" *]
+  if {[llength $tiles] != 4} {
+    error "[llength $tiles] corr_tile instances, not 4"
+  }
+  foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $::env(COMPARE_TILE_SPEF)
+  }
+}
 
 # An input is read at the view's own check, or flat at its loads inside the
 # top, and an output at its port
