@@ -1,19 +1,26 @@
-# Slack at the top's ports in a wrapper, with the top as its Liberty view or
+# Slack at the top's ports, with the top as its Liberty view in a wrapper or
 # flat with the tiles flat inside, one corner and mode a session
 source [file join [file dirname [info script]] view_timing.tcl]
 
+# Flat, the top itself is the design, so that its SPEF's port nodes are the
+# ports and their loads reach the parasitic networks. Behind a wrapper the
+# SPEF's ports become hierarchical pins, and OpenSTA then leaves the
+# wrapper's port loads out of the output delays.
 if {$view eq "models"} {
   puts "liberty $::env(COMPARE_TOP_LIB)"
   read_liberty $::env(COMPARE_TOP_LIB)
+  read_verilog $::env(COMPARE_WRAPPER)
+  link_design corr_top_wrapper
+  set top u_top/
 } elseif {$view eq "flat"} {
   puts "netlist $::env(COMPARE_TILE_NETLIST) $::env(COMPARE_TOP_NETLIST)"
   read_verilog $::env(COMPARE_TILE_NETLIST)
   read_verilog $::env(COMPARE_TOP_NETLIST)
+  link_design corr_top
+  set top ""
 } else {
   error "unknown view $view"
 }
-read_verilog $::env(COMPARE_WRAPPER)
-link_design corr_top_wrapper
 
 # The port budgets of the top's own hand-off constraints, which name the
 # top's ports and, in their case analysis, pins inside the tiles. Those lines
@@ -38,7 +45,7 @@ if {[info exists ::env(COMPARE_INPUT_TRANSITION)]} {
 # Parasitics after the loads, which OpenSTA takes in only when it reads them
 if {$view eq "flat"} {
   puts "parasitics $::env(COMPARE_TOP_SPEF), $::env(COMPARE_TILE_SPEF) for each tile"
-  read_spef -path u_top $::env(COMPARE_TOP_SPEF)
+  read_spef $::env(COMPARE_TOP_SPEF)
   set tiles [get_cells -hierarchical -filter "ref_name == corr_tile" *]
   if {[llength $tiles] != 4} {
     error "[llength $tiles] corr_tile instances, not 4"
@@ -61,7 +68,7 @@ foreach port [get_ports *] {
   } elseif {$view eq "models"} {
     set loads [get_pins u_top/$name]
   } else {
-    set loads [pin_loads [get_nets u_top/$name]]
+    set loads [pin_loads [get_nets $name]]
   }
-  pin_line $name $direction $loads [get_pins u_top/$name]
+  pin_line $name $direction $loads [get_pins -quiet $top$name]
 }
