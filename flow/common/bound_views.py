@@ -217,6 +217,9 @@ def complete_view(raw, out, found, header):
     the check, else zero, for the margins to set."""
     missing = {}
     for name, record in found.items():
+        if record["direction"] != "input" and record["unbounded"]:
+            sys.exit(f"bound_views: output {name} has no slack with the view where flat has one:"
+                     f" {record['unbounded'][0]}")
         for entry in record["unbounded"]:
             check, edge = entry.split()[0].split("_")
             missing.setdefault(name, set()).add((check, edge))
@@ -258,6 +261,8 @@ def add_check(block, check, edge, indent):
             related = related or next(re.search(r'related_pin : "([^"]+)"', text).group(1)
                                       for text in group if "related_pin" in text)
             if any(kind in text for text in group):
+                if any(text.strip() == f"{edge}_constraint(scalar) {{" for text in group):
+                    sys.exit(f"bound_views: the view has the {check} check of the {edge} edge that timing did not see")
                 copy = [f"{group_indent}  {edge}_constraint(scalar) {{", f'{group_indent}    values("0.00000");',
                         f"{group_indent}  }}"]
                 for offset, text in enumerate(group):

@@ -48,7 +48,7 @@ def corner_spef(prefix, corner):
 def session_env(args, view, mode, corner):
     """Environment of one sta session; view is raw, bounded or flat."""
     run, mode = mode, mode.split("_")[0]
-    env = dict(os.environ, COMPARE_VIEW="flat" if view == "flat" else "models", COMPARE_MODE=mode,
+    env = dict(os.environ, COMPARE_VIEW="flat" if view == "flat" else "models", COMPARE_MODE=mode, COMPARE_RUN=run,
                COMPARE_CORNER=corner, COMPARE_DIR=str(args.out),
                COMPARE_TILE_NETLIST=f"{args.tile}.v", COMPARE_TILE_SPEF=corner_spef(args.tile, corner),
                COMPARE_TOP_NETLIST=f"{args.top}.v", COMPARE_TOP_SPEF=corner_spef(args.top, corner))

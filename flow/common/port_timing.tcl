@@ -29,7 +29,7 @@ puts "constraints $::env(COMPARE_SDC)"
 set in [open $::env(COMPARE_SDC)]
 set text [read $in]
 close $in
-set sdc [file join $::env(COMPARE_DIR) wrapper.$view.$mode.$corner.sdc]
+set sdc [file join $::env(COMPARE_DIR) wrapper.$view.$::env(COMPARE_RUN).$corner.sdc]
 set out [open $sdc w]
 puts $out [join [lsearch -all -inline -not -regexp [split $text \n] {u_tile}] \n]
 close $out
