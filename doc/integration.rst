@@ -335,10 +335,30 @@ FIFO directly, and the AHB address and control inputs pass through the
 address decode into the address-phase registers. Both are held to the
 budgets above.
 
-The block's constraints set these delays through the SDC helper of the
-sign-off installation (``at_mean_arrival``), which they read from there. A
-chip flow without it must set the same fractions against the two clocks, with
-the block's clock arrival as the reference.
+The hand-off SDCs give these delays as numbers. Each counts from the clock
+arrival at the register nearest the mean arrival, on the final layout,
+late for a maximum delay and early for a minimum one. An input delay adds
+the arrival and an output delay subtracts it, so the maximum output delay
+of ``res_data`` at slow is 3.008 - 3.741 = -0.733 ns against the ideal
+``clk`` edge. The SDC picks its corner from the kit's Liberty that the
+session has loaded, or from ``sdc_corner`` set before ``read_sdc``, and sets
+the clocks propagated.
+
+.. list-table:: Reference clock arrivals of ``corr_top`` (ns), late and early
+   :header-rows: 1
+
+   * - corner
+     - ``clk``
+     - ``hclk``
+   * - slow
+     - 3.741, 3.385
+     - 1.935, 1.751
+   * - typical
+     - 2.375, 2.148
+     - 1.262, 1.142
+   * - fast
+     - 1.626, 1.471
+     - 0.884, 0.800
 
 Scan and test
 -------------
@@ -457,8 +477,8 @@ netlist instantiates ``corr_tile`` four times.
      - chip floorplan and routing
    * - ``LEVEL_slow_1p08V_125C.lib``, ``LEVEL_typ_1p20V_25C.lib``,
        ``LEVEL_fast_1p32V_m40C.lib``
-     - timing models of the boundary, each written with one corner loaded,
-       from the functional constraints without ``set_driving_cell``
+     - timing models of the boundary, each written with one corner loaded
+       and then bounded by flat timing of the final layout (below)
      - chip-level timing with the block as a cell
    * - ``LEVEL.v``
      - the final netlist
@@ -473,44 +493,58 @@ netlist instantiates ``corr_tile`` four times.
      - parasitics at min RC
      - flat timing at the fast corner
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - the level's constraints for each mode
+     - the level's constraints for each mode, with the port delays resolved
+       on the final layout at every corner. They read no file.
      - flat timing, and the exceptions a chip constraint set must keep
 
-The Liberty models describe the block at its boundary only. Because their
-inputs have no driving cell, the chip's own driver sets the input
-transition. The block's sign-off includes timing it flat, with the netlists
-and SPEFs of both levels, and flat timing is the reference wherever it and a
-model disagree, for hold in particular.
+The Liberty models describe the block at its boundary only, and the
+chip's own drivers and loads set the transitions and loads at its pins.
+OpenSTA's model writer leaves out the derates and takes every input as
+ideal, so its models read up to 0.32 ns of setup and 0.31 ns of hold better
+than flat timing at the top's ports, and had no check on the assertion of
+``rst_n``. Each model is therefore bounded: its checks become tables over
+the data transition and its clock-to-output tables are shifted at each
+load, both fitted to flat timing of the final layout with the netlists and
+SPEFs of both levels (runs record handoff_views_1). ``make model-compare``
+times the bounded models against flat at every corner and fails on any pin
+that reads more than 5 ps better.
 
-.. list-table::
+.. list-table:: What the bounded ``corr_top`` model is accurate to
    :header-rows: 1
-   :widths: 20 40 16 24
+   :widths: 40 30 30
 
-   * - corner
-     - Liberty
-     - SPEF
-     - checks
-   * - slow, 1.08 V, 125 C
-     - the block's and the kit's ``slow_1p08V_125C``
-     - max RC
-     - setup in both modes, with 5% OCV
-   * - typical, 1.2 V, 25 C
-     - the block's and the kit's ``typ_1p20V_25C``
-     - nominal
-     - clock sink slew, power
-   * - fast, 1.32 V, -40 C
-     - the block's and the kit's cells at ``fast_1p32V_m40C``, the SRAMs at
-       ``fast_1p32V_m55C``
-     - min RC
-     - hold in both modes, with 5% OCV
+   * - pins and conditions
+     - better than flat by at most
+     - worse than flat by at most
+   * - every port, both modes, with the hand-off SDC's drivers and 10 fF,
+       and with 0.15 to 1.5 ns at the inputs and 20, 40, 70, 100, 170 and
+       250 fF at the outputs
+     - 1 ps
+     - 1 ps, except ``rst_n``: 0.39 ns of setup at slow
+   * - outputs at loads between those, as sessions at 30, 55, 85, 135 and
+       210 fF read them
+     - 4 ps
+     - 5 ps
+   * - outputs at 400 fF
+     - 38 ps of setup (fast)
+     -
 
-The kit has no -40 C model of the SRAMs, so the fast corner takes their
--55 C model, as the block's own flow does.
+Within 250 fF and 1.5 ns the model needs no margin beyond the 5 ps of the
+comparison. Above 250 fF its shift stays at the 250 fF value, and at
+400 fF it read 38 ps better than flat, so a chip that loads an output more
+heavily should time that output flat or add margin that grows with the
+load. ``rst_n`` keeps one model for both modes,
+and its setup check holds the shift mode's longer path, which makes it
+0.39 ns pessimistic in the functional mode. The tile's models are fitted
+inside this top only, for its flat timing and its sign-off.
 
-What is open
-------------
+Releases
+--------
 
-The block is not signed off yet. What stands between it and sign-off, and
-what was not checked, is listed under Open items in the repository's
-overview. The figures there change from run to run, so they are not repeated
-here. The list should be read again with every new set of views.
+Release 1.0 is the signed-off layout: a clean build of commit 2b0e194
+gives SIGNOFF PASS at both levels and passes the project's own checks. Its
+SDCs sourced the sign-off command's ``sdc.tcl``, and its models were the
+model writer's own. Release 1.1 has the same layout, byte for byte, with
+the self-contained SDCs and the bounded models above. What was not checked
+and what stays open are listed under Open items in the repository's
+overview, with the runs behind each figure.

@@ -14,15 +14,21 @@ valid/ready port, and is set up over AHB-Lite on the 50 MHz fabric clock.
 
 ## Status
 
-The design is signed off at both levels. A clean `make signoff` of commit
-2b0e194 gives SIGNOFF PASS on the tile and on the top, and `make checks`
-passes on its databases. Its layouts are byte-equal to those of the clean
-build of 76cb9d7, whose figures the table gives. That build's top passed
-every check except `record`, because its figures had moved from those
-recorded for the previous layout; its sign-off run again with `--record`
-gave SIGNOFF PASS, 2b0e194 commits that record, and `signoff run --release`
-gave SIGNOFF PASS at both levels. Later commits change documents only (runs
-record corr_top_closure_2).
+The design is signed off at both levels (release 1.0). Release 1.1,
+commit 437ed05, hands it off with self-contained constraints and timing
+models bounded by the layout, and its clean `make signoff` is running. The
+clean build of fb6da07, the commit before it, gave DEFs byte-equal to
+release 1.0's and SIGNOFF PASS on the tile, and was stopped once it showed
+a race in the top view's sessions (runs record handoff_views_1). The
+figures below are release 1.0's, from the clean build of 76cb9d7, whose
+layouts are byte-equal to those of 2b0e194 and fb6da07.
+
+### Releases
+
+| release | commit | clean build | what changed |
+|---|---|---|---|
+| 1.0 | 2b0e194 | `make signoff`: SIGNOFF PASS on corr_tile (28 checks) and corr_top (30), `make checks` passed; DEFs byte-equal to the clean build of 76cb9d7 (top md5 7e8b2712, tile 8d4713a0) | the signed-off layout: clock balance on the routed top, frozen outline, READY after the reset echo (runs record corr_top_closure_2) |
+| 1.1 | 437ed05 | running | hand-off SDCs that read no file, Liberty views bounded by flat timing at both levels, `make model-compare` at the top as well, plain hand-off rules and no repeated flow code (runs record handoff_views_1) |
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
@@ -44,6 +50,8 @@ record corr_top_closure_2).
 | static IR drop | tile 1.0%, top 2.0%, both 3% | tile 0.04%, top 0.09%, both 0.13% | `make check-ir-em`, clean build |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | 5.000 um closest | `make check-tm2`, clean build |
 | bench, coverage, mutants | every run; 90% lines and branches, 85% and 70% | 12 of 12 runs; 100% lines, 99.5% branches; mutants 93.3% and control 90.0% (bench alone) | signoff on the top, clean build |
+| hand-off views against flat timing | no pin better than flat by over 5 ps | tile +2.2 ps, top +0.7 ps at worst; pessimism at most 79 ps (tile) and 0.6 ps (top), except the top's `rst_n` (0.39 ns) | `make model-compare` on a copy of release 1.0's build (runs record handoff_views_1) |
+| hand-off SDCs | same worst slack as the project's SDCs within 1 ps, no file read | 8 of 8 sessions, 0.000002 ns at most | `make handoff`, clean build of fb6da07 |
 
 ## Closed
 
@@ -69,10 +77,21 @@ record corr_top_closure_2).
   route stage routes every net again after each repair, which the reset fix's
   layout needed (runs record corr_top_closure_2).
 - The four-state simulation runs on the committed RTL. Power comes from
-  simulation of the final netlists (runs record power_1). `make handoff`
-  writes the hand-off views of both levels, and the tile's timing models are
-  compared with flat timing (runs record corr_tile_models_1). The integration
+  simulation of the final netlists (runs record power_1). The integration
   notes are in doc/integration.rst.
+- Hand-off SDCs: each level's SDCs give the port delays as numbers, from the
+  reference register's clock arrival at every corner, and read no file.
+  They time every path group as the project's SDCs do within 0.000002 ns,
+  and the project's own SDCs fail that test (runs record handoff_views_1).
+- Hand-off views: the Liberty views of both levels are bounded by flat
+  timing of the final layout, and `make model-compare` holds every pin of
+  both levels to it at every corner, the top's also at six heavier drives
+  and loads. Release 1.0's views read up to 0.58 ns (tile) and 0.32 ns
+  (top) better than flat (runs record handoff_views_1).
+- The Makefile's hand-off rules are plain rules, the ECO rounds one rule,
+  and the arrival procs one proc. `duplicates --change --base e9e5b95`
+  finds no repeat added since the clock-balance work, and the folded flow
+  gives byte-equal layouts.
 
 ## Open items
 
@@ -82,11 +101,17 @@ record corr_top_closure_2).
   insertion. It expected 0.382 ns where the flat check then read 0.468 ns on
   a trial layout, and read 0.402 ns against the flat check's 0.390 ns on the
   clean build. The flat check is the reference.
-- The tile views at the tile boundary are optimistic by up to 0.3 ns of
-  setup (OpenSTA's timing models ignore the derates), so the boundary is
-  judged by flat timing (runs record corr_tile_models_1).
-- The hand-off SDCs source sign-off's `sdc.tcl` for the mean clock arrival,
-  which an integrator without the `signoff` tool cannot read.
+- The top's view is bounded for loads up to 250 fF and input transitions
+  up to 1.5 ns. At 400 fF it read 38 ps better than flat, and the
+  integration notes ask for flat timing or margin there.
+- The views keep some pessimism: the tile's up to 79 ps at slow (`rst_n`,
+  whose excess differs by instance and mode), and the top's 0.39 ns of
+  setup at `rst_n` in the functional mode, because one view serves both
+  modes.
+- The bounded views are fitted to this layout, the tile's inside this top,
+  on the flow's corner SPEFs rather than sign-off's own extraction. The
+  top's flow reads the written tile views, as release 1.0 did, and only its
+  sign-off and hand-off read the bounded ones.
 - `ctl_active` never reset survives the mutant run and is argued equivalent
   in tb/README.rst.
 
@@ -99,6 +124,7 @@ record corr_top_closure_2).
 | `model/` | the bit-exact Python reference model, its tests and the case generator |
 | `tb/` | the self-checking top-level testbench and its test plan |
 | `tests/cases/` | test cases written by the model |
+| `tests/handoff/` | the test of the hand-off SDCs against the project's |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | the OpenROAD and Yosys stages, floorplan and pin scripts, and the floorplan check |
 | `designs/`, `signoff/` | the sign-off configuration of each level and the locked limits |
@@ -115,18 +141,24 @@ The test command of every landing is
 
     make ci
 
-which `.ci/run` calls. It runs the model's unit tests, signoff's lock, design,
-bench, coverage and mutants checks, both levels through placement with the floorplan check, and
-signoff's early run on both placed levels. `make LEVEL=corr_tile all` and
-`make LEVEL=corr_top all` build a level through placement. `make signoff`
-rebuilds both levels to GDS, runs `signoff` at each level and then the
-project's own checks (`make checks`: flat timing, clock tree, gated flops,
-power ratios, IR drop and current density, TopMetal2 spacing, the four-state
-simulation and the outline, and the slew at every clock-tree pin), which
-`make checks-selftest` shows failing on planted faults. It takes about two
-hours and ten minutes on four threads and runs outside CI. Every stage runs on four threads,
-because placement and routing repeat exactly only at one thread count.
-`make handoff` writes the hand-off views of both levels (GDS, LEF, Liberty
-and SPEF per corner, netlist, SDC per mode) with a manifest into
-build/handoff, and `make power-reports` the three power reports from
-simulation of the final netlists.
+which `.ci/run` calls. It runs the model's unit tests, signoff's lock,
+design, bench, coverage and mutants checks, both levels through placement
+with the floorplan check, and signoff's early run on both placed levels.
+`make LEVEL=corr_tile all` and `make LEVEL=corr_top all` build a level
+through placement. `make signoff` rebuilds both levels to GDS, runs
+`signoff` at each level, compares the views with flat timing (`make
+model-compare`) and then runs the project's own checks (`make checks`:
+flat timing, clock tree, gated flops, power ratios, IR drop and current
+density, TopMetal2 spacing, the four-state simulation and the outline, and
+the slew at every clock-tree pin), which `make checks-selftest` shows
+failing on planted faults. It runs outside CI and takes between two hours
+and ten minutes and three and a quarter hours on a 15-core machine with
+four threads a stage, depending on the sign-off jobs running beside it.
+Every stage runs on four threads, because placement and routing repeat
+exactly only at one thread count. `make handoff` writes the hand-off files
+of both levels (GDS, LEF, bounded Liberty and SPEF per corner, netlist,
+self-contained SDC per mode) with a manifest into build/handoff and tests
+the SDCs; `make handoff-sdc-selftest` and `make model-compare-selftest`
+show that test and the comparison failing on release 1.0's SDCs and views.
+`make power-reports` writes the three power reports from simulation of the
+final netlists.
