@@ -272,7 +272,23 @@ SDC, so one fast session read it half written and left 111 ``hclk`` and
 has, reads no slack. That build was stopped, and the clean build of 437ed05
 below is the release.
 
-The clean build of 437ed05 was still running when this record was written.
+The clean build of 437ed05 (``make signoff`` in a fresh clone, four
+threads a stage) gave these results:
+
+- tile and top DEFs byte-equal to release 1.0's (md5 8d4713a0 and
+  7e8b2712), and all nine bounded views byte-equal to those of the copied
+  build above;
+- SIGNOFF PASS on corr_tile (28 checks) and on corr_top (30, ``record``
+  included), and SIGNOFF PASS again with ``--release`` at both levels;
+- the hand-off SDC test 8 of 8 (0.000002 ns at most), and ``make
+  model-compare`` PASS in all 30 comparisons (tile +2.2 ps, top +0.7 ps at
+  worst);
+- ``make checks``: all passed, with flat setup +0.342 ns and hold
+  +0.061 ns, skew across the hierarchy 0.390 ns, clock-path slew 0.397 ns,
+  idle and two-receiver power 2.0% and 56.3%, and IR drop 0.13% for both
+  levels, as in release 1.0;
+- ``make signoff`` ended with "signoff: every level and check passed",
+  2 h 16 min after it started.
 
 Not checked
 -----------

@@ -16,3 +16,4 @@ corr_top_closure_1,corr_top,final,0.164,0.000,0.147,0.0000,0,258002,clean builds
 corr_top_closure_2,corr_top,global_route,0.388,0.000,0.003,0.0000,,,clean build of 76cb9d7; reset-echo RTL; full route after each repair; adjustment 0.05 on Metal3; no overflow; after the antenna repair
 corr_top_closure_2,corr_top,final,0.342,0.000,0.139,0.0000,0,259927,clean build of 76cb9d7 (scratch build byte-equal); ECO rounds 5_3 to 5_7 with two clock balance rounds, then clean; sign-off +0.3416/+0.1393 SIGNOFF PASS (--record); flat skew 0.390 ns; hclk port skew 0.368 ns; area is cells without SRAMs
 handoff_views_1,both,handoff,,,,,,,"copy of release 1.0 build (2b0e194); self-contained SDCs 8/8 within 0.000002 ns; bounded views: worst excess over flat +2.2 ps tile, +0.7 ps top; top signoff with bounded tile views SIGNOFF PASS (+0.3416/+0.1393); clean build of fb6da07: DEFs byte-equal to 1.0, tile SIGNOFF PASS, stopped (wrapper SDC race)"
+handoff_views_1,both,final,0.342,0.000,0.139,0.0000,0,259927,"clean build of 437ed05: DEFs byte-equal to release 1.0; SIGNOFF PASS corr_tile (28) and corr_top (30), --release PASS both; model-compare PASS 30 of 30; hand-off SDC test 8 of 8; make checks all passed"

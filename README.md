@@ -14,31 +14,31 @@ valid/ready port, and is set up over AHB-Lite on the 50 MHz fabric clock.
 
 ## Status
 
-The design is signed off at both levels (release 1.0). Release 1.1,
-commit 437ed05, hands it off with self-contained constraints and timing
-models bounded by the layout, and its clean `make signoff` is running. The
-clean build of fb6da07, the commit before it, gave DEFs byte-equal to
-release 1.0's and SIGNOFF PASS on the tile, and was stopped once it showed
-a race in the top view's sessions (runs record handoff_views_1). The
-figures below are release 1.0's, from the clean build of 76cb9d7, whose
-layouts are byte-equal to those of 2b0e194 and fb6da07.
+The design is signed off at both levels, and release 1.1 hands it off with
+self-contained constraints and timing models bounded by the layout. A clean
+`make signoff` of commit 437ed05 (release 1.1) gives SIGNOFF PASS on the
+tile and on the top, `make model-compare` finds no view better than flat
+timing, and `make checks` passes on its databases. Its DEFs are byte-equal
+to those of release 1.0, so the figures below, which come from that build,
+are the layout's of both releases. `signoff run --release` gives SIGNOFF
+PASS at both levels on it.
 
 ### Releases
 
 | release | commit | clean build | what changed |
 |---|---|---|---|
 | 1.0 | 2b0e194 | `make signoff`: SIGNOFF PASS on corr_tile (28 checks) and corr_top (30), `make checks` passed; DEFs byte-equal to the clean build of 76cb9d7 (top md5 7e8b2712, tile 8d4713a0) | the signed-off layout: clock balance on the routed top, frozen outline, READY after the reset echo (runs record corr_top_closure_2) |
-| 1.1 | 437ed05 | running | hand-off SDCs that read no file, Liberty views bounded by flat timing at both levels, `make model-compare` at the top as well, plain hand-off rules and no repeated flow code (runs record handoff_views_1) |
+| 1.1 | 437ed05 | `make signoff`: SIGNOFF PASS on corr_tile (28) and corr_top (30), `make model-compare` and `make checks` passed; `--release` SIGNOFF PASS at both levels; DEFs byte-equal to 1.0 | hand-off SDCs that read no file, Liberty views bounded by flat timing at both levels, `make model-compare` at the top as well, plain hand-off rules and no repeated flow code (runs record handoff_views_1) |
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | lags per tile | 48 to 72, nearest 18,000 cells | 56 (18,116 cells after synthesis) | tile synthesis, fb96fbd |
 | throughput | 4 x LAGS bins per 256 cycles | 224 bins per 256 cycles | bench `test=workload` |
 | latency, sample pins to accumulator | at most 6 cycles, equal for all receivers | 5 register stages for every receiver | specification, Pipeline |
-| tile setup, slow corner, 5% OCV | 7.52 ns met | +1.192 ns (signoff) | clean build, 76cb9d7 |
-| tile hold, fast corner | met | +0.054 ns (signoff) | clean build, 76cb9d7 |
-| top setup, slow corner, 5% OCV | 7.52 ns met | +0.342 ns (signoff); +0.342 ns flat across both levels | clean build, 76cb9d7 |
-| top hold, fast corner | met | +0.139 ns (signoff); +0.061 ns flat across both levels | clean build, 76cb9d7 |
+| tile setup, slow corner, 5% OCV | 7.52 ns met | +1.192 ns (signoff) | clean build, 437ed05 |
+| tile hold, fast corner | met | +0.054 ns (signoff) | clean build, 437ed05 |
+| top setup, slow corner, 5% OCV | 7.52 ns met | +0.342 ns (signoff); +0.342 ns flat across both levels | clean build, 437ed05 |
+| top hold, fast corner | met | +0.139 ns (signoff); +0.061 ns flat across both levels | clean build, 437ed05 |
 | tile insertion and skew | 1.8 ns budget inside the tile | 1.675 ns, 0.161 ns skew (slow) | `make check-clock-tree`, clean build |
 | insertion / skew across the hierarchy | at most 4.6 ns / 0.6 ns over every clk sink | 3.846 ns / 0.390 ns, 2.359 ns to the tile pins | `make check-clock-tree`, clean build |
 | clock-path slew | 0.4 ns at every clock-tree pin, every corner and mode | 0.397 ns worst (slow) | `make check-clock-slew`, clean build |
@@ -50,8 +50,8 @@ layouts are byte-equal to those of 2b0e194 and fb6da07.
 | static IR drop | tile 1.0%, top 2.0%, both 3% | tile 0.04%, top 0.09%, both 0.13% | `make check-ir-em`, clean build |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | 5.000 um closest | `make check-tm2`, clean build |
 | bench, coverage, mutants | every run; 90% lines and branches, 85% and 70% | 12 of 12 runs; 100% lines, 99.5% branches; mutants 93.3% and control 90.0% (bench alone) | signoff on the top, clean build |
-| hand-off views against flat timing | no pin better than flat by over 5 ps | tile +2.2 ps, top +0.7 ps at worst; pessimism at most 79 ps (tile) and 0.6 ps (top), except the top's `rst_n` (0.39 ns) | `make model-compare` on a copy of release 1.0's build (runs record handoff_views_1) |
-| hand-off SDCs | same worst slack as the project's SDCs within 1 ps, no file read | 8 of 8 sessions, 0.000002 ns at most | `make handoff`, clean build of fb6da07 |
+| hand-off views against flat timing | no pin better than flat by over 5 ps | tile +2.2 ps, top +0.7 ps at worst; pessimism at most 79 ps (tile) and 0.6 ps (top), except the top's `rst_n` (0.39 ns) | `make model-compare`, clean build |
+| hand-off SDCs | same worst slack as the project's SDCs within 1 ps, no file read | 8 of 8 sessions, 0.000002 ns at most | `make handoff`, clean build |
 
 ## Closed
 
