@@ -11,6 +11,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # The kit's fanout limit of 8 holds for every net
 set_max_fanout 8 [current_design]
 
+# Spare groups go in ahead of repair, so that repair builds the scan enable
+# tree over their flops too
+source $::env(FLOW_DIR)/common/spares.tcl
+
 estimate_parasitics -placement
 report_design_area
 repair_design

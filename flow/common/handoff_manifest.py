@@ -15,6 +15,7 @@ def expected(level):
     files += [(f"{level}_{corner}.lib", "liberty", corner, "func") for corner in CORNERS]
     files += [(f"{level}_{corner}.spef", "spef", corner, "all") for corner in CORNERS]
     files += [(f"{level}.{mode}.sdc", "sdc", "all", mode) for mode in MODES]
+    files.append((f"{level}.spares.tsv", "spares", "all", "all"))
     return files
 
 

@@ -23,6 +23,10 @@ export PDN_STRAP_OFFSET = 15.0
 # Placement
 export PLACE_DENSITY = 0.60
 
+# Spare groups, each within SPARE_REACH (um) of every register it covers
+export SPARE_REACH = 125
+export SPARE_PREFIX = spare
+
 # Scan chains
 export SCAN_BAND_ROWS = 6
 

@@ -1,5 +1,5 @@
 # Faulty copies of the checks' inputs, each of which one check must fail.
-# The tm2 case needs openroad -python, the others plain Python.
+# The tm2 and spare-group cases need openroad -python, the others plain Python.
 import csv
 import re
 import sys
@@ -77,6 +77,50 @@ elif kind == "tm2":
         odb.dbSBox_create(wire, layer, x, y + offset, x + 60 * dbu, y + offset + 6 * dbu, "STRIPE")
     odb.write_db(block.getDataBase(), target)
     print(f"added two TopMetal2 lines 4 um apart at ({x / dbu}, {y / dbu})")
+
+elif kind == "spare-group":
+    # The spare group farthest from any other loses all its cells and tie
+    # nets. Each group stands on a register, so that register is left about
+    # that far from the nearest spares.
+    import math
+
+    import odb
+    from openroad import Design, Tech
+
+    source, target, prefix = sys.argv[2:5]
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(source)
+    block = design.getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    groups = {}
+    for inst in block.getInsts():
+        match = re.match(rf"^{re.escape(prefix)}_(.+)_[a-z]+\d+$", inst.getName())
+        if match:
+            groups.setdefault(match.group(1), []).append(inst)
+    places = {}
+    for group, members in groups.items():
+        boxes = [inst.getBBox() for inst in members]
+        places[group] = (sum(box.xMin() + box.xMax() for box in boxes) / 2 / len(boxes) / dbu,
+                         sum(box.yMin() + box.yMax() for box in boxes) / 2 / len(boxes) / dbu)
+
+    def alone(group):
+        x, y = places[group]
+        return min(math.hypot(x - other[0], y - other[1]) for name, other in places.items() if name != group)
+
+    group = max(places, key=alone)
+    nets = {term.getNet().getName() for inst in groups[group] for term in inst.getITerms()
+            if term.getNet() is not None and term.getNet().getName().startswith(prefix + "_")}
+    for name in nets:
+        block.findNet(name).setDoNotTouch(False)
+    for inst in groups[group]:
+        inst.setDoNotTouch(False)
+        odb.dbInst_destroy(inst)
+    for name in nets:
+        odb.dbNet_destroy(block.findNet(name))
+    odb.write_db(block.getDataBase(), target)
+    print(f"removed spare group {group} ({len(groups[group])} cells, {len(nets)} nets), "
+          f"{alone(group):.1f} um from the nearest other group")
 
 else:
     sys.exit(f"unknown kind {kind}")

@@ -11,6 +11,7 @@ parser.add_argument("netlist")
 parser.add_argument("--liberty", required=True)
 parser.add_argument("--gate", default="sg13g2_slgcp_1")
 parser.add_argument("--minimum", type=float, default=0.90)
+parser.add_argument("--spare-prefix", default="spare_")
 args = parser.parse_args()
 
 
@@ -61,10 +62,15 @@ flops = [(cell, name, pins.get(flop_clock[cell], "")) for cell, name, pins in in
 if not flops:
     fail(f"no flops in {args.netlist}")
 free = [root for root in (clock_root(net) for _, _, net in flops) if root is not None]
+
+# Spare flops count like any other, by their clock
+spares = [net for _, name, net in flops if name.startswith(args.spare_prefix)]
+spares_gated = sum(1 for net in spares if clock_root(net) is None)
 share = 1 - len(free) / len(flops)
 gates = sum(1 for cell, _, _ in instances if cell == args.gate)
 roots = Counter(free)
 detail = f"{len(flops) - len(free)} of {len(flops)} flops behind {gates} gates ({share:.1%})"
+detail += f", {len(spares)} spare flops ({args.spare_prefix}*) counted in the ratio, {spares_gated} of them gated"
 if free:
     detail += ", ungated from " + ", ".join(f"{net} ({count})" for net, count in roots.most_common(4))
 if share < args.minimum:
