@@ -18,6 +18,8 @@ clock_tree_synthesis \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -repair_clock_nets
 
+source $::env(FLOW_DIR)/common/inner_sinks.tcl
+buffer_inner_sinks $::env(CTS_BALANCE_CELL)
 estimate_parasitics -placement
 detailed_placement
 
@@ -114,7 +116,11 @@ puts "balance: $inserted buffers"
 slack_summary "after the tree"
 report_checks -path_delay max -corner slow -group_path_count 3 -digits 3
 
+# The tree builder moves each clock gate towards its registers, which took
+# the lag groups' shared enable net to 0.32 pF at slow against its limit of
+# 0.30 pF, so load and slew are repaired again before timing
 report_design_area
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 report_design_area
