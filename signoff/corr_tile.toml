@@ -2,6 +2,10 @@
 include = "signoff/corr_tile.limits.toml"
 design = "designs/corr_tile.json"
 
+# clock-pin slew at the release target, under the specification's 150 ps
+[limits]
+clock_slew_ps = 135
+
 [files]
 synth = "build/corr_tile/1_synth.v"
 odb = "build/corr_tile/6_final.odb"
@@ -62,3 +66,8 @@ reason = "the chains are stitched by location after placement, and the RTL ties 
 what = "constant_output"
 names = ["prof_data[0]", "prof_data[16]", "prof_data[32]", "prof_data[48]"]
 reason = "each count is 2 * matches - 8, which is even, so bit 0 of every accumulator and shadow stays 0 and synthesis ties the four profile bits that carry it"
+
+# port skew at the top's release target
+[[goal]]
+figure = "port_skew_ns"
+max = 0.50

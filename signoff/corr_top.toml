@@ -2,6 +2,16 @@
 include = "signoff/corr_top.limits.toml"
 design = "designs/corr_top.json"
 
+# clock-pin slew at the release target, under the specification's 150 ps
+[limits]
+clock_slew_ps = 135
+
+# The ECO may size, buffer and move cells and reroute nets, but must leave
+# the clock tree as routed
+[frozen]
+start = "build/corr_top/5_route.odb"
+keep = ["clock_tree", "ports", "logic", "pins", "pin_order", "outline"]
+
 [files]
 synth = "build/corr_top/1_synth.v"
 odb = "build/corr_top/6_final.odb"
@@ -99,3 +109,8 @@ reason = "held by u_status_cdc while its request is up, and copied into status_h
 top = "corr_tb"
 files = ["tb/corr_score_pkg.sv", "tb/corr_power_pkg.sv", "tb/corr_power_binds.sv", "tb/corr_tb.sv"]
 plusargs = ["+test=r1 +seed=1", "+test=r5 +seed=5"]
+
+# port skew at the release target, under sign-off's 0.6 ns for hclk
+[[goal]]
+figure = "port_skew_ns"
+max = 0.50

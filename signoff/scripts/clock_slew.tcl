@@ -5,6 +5,24 @@ set level $::env(CLOCK_LEVEL)
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 
+# Release targets, across the hierarchy only: every clock-tree pin at slow,
+# and the register clock pins at typical
+proc release_target {setting} {
+  if {![info exists ::env($setting)] || ![string is double -strict $::env($setting)]} {
+    puts "FAIL clock_slew: no release target $setting"
+    exit 1
+  }
+  return $::env($setting)
+}
+set target ""
+set sink_target ""
+if {$level eq "flat" && [string match slow_* $corner]} {
+  set target [release_target CLOCK_TARGET_SLEW]
+}
+if {$level eq "flat" && [string match typ_* $corner]} {
+  set sink_target [release_target CLOCK_TARGET_SINK_SLEW]
+}
+
 if {[catch {
   if {$level eq "corr_tile"} {
     read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$corner.lib
@@ -24,6 +42,9 @@ if {[catch {
     set session "flat $session"
   }
   set_propagated_clock [all_clocks]
+  if {[info exists ::env(CLOCK_EXTRA_SDC)] && $::env(CLOCK_EXTRA_SDC) ne ""} {
+    source $::env(CLOCK_EXTRA_SDC)
+  }
 } message]} {
   puts "FAIL clock_slew: cannot load the design ($message)"
   exit 1
@@ -143,8 +164,11 @@ foreach pin [dict keys $drivers] {
 }
 
 # Slew at each pin, rise and fall, against the tightest limit of its clocks
+# and against the release target
 set rows {}
 set over 0
+set missed 0
+set worst_sink {0.0 ""}
 set counts [dict create port 0 input 0 output 0 sink 0]
 dict for {pin kind} $tree {
   set slews {}
@@ -174,31 +198,56 @@ dict for {pin kind} $tree {
     fail "no clock at $name"
   }
   set cell [expr {$kind eq "port" ? "port" : [get_property [$pin instance] ref_name]}]
-  lappend rows [list $excess $worst $limit $name $cell $kind]
+  set bar [expr {$kind eq "sink" && $sink_target ne "" ? $sink_target : $target}]
+  lappend rows [list $excess $worst $limit $name $cell $kind $bar]
   dict incr counts $kind
   if {$excess > 0} {
     incr over
+  } elseif {$bar ne "" && $worst > $bar} {
+    incr missed
+  }
+  if {$kind eq "sink" && $worst > [lindex $worst_sink 0]} {
+    set worst_sink [list $worst $name]
   }
 }
 set rows [lsort -real -decreasing -index 0 $rows]
 
 if {[info exists ::env(CLOCK_SLEW_REPORT)]} {
   set report [open $::env(CLOCK_SLEW_REPORT) w]
-  puts $report "# $session\n# slew_ns limit_ns pin cell kind"
+  puts $report "# $session\n# slew_ns limit_ns pin cell kind target_ns"
   foreach row $rows {
-    lassign $row excess worst limit name cell kind
-    puts $report [format "%.4f %g %s %s %s" $worst $limit $name $cell $kind]
+    lassign $row excess worst limit name cell kind bar
+    puts $report [format "%.4f %g %s %s %s %s" $worst $limit $name $cell $kind [expr {$bar eq "" ? "-" : $bar}]]
   }
   close $report
 }
 
 lassign [lindex $rows 0] excess worst limit name cell
-set figure [format "%s, worst %.3f ns (limit %g) at %s (%s), %d of %d clock-tree pins over\
-(%d cell inputs, %d cell outputs, %d sinks, %d sources)" \
-  $session $worst $limit $name $cell $over [llength $rows] [dict get $counts input] [dict get $counts output] \
-  [dict get $counts sink] [dict get $counts port]]
-if {$over} {
-  puts "FAIL clock_slew: $figure"
+set bound [format "limit %g" $limit]
+if {$target ne ""} {
+  append bound [format ", target %g" $target]
+}
+set figure [format "%s, worst %.3f ns (%s) at %s (%s)" $session $worst $bound $name $cell]
+if {$sink_target ne ""} {
+  append figure [format ", worst clock pin %.3f ns (target %g) at %s" [lindex $worst_sink 0] $sink_target \
+    [lindex $worst_sink 1]]
+}
+append figure [format ", %d of %d clock-tree pins over (%d cell inputs, %d cell outputs, %d sinks, %d sources)" \
+  $over [llength $rows] [dict get $counts input] [dict get $counts output] [dict get $counts sink] [dict get $counts port]]
+if {$target ne "" || $sink_target ne ""} {
+  append figure ", $missed more over the release target"
+}
+
+# A pin over its limit is counted once, under the limit
+if {$over || $missed} {
+  set line "FAIL clock_slew: $figure"
+  if {$over} {
+    append line "; over: clock-path slew"
+  }
+  if {$missed} {
+    append line "; over the release target: [expr {$sink_target ne "" ? "clock-pin slew" : "clock-path slew"}]"
+  }
+  puts $line
   exit 1
 }
 puts "PASS clock_slew: $figure"

@@ -2,7 +2,19 @@
 # alone (CLOCK_LEVEL=corr_tile) or across the hierarchy (CLOCK_LEVEL=flat)
 set level $::env(CLOCK_LEVEL)
 set corner slow_1p08V_125C
-set limits [dict create insertion 4.6 skew 0.6 tile 1.8 top 2.6]
+set limits [dict create insertion 4.6 skew 0.6 tile 1.8 top 2.6 {hclk port skew} 0.6]
+
+# Release targets, across the hierarchy only
+set targets {}
+if {$level eq "flat"} {
+  foreach {name setting} {insertion CLOCK_TARGET_INSERTION skew CLOCK_TARGET_SKEW {hclk port skew} CLOCK_TARGET_PORT_SKEW} {
+    if {![info exists ::env($setting)] || ![string is double -strict $::env($setting)]} {
+      puts "FAIL clock_tree: no release target $setting"
+      exit 1
+    }
+    dict set targets $name $::env($setting)
+  }
+}
 
 set loaded [catch {
   if {$level eq "corr_tile"} {
@@ -30,16 +42,16 @@ if {$loaded} {
   exit 1
 }
 
-# Rising arrival at a pin, midway between early and late. The derates are
-# symmetric, so this is the underated insertion delay.
-proc arrival {pin} {
+# Rising arrival of a clock at a pin, midway between early and late. The
+# derates are symmetric, so this is the underated insertion delay.
+proc arrival {pin {clock clk}} {
   set vertex [lindex [$pin vertices] 0]
   set times {}
   foreach side {min max} {
     set paths [$vertex path_iterator rise $side]
     while {[$paths has_next]} {
       set path [$paths next]
-      if {[regexp {^\S+ \S+ \S+ clk \^ \(clock (?:prop|ideal)\)} [$path tag]]} {
+      if {[regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock (?:prop|ideal)\\)" [$path tag]]} {
         lappend times [$path arrival]
       }
     }
@@ -56,13 +68,18 @@ proc arrival {pin} {
 # tile instance, so that no part of the block can show a larger skew.
 sta::worst_slack_cmd max
 set sinks {}
+set hclk_sinks {}
 set unclocked 0
 foreach pin [all_registers -clock_pins] {
   set names [lmap clock [get_property $pin clocks] {get_name $clock}]
   if {![llength $names]} {
     incr unclocked
-  } elseif {"clk" in $names} {
+  }
+  if {"clk" in $names} {
     lappend sinks $pin
+  }
+  if {"hclk" in $names} {
+    lappend hclk_sinks $pin
   }
 }
 if {$unclocked} {
@@ -101,6 +118,7 @@ set late [lindex [dict keys [dict filter $times value $high]] 0]
 set span [format "from %s at %.3f to %s at %.3f" $early $low $late $high]
 
 set problems {}
+set missed {}
 
 if {$level eq "corr_tile"} {
   set figure [format "tile insertion %.3f ns (limit %.1f), skew %.3f ns %s, %d sinks, %s" \
@@ -140,20 +158,58 @@ if {$level eq "corr_tile"} {
     set tile_worst [expr {max($tile_worst, [tcl::mathfunc::max {*}$inside] - $entry)}]
     set top_worst [expr {max($top_worst, $entry)}]
   }
-  set figure [format "insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f) %s,\
-tile part %.3f ns (limit %.1f), top to the tile pins %.3f ns (limit %.1f), %d clk sinks (%s)" \
-    $high [dict get $limits insertion] [expr {$high - $low}] [dict get $limits skew] $span \
-    $tile_worst [dict get $limits tile] $top_worst [dict get $limits top] [dict size $times] $parts]
-  foreach {name value} [list insertion $high skew [expr {$high - $low}] tile $tile_worst top $top_worst] {
+
+  # hclk registers all sit on port paths, so each is held to the mean of them all
+  set hclk_times {}
+  foreach pin $hclk_sinks {
+    set time [arrival $pin hclk]
+    if {$time eq ""} {
+      puts "FAIL clock_tree: no hclk arrival at [get_full_name $pin]"
+      exit 1
+    }
+    dict set hclk_times [get_full_name $pin] $time
+  }
+  if {![dict size $hclk_times]} {
+    puts "FAIL clock_tree: no register clock pin on hclk"
+    exit 1
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $hclk_times]] / [dict size $hclk_times]}]
+  set port_skew 0.0
+  dict for {name time} $hclk_times {
+    if {abs($time - $mean) >= $port_skew} {
+      set port_skew [expr {abs($time - $mean)}]
+      set port_worst [format "%s at %.3f" $name $time]
+    }
+  }
+
+  set skew [expr {$high - $low}]
+  set figure [format "insertion %.3f ns (limit %.1f, target %g), skew %.3f ns (limit %.1f, target %g) %s,\
+tile part %.3f ns (limit %.1f), top to the tile pins %.3f ns (limit %.1f), %d clk sinks (%s),\
+hclk port skew %.3f ns (limit %.1f, target %g), %s, mean %.3f over %d hclk registers" \
+    $high [dict get $limits insertion] [dict get $targets insertion] $skew [dict get $limits skew] \
+    [dict get $targets skew] $span $tile_worst [dict get $limits tile] $top_worst [dict get $limits top] \
+    [dict size $times] $parts $port_skew [dict get $limits {hclk port skew}] [dict get $targets {hclk port skew}] \
+    $port_worst $mean [dict size $hclk_times]]
+  foreach {name value} [list insertion $high skew $skew tile $tile_worst top $top_worst {hclk port skew} $port_skew] {
     if {$value > [dict get $limits $name]} {
       lappend problems $name
+    } elseif {[dict exists $targets $name] && $value > [dict get $targets $name]} {
+      lappend missed $name
     }
   }
   append figure ", $session"
 }
 
-if {[llength $problems]} {
-  puts "FAIL clock_tree: $figure; over: [join $problems {, }]"
+# A figure over its limit is named once, under the limit
+if {[llength $problems] || [llength $missed]} {
+  set line "FAIL clock_tree: $figure"
+  if {[llength $problems]} {
+    append line "; over: [join $problems {, }]"
+  }
+  if {[llength $missed]} {
+    append line "; over the release target: [join $missed {, }]"
+  }
+  puts $line
   exit 1
 }
 puts "PASS clock_tree: $figure"
