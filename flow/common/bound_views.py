@@ -21,11 +21,18 @@ def number(text):
 
 
 def read_pins(path, strip):
-    """Slacks and input transitions of each pin instance, by check."""
+    """Slacks and input transitions of each pin instance, by check, with the
+    session's mode and whether it set its own input transition."""
     if not path.exists():
         sys.exit(f"bound_views: {path} is missing")
     pins = {}
+    mode = None
+    loaded = False
     for line in path.read_text().splitlines():
+        if line.startswith("session "):
+            mode = line.split()[2]
+        elif line.startswith("drive "):
+            loaded = True
         if not line.startswith("pin "):
             continue
         match = PIN_LINE.match(line)
@@ -38,17 +45,18 @@ def read_pins(path, strip):
         values = [number(text) for text in match.groups()[2:]]
         entry = pins.setdefault(name, {"direction": direction, "instances": {}})
         entry["instances"][instance] = (values[:4], values[4:])
-    if not pins:
-        sys.exit(f"bound_views: {path} has no pin lines")
-    return pins
+    if not pins or mode is None:
+        sys.exit(f"bound_views: {path} has no session or pin lines")
+    return pins, mode, loaded
 
 
 def differences(pairs, strip):
-    """Per pin and check, (view transition, view - flat slack) of every instance and run."""
+    """Per pin and check, (view transition, view - flat slack, mode, set
+    transition) of every instance and run."""
     found = {}
     for models_path, flat_path in pairs:
-        models = read_pins(models_path, strip)
-        flat = read_pins(flat_path, strip)
+        models, mode, loaded = read_pins(models_path, strip)
+        flat = read_pins(flat_path, strip)[0]
         if set(models) != set(flat):
             sys.exit(f"bound_views: {models_path} and {flat_path} name other pins")
         for name, entry in models.items():
@@ -62,13 +70,14 @@ def differences(pairs, strip):
                     if view is None:
                         record["unbounded"].append(f"{check} at {instance or name} in {models_path.name}")
                         continue
-                    record["points"][check].append((slew, view - layout))
+                    record["points"][check].append((slew, view - layout, mode, loaded))
     return found
 
 
 def envelope(points):
     """Line over the transition that bounds every point, with the least pessimism
     left at the worst of them. The best slope joins two of the points."""
+    points = [(slew, excess) for slew, excess, _, _ in points]
     if any(slew is None for slew, _ in points):
         sys.exit("bound_views: an input without its transition")
     slopes = {0.0}
@@ -84,6 +93,81 @@ def envelope(points):
     slope = min(sorted(slopes), key=spread)
     offset = max(excess - slope * slew for slew, excess in points) + GUARD
     return offset, slope, spread(slope) + GUARD
+
+
+def kit_breaks(path):
+    """Transitions at which the kit's delay and check tables change slope: the
+    first index of every table template over an input or constrained pin's
+    transition."""
+    breaks = set()
+    for body in re.findall(r"lu_table_template\s*\(\w+\)\s*\{(.*?)\}", path.read_text(), re.S):
+        variable = re.search(r"variable_1\s*:\s*(\w+)", body)
+        index = re.search(r'index_1\s*\("([^"]+)"\)', body)
+        if variable and index and variable.group(1) in ("input_net_transition", "constrained_pin_transition"):
+            breaks |= {float(value) for value in index.group(1).split(",")}
+    if not breaks:
+        sys.exit(f"bound_views: no transition index in {path}")
+    return sorted(breaks)
+
+
+def line_through(left, right):
+    (x0, y0), (x1, y1) = left, right
+    return lambda x: y0 + (y1 - y0) * (x - x0) / (x1 - x0)
+
+
+def slew_table(points, breaks):
+    """Check margin over the transition, at the fitted transitions and wherever
+    a run saw one. The runs with a set transition give a curve over it, and
+    another mode stands above it by its own excess over the same mode under the
+    constraints' drive. The runs under the constraints' drive are bounded at
+    their own transition as well."""
+    if any(slew is None for slew, _, _, _ in points):
+        sys.exit("bound_views: an input without its transition")
+    fitted = {}
+    for slew, excess, _, loaded in points:
+        if loaded:
+            fitted[round(slew, 4)] = max(excess, fitted.get(round(slew, 4), excess))
+    if len(fitted) < 2:
+        offset, slope, spread = envelope(points)
+        return [(slew, offset + slope * slew) for slew in SLEW_INDEX], spread
+    known = sorted(fitted.items())
+
+    # Flat timing follows the kit's tables, which are linear between their
+    # index points, and a setup excess bends down as the transition grows.
+    # A chord between two runs can then pass under a bend, so each bend gets
+    # the lower of the neighbouring chords extended, and never less than its
+    # own chord (hold excess bends up).
+    inner = dict(known)
+    for position, (left, right) in enumerate(zip(known, known[1:])):
+        chord = line_through(left, right)
+        lines = [line_through(known[position - 1], left)] if position > 0 else []
+        lines += [line_through(right, known[position + 2])] if position + 2 < len(known) else []
+        for point in breaks:
+            if left[0] < point < right[0] and lines:
+                inner[point] = max(chord(point), min(line(point) for line in lines))
+    inner_slews, inner_values = zip(*sorted(inner.items()))
+
+    # Outside the fitted transitions the end chords go on
+    def curve(slew):
+        if known[0][0] <= slew <= known[-1][0]:
+            return interpolate(inner_slews, inner_values, slew)
+        return interpolate([point for point, _ in known], [value for _, value in known], slew)
+
+    # Mode excess at the constraints' drive, against the curve's mode there
+    mode_of_curve = next(mode for _, _, mode, loaded in points if loaded)
+    driven = [(slew, excess, mode) for slew, excess, mode, loaded in points if not loaded]
+    base = [excess - curve(slew) for slew, excess, mode in driven if mode == mode_of_curve]
+    others = [excess - curve(slew) for slew, excess, mode in driven if mode != mode_of_curve]
+    lift = max(0.0, max(others) - (max(base) if base else 0.0)) if others else 0.0
+
+    knots = []
+    for slew in sorted(set(SLEW_INDEX) | set(inner_slews) | {round(slew, 4) for slew, _, _ in driven}):
+        at = [excess for point, excess, _ in driven if round(point, 4) == slew]
+        knots.append((slew, max([curve(slew) + lift] + at) + GUARD))
+    knot_slews = [slew for slew, _ in knots]
+    margins = [margin for _, margin in knots]
+    pessimism = max(interpolate(knot_slews, margins, slew) - excess for slew, excess, _, _ in points)
+    return knots, pessimism
 
 
 def delay_shift(setup, hold, late, early):
@@ -175,7 +259,7 @@ def interpolate(index, values, point):
     return values[0]
 
 
-def margins(found, late, early, instances):
+def margins(found, late, early, instances, breaks):
     """Check margins of inputs (offset and slope over the transition) and delay
     shifts of outputs, with the largest pessimism left at any instance."""
     result = {}
@@ -187,8 +271,11 @@ def margins(found, late, early, instances):
             hold = points[f"hold_{edge}"]
             if record["direction"] == "input":
                 for check, data in (("setup", setup), ("hold", hold)):
-                    if data:
+                    if data and instances:
                         result[name, check, edge] = envelope(data)
+                    elif data:
+                        knots, pessimism = slew_table(data, breaks)
+                        result[name, check, edge] = (knots, None, pessimism)
                 continue
 
             # One delay table serves both checks and is derated at the level
@@ -196,6 +283,8 @@ def margins(found, late, early, instances):
             # leaves the same excess on both, which the tolerance must cover.
             if not setup and not hold:
                 continue
+            setup = [(load, excess) for load, excess, _, _ in setup]
+            hold = [(load, excess) for load, excess, _, _ in hold]
             # Instances see RC loads, which the tables read as an effective
             # capacitance, so a line over the load serves them. Runs with set
             # loads get the shift at each of those loads.
@@ -304,7 +393,9 @@ def write_view(raw, out, shifts, header):
             if match.group(2) and current in shifts:
                 line = line.replace("(scalar)", f"({TEMPLATE})")
                 output.append(line)
-                output.append(f'{match.group(1)}  index_1("{index}");')
+                knots = shifts[current][0] if shifts[current][1] is None else None
+                slews = ", ".join(f"{slew:.5f}" for slew, _ in knots) if knots else index
+                output.append(f'{match.group(1)}  index_1("{slews}");')
                 continue
         match = re.match(r'^(\s*)index_1\("([^"]+)"\);', line)
         if match and current and current[1] == "delay" and current in shifts:
@@ -325,6 +416,8 @@ def write_view(raw, out, shifts, header):
                     points = sorted(set(loads) | {load for load, _ in knots})
                     values = [interpolate(loads, values, point) + shift_at(knots, point) for point in points]
                     output.append(f'{index_indent}index_1("{", ".join(f"{point:.5f}" for point in points)}");')
+                elif shifts[current][1] is None:
+                    values = [values[0] + margin for _, margin in shifts[current][0]]
                 else:
                     offset, slope, _ = shifts[current]
                     values = [values[0] + offset + slope * slew for slew in SLEW_INDEX]
@@ -343,6 +436,7 @@ def main():
     parser.add_argument("raw", type=pathlib.Path)
     parser.add_argument("out", type=pathlib.Path)
     parser.add_argument("--sdc", type=pathlib.Path, required=True)
+    parser.add_argument("--kit", type=pathlib.Path, required=True, help="the corner's standard cell Liberty")
     parser.add_argument("--pair", nargs=2, type=pathlib.Path, action="append", required=True,
                         metavar=("MODELS_LOG", "FLAT_LOG"))
     parser.add_argument("--instances", action="store_true", help="pin names carry an instance path")
@@ -364,12 +458,12 @@ def main():
                                                           " with the checks that flat timing has and the view lacks."])
         print(f"bound_views: {args.out}: {added} checks added")
         return
-    shifts, misses = margins(found, late, early, args.instances)
+    shifts, misses = margins(found, late, early, args.instances, kit_breaks(args.kit))
 
-    rows = ["# pin, arc, edge, check margin at no transition (ns) and slope (ns/ns) or delay shift at each load (pF:ns),"
-            " largest pessimism left (ns)"]
+    rows = ["# pin, arc, edge, check margin at no transition (ns) and slope (ns/ns), check margin at each"
+            " transition (ns:ns) or delay shift at each load (pF:ns), largest pessimism left (ns)"]
     for (name, kind, edge), (offset, slope, pessimism) in sorted(shifts.items()):
-        if kind == "delay" and slope is None:
+        if slope is None:
             knots = " ".join(f"{load:.4f}:{shift:+.4f}" for load, shift in offset)
             rows.append(f"{name} {kind} {edge} {knots} {pessimism:.4f}")
         else:
