@@ -60,6 +60,7 @@ FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN DIE_SIZE PIN_LAYER PIN
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_STRAP_OFFSET
 PDN_VARS = PDN_STRAP_WIDTH PDN_STRAP_PITCH PDN_STRAP_OFFSET
 PLACE_VARS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROOT_CLOCK_GATES HARDENED_MACROS
+SPARE_VARS = SPARE_REACH SPARE_PREFIX
 STITCH_VARS = SCAN_BAND_ROWS SCAN_CLOCKS HARDENED_MACROS
 CTS_VARS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BALANCE_CELL CTS_BALANCE_STEP \
   SETUP_MARGIN HOLD_MARGIN DONT_USE_CELLS
@@ -77,6 +78,7 @@ $(eval $(call stage_vars,synth,$(SYNTH_VARS)))
 $(eval $(call stage_vars,floorplan,$(FLOORPLAN_VARS)))
 $(eval $(call stage_vars,pdn,$(PDN_VARS)))
 $(eval $(call stage_vars,place,$(PLACE_VARS)))
+$(eval $(call stage_vars,spares,$(SPARE_VARS)))
 $(eval $(call stage_vars,stitch,$(STITCH_VARS)))
 $(eval $(call stage_vars,cts,$(CTS_VARS)))
 $(eval $(call stage_vars,grt,$(GRT_VARS)))
@@ -124,8 +126,14 @@ $(BUILD)/4_1_global_place.odb: $(BUILD)/3_pdn.odb $(call stage,global_place.tcl)
     $(STAGE_COMMON) $(BUILD)/vars/place.txt
 	$(OPENROAD) $(call stage,global_place.tcl) > $(BUILD)/4_1_global_place.log 2>&1 || (tail -20 $(BUILD)/4_1_global_place.log; exit 1)
 
-$(BUILD)/4_place.odb: $(BUILD)/4_1_global_place.odb $(call stage,detail_place.tcl) $(FUNC_SDC) $(STAGE_COMMON)
+# Spare groups are added after global placement and legalized with the rest
+# (common/spares.tcl). Every register lies within SPARE_REACH of a group,
+# 25 um less than the spare check allows, to leave room for legalization and
+# later repair.
+$(BUILD)/4_place.odb: $(BUILD)/4_1_global_place.odb $(call stage,detail_place.tcl) $(COMMON)/spares.tcl $(FUNC_SDC) \
+    $(STAGE_COMMON) $(BUILD)/vars/spares.txt
 	$(OPENROAD) $(call stage,detail_place.tcl) > $(BUILD)/4_place.log 2>&1 || (tail -20 $(BUILD)/4_place.log; exit 1)
+	@grep '^spares:' $(BUILD)/4_place.log
 
 $(BUILD)/4_place.timing.rpt: $(BUILD)/4_place.odb $(call stage,report_timing.tcl) $(FUNC_SDC) $(STAGE_COMMON)
 	$(OPENROAD) $(call stage,report_timing.tcl) > $(BUILD)/4_place.report.log 2>&1 || (tail -20 $(BUILD)/4_place.report.log; exit 1)
@@ -164,7 +172,7 @@ $(BUILD)/4_2_stitch.odb: $(BUILD)/4_place.odb $(call stage,stitch.tcl) $(FUNC_SD
 	$(OPENROAD) $(call stage,stitch.tcl) > $(BUILD)/4_2_stitch.log 2>&1 || (tail -20 $(BUILD)/4_2_stitch.log; exit 1)
 	@grep '^chain' $(BUILD)/4_2_stitch.log
 
-$(BUILD)/5_1_cts.odb: $(BUILD)/4_2_stitch.odb $(call stage,cts.tcl) $(COMMON)/slack.tcl $(FUNC_SDC) $(STAGE_COMMON) \
+$(BUILD)/5_1_cts.odb: $(BUILD)/4_2_stitch.odb $(call stage,cts.tcl) $(COMMON)/slack.tcl $(COMMON)/inner_sinks.tcl $(FUNC_SDC) $(STAGE_COMMON) \
     $(BUILD)/vars/cts.txt
 	$(OPENROAD) $(call stage,cts.tcl) > $(BUILD)/5_1_cts.log 2>&1 || (tail -20 $(BUILD)/5_1_cts.log; exit 1)
 	@grep -E '^(after|global)' $(BUILD)/5_1_cts.log
@@ -193,6 +201,13 @@ export FINAL_SOURCE ?= 5_route
 $(BUILD)/6_final.odb: $(BUILD)/$(FINAL_SOURCE).odb $(call stage,final.tcl) $(COMMON)/rc_corners.tcl $(STAGE_COMMON) $(BUILD)/vars/final.txt
 	$(OPENROAD) $(call stage,final.tcl) > $(BUILD)/6_final.log 2>&1 || (tail -20 $(BUILD)/6_final.log; exit 1)
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(call RC_CORNER_FILES,$(BUILD)/6_final): $(BUILD)/6_final.odb
+
+# Spare cells of the final layout, with their places and groups, for a
+# metal-only change after the hand-off
+$(BUILD)/6_final.spares.tsv: $(BUILD)/6_final.odb $(COMMON)/spare_table.py
+	$(OPENROAD_PYTHON) $(COMMON)/spare_table.py $< $@ $(SPARE_PREFIX) > $(BUILD)/6_final.spares.log 2>&1 \
+	  || (tail -20 $(BUILD)/6_final.spares.log; exit 1)
+	@tail -1 $(BUILD)/6_final.spares.log
 
 $(BUILD)/6_final.timing.rpt: $(BUILD)/6_final.odb $(call stage,report_timing.tcl) $(FUNC_SDC) $(STAGE_COMMON)
 	REPORT_STAGE=6_final REPORT_SPEF=$(BUILD)/6_final.spef $(OPENROAD) $(call stage,report_timing.tcl) \
@@ -224,6 +239,22 @@ runs/$(LEVEL)_final.png: $(BUILD)/6_final.gds $(COMMON)/picture_layout.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) $(COMMON)/picture_layout.py $< $@ > $(BUILD)/picture_final.log 2>&1 || (tail -20 $(BUILD)/picture_final.log; exit 1)
 	@ls -l $@
+
+# Clock tree over the floorplan, from the routed database before any ECO
+# unless CLOCK_PICTURE_DB names another. It is drawn again on every call,
+# because the database is a setting and not a prerequisite.
+CLOCK_PICTURE_DB ?= $(BUILD)/5_route.odb
+CLOCK_PICTURE ?= runs/$(LEVEL)_clock_tree.png
+CLOCK_PICTURE_PORTS ?= clk
+.PHONY: clock-picture
+clock-picture:
+	@mkdir -p $(dir $(CLOCK_PICTURE))
+	$(OPENROAD_PYTHON) $(COMMON)/picture_clock_dump.py $(CLOCK_PICTURE_DB) $(BUILD)/clock_tree.tsv $(CLOCK_PICTURE_PORTS) \
+	  > $(BUILD)/clock_picture.log 2>&1 || (tail -20 $(BUILD)/clock_picture.log; exit 1)
+	$(PYTHON_EXE) $(COMMON)/picture_clock.py $(BUILD)/clock_tree.tsv $(CLOCK_PICTURE) >> $(BUILD)/clock_picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/clock_picture.log; exit 1)
+	@grep '^clock ' $(BUILD)/clock_picture.log
+	@ls -l $(CLOCK_PICTURE)
 
 # Scan shift test of the final netlist in Verilator, with cells from the
 # kit's typical Liberty and our own model of the clock gate. scan-sim-fault
@@ -331,7 +362,8 @@ ci:
 
 # Top back end. The top's stages after placement share the flow's own
 # settings of the scan pins and the moves of cells off the macros.
-LEVEL_STAGE_PARTS = $(wildcard $(FLOW_DIR)/$(LEVEL)/scan_pins.tcl $(FLOW_DIR)/$(LEVEL)/macro_sides.tcl)
+LEVEL_STAGE_PARTS = $(wildcard $(FLOW_DIR)/$(LEVEL)/scan_pins.tcl $(FLOW_DIR)/$(LEVEL)/macro_sides.tcl \
+  $(FLOW_DIR)/$(LEVEL)/clock_summary.tcl)
 $(BUILD)/5_1_cts.odb $(BUILD)/5_2_global_route.odb: $(LEVEL_STAGE_PARTS)
 
 # A level's own settings of a stage (LEVEL_CTS_VARS, LEVEL_GRT_VARS)
@@ -345,16 +377,22 @@ $(BUILD)/5_2_global_route.odb: $(if $(LEVEL_GRT_VARS),$(BUILD)/vars/grt_level.tx
 ANTENNA_ROUNDS = $(wildcard $(FLOW_DIR)/$(LEVEL)/antenna_rounds.tcl)
 $(BUILD)/5_route.odb: $(ANTENNA_ROUNDS)
 $(eval $(call stage_vars,eco,$(ECO_VARS)))
-ECO_PARTS = $(FLOW_DIR)/$(LEVEL)/eco.tcl $(wildcard $(FLOW_DIR)/$(LEVEL)/clock_balance.tcl) $(COMMON)/rc_corners.tcl $(ANTENNA_ROUNDS) $(LEVEL_STAGE_PARTS) $(COMMON)/slack.tcl $(FUNC_SDC) \
+ECO_PARTS = $(FLOW_DIR)/$(LEVEL)/eco.tcl $(COMMON)/rc_corners.tcl $(ANTENNA_ROUNDS) $(LEVEL_STAGE_PARTS) $(COMMON)/slack.tcl $(FUNC_SDC) \
   $(STAGE_COMMON) $(BUILD)/vars/eco.txt
 eco_round = ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) $(FLOW_DIR)/$(LEVEL)/eco.tcl > $(BUILD)/$(2).log 2>&1 \
   || { tail -20 $(BUILD)/$(2).log; exit 1; }; \
-  grep -E '^(routed|input|after the ECO|clock buffers|balance [a-z]+ \(|nets routed|nets with a corner|before:.*limit|after:.*limit)' $(BUILD)/$(2).log
+  grep -E '^(routed|input|after the ECO|nets routed|nets with a corner)' $(BUILD)/$(2).log
 .PHONY: eco
 eco: $(BUILD)/$(FINAL_SOURCE).odb
 $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(COMMON)/extract.tcl $(COMMON)/rc_corners.tcl
 	EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) $(COMMON)/extract.tcl > $(BUILD)/5_route.extract.log 2>&1 \
 	  || (tail -20 $(BUILD)/5_route.extract.log; exit 1)
+
+# The routed netlist, for the clock checks ahead of the ECO rounds
+$(BUILD)/5_route.v: $(BUILD)/5_route.odb $(COMMON)/write_netlist.tcl
+	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD) $(COMMON)/write_netlist.tcl > $(BUILD)/5_route.netlist.log 2>&1 \
+	  || (tail -20 $(BUILD)/5_route.netlist.log; exit 1)
+
 # Each round reads the database and parasitics of the stage before it
 ECO_ROUNDS = 5_3_eco 5_4_eco 5_5_eco 5_6_eco 5_7_eco 5_8_eco 5_9_eco
 $(BUILD)/5_3_eco.odb: ECO_ROUND_INPUT = 5_route
@@ -374,7 +412,9 @@ $(ECO_SPEFS): $$(firstword $$(subst ., ,$$@)).odb
 # Own sign-off checks of what the signoff command leaves out, on the final
 # databases unless the inputs are given. Each script prints one PASS or FAIL
 # line. checks-selftest feeds each a faulty input and passes only if every
-# one fails for the reason planted.
+# one fails for the reason planted. The clock checks also hold the top to the
+# release targets, and check-clock-route holds the routed top to them before
+# the ECO.
 CHECKS = build/checks
 CHECK_TILE_DB ?= build/corr_tile/6_final.odb
 CHECK_TOP_DB ?= build/corr_top/6_final.odb
@@ -393,10 +433,26 @@ CHECK_ENV = PDK_ROOT=$(or $(PDK_ROOT),/opt/pdk) PLATFORM_DIR=$(PLATFORM_DIR) \
 STA = sta -no_splash -exit
 OPENROAD_CHECK = openroad -python -no_splash -threads $(THREADS) -exit
 CHECK_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-CHECK_TARGETS = check-flat-timing check-clock-tree check-clock-slew check-gated-flops check-power check-ir-em check-tm2 \
-  check-four-state check-outline
+CHECK_TARGETS = check-flat-timing check-clock-tree check-clock-slew check-clock-route check-gated-flops check-power \
+  check-ir-em check-tm2 check-four-state check-outline check-spares
 
-.PHONY: checks checks-selftest $(CHECK_TARGETS)
+# Release targets of the top's clock tree, with margin for the ECO under the
+# specification's limits. Each applies across the hierarchy only, the slew
+# at slow (every clock-tree pin) and the clock-pin slew at typical, and a
+# miss is named apart from a miss of a limit.
+CLOCK_TARGET_INSERTION = 4.3
+CLOCK_TARGET_SKEW = 0.50
+CLOCK_TARGET_PORT_SKEW = 0.50
+CLOCK_TARGET_SLEW = 0.36
+CLOCK_TARGET_SINK_SLEW = 0.135
+CLOCK_ENV = $(CHECK_ENV) CLOCK_TARGET_INSERTION=$(CLOCK_TARGET_INSERTION) CLOCK_TARGET_SKEW=$(CLOCK_TARGET_SKEW) \
+  CLOCK_TARGET_PORT_SKEW=$(CLOCK_TARGET_PORT_SKEW) CLOCK_TARGET_SLEW=$(CLOCK_TARGET_SLEW) \
+  CLOCK_TARGET_SINK_SLEW=$(CLOCK_TARGET_SINK_SLEW)
+CLOCK_LEVELS = corr_tile flat
+CLOCK_TREE_DIR = $(CHECKS)/clock
+CLOCK_SLEW_DIR = $(CHECKS)/clock_slew
+
+.PHONY: checks checks-selftest spares-selftest $(CHECK_TARGETS)
 
 # Every check runs, and the list of those that failed comes last
 checks:
@@ -414,23 +470,36 @@ check-flat-timing:
 	  grep -E '^(PASS|FAIL)' $(CHECKS)/flat/$${mode}_$$corner.log || { tail -5 $(CHECKS)/flat/$${mode}_$$corner.log; status=1; }; \
 	done; done; exit $$status
 
+# Insertion and skew of clk for the tile alone and across the hierarchy,
+# where the port skew of hclk is read too
 check-clock-tree:
-	@mkdir -p $(CHECKS)/clock
-	@status=0; for level in corr_tile flat; do \
-	  $(CHECK_ENV) CLOCK_LEVEL=$$level $(STA) $(CHECK_SCRIPTS)/clock_tree.tcl > $(CHECKS)/clock/$$level.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL)' $(CHECKS)/clock/$$level.log || { tail -5 $(CHECKS)/clock/$$level.log; status=1; }; \
+	@mkdir -p $(CLOCK_TREE_DIR)
+	@status=0; for level in $(CLOCK_LEVELS); do \
+	  $(CLOCK_ENV) CLOCK_LEVEL=$$level $(STA) $(CHECK_SCRIPTS)/clock_tree.tcl > $(CLOCK_TREE_DIR)/$$level.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $(CLOCK_TREE_DIR)/$$level.log || { tail -5 $(CLOCK_TREE_DIR)/$$level.log; status=1; }; \
 	done; exit $$status
 
 # Clock-path slew of the tile alone and of the flat block, one level, corner
 # and mode a session
 check-clock-slew:
-	@mkdir -p $(CHECKS)/clock_slew
-	@status=0; for level in corr_tile flat; do for corner in $(CHECK_CORNERS); do for mode in func shift; do \
-	  run=$(CHECKS)/clock_slew/$${level}_$${mode}_$$corner; \
-	  $(CHECK_ENV) CLOCK_LEVEL=$$level FLAT_CORNER=$$corner FLAT_MODE=$$mode CLOCK_SLEW_REPORT=$$run.rpt \
+	@mkdir -p $(CLOCK_SLEW_DIR)
+	@status=0; for level in $(CLOCK_LEVELS); do for corner in $(CHECK_CORNERS); do for mode in func shift; do \
+	  run=$(CLOCK_SLEW_DIR)/$${level}_$${mode}_$$corner; \
+	  $(CLOCK_ENV) CLOCK_LEVEL=$$level FLAT_CORNER=$$corner FLAT_MODE=$$mode CLOCK_SLEW_REPORT=$$run.rpt \
 	    $(STA) $(CHECK_SCRIPTS)/clock_slew.tcl > $$run.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL)' $$run.log || { tail -5 $$run.log; status=1; }; \
 	done; done; done; exit $$status
+
+# Both clock checks across the hierarchy on the routed top before the ECO
+# rounds, with the tile's final netlist and parasitics
+ROUTE_TOP = build/corr_top/5_route
+check-clock-route:
+	@$(MAKE) --no-print-directory LEVEL=corr_top $(ROUTE_TOP).v $(ROUTE_TOP).spef
+	@status=0; for target in check-clock-tree check-clock-slew; do \
+	  $(MAKE) --no-print-directory $$target CLOCK_LEVELS=flat CHECK_TOP_NETLIST=$(ROUTE_TOP).v \
+	    CHECK_TOP_SPEF=$(ROUTE_TOP).spef CLOCK_TREE_DIR=$(CHECKS)/clock_route CLOCK_SLEW_DIR=$(CHECKS)/clock_route \
+	    || status=1; \
+	done; exit $$status
 
 # Each level's own netlist: the top's holds the tiles as cells
 check-gated-flops:
@@ -511,6 +580,22 @@ check-tm2:
 check-four-state:
 	@python3 -B $(CHECK_SCRIPTS)/four_state.py --out $(CHECKS)/four_state
 
+# Spare groups: every register of a level within 150 um of one, and the
+# spares, ties included, under 2% of the tile's cells and under 5% of the
+# top's own (the tiles are not counted)
+SPARE_CEILING_corr_tile = 2
+SPARE_CEILING_corr_top = 5
+check-spares:
+	@mkdir -p $(CHECKS)/spares
+	@status=0; for level in corr_tile corr_top; do \
+	  database=$$([ $$level = corr_tile ] && echo $(CHECK_TILE_DB) || echo $(CHECK_TOP_DB)); \
+	  ceiling=$$([ $$level = corr_tile ] && echo $(SPARE_CEILING_corr_tile) || echo $(SPARE_CEILING_corr_top)); \
+	  $(OPENROAD_CHECK) $(CHECK_SCRIPTS)/spare_distance.py $$database --ceiling $$ceiling --prefix $(SPARE_PREFIX) \
+	    > $(CHECKS)/spares/$$level.log 2>&1 \
+	    || status=1; \
+	  grep -E '^(PASS|FAIL)' $(CHECKS)/spares/$$level.log || { tail -3 $(CHECKS)/spares/$$level.log; status=1; }; \
+	done; exit $$status
+
 # Floorplan targets of both levels, and the outlines' aspect ratios, on the
 # placed databases, as the plan measures utilization before fill
 OUTLINE_TILE_DB ?= build/corr_tile/4_place.odb
@@ -528,12 +613,27 @@ check-outline:
 
 # Faulty inputs. The tile's clock gets 1 ns of source latency, the buffer on
 # its heaviest clock net becomes an sg13g2_buf_1, the power reports of idle
-# and full load are swapped, and the current file is taken from SELFTEST_IR.
+# and full load are swapped, the current file is taken from SELFTEST_IR, and
+# the tile loses its most isolated spare group.
 SELFTEST = $(CHECKS)/selftest
 SELFTEST_IR ?= $(CHECK_TILE_IR)
 SELFTEST_TM2_AT = 200 722
 expect_fail = if $(1) > $(SELFTEST)/$(2).log 2>&1; then echo "selftest: $(2) passed a faulty input"; exit 1; fi; \
   grep -E '$(3)' $(SELFTEST)/$(2).log || { echo "selftest: $(2) failed for another reason"; tail -3 $(SELFTEST)/$(2).log; exit 1; }
+
+# Release target cases, each figure within its limit. The clk insertion
+# gets 0.5 ns of source latency, which also takes the top's part over its
+# limit, because insertion can pass 4.3 ns only with the tile pins near
+# 2.6 ns and the tile's part near 1.8 ns. late_sinks.tcl moves four of the
+# top's own clk registers to 0.55 ns after the earliest sink, and two hclk
+# registers to 0.55 ns after the mean. One clock pin is given a slew of
+# 0.38 ns at slow, and another 0.14 ns at typical.
+late_sinks = CLOCK_EXTRA_SDC=$(CHECK_SCRIPTS)/late_sinks.tcl LATE_CLOCK=$(1) LATE_FROM=$(2) LATE_BY=0.55 LATE_COUNT=$(3)
+sink_slew = printf '%s\n' 'set pin [lindex [all_registers -clock clk -clock_pins] 0]' 'set_assigned_transition $(1) $$pin' \
+  'puts "planted [get_full_name $$pin]"' > $(SELFTEST)/$(2).sdc
+expect_target = pin=$$(sed -n 's/^planted //p' $(SELFTEST)/$(1).log); \
+  awk -v pin="$$pin" '$$3 == pin && $$1 <= $$2 && $$1 > $$6 {over = 1} END {exit !over}' $(SELFTEST)/$(1).rpt \
+  || { echo "selftest: $(1) did not find $$pin over its target"; exit 1; }
 
 checks-selftest:
 	@mkdir -p $(SELFTEST)/ir
@@ -557,10 +657,36 @@ checks-selftest:
 	@pin=$$(cut -d ' ' -f 1 $(SELFTEST)/weak_buffer.txt); \
 	awk -v pin="$$pin" '$$3 == pin && $$1 > $$2 {over = 1} END {exit !over}' $(SELFTEST)/clock_slew.rpt \
 	  || { echo "selftest: clock_slew did not find $$pin over its limit"; exit 1; }
+	@echo 'set_clock_latency -source 0.5 [get_clocks clk]' > $(SELFTEST)/late_top.sdc
+	@$(call expect_fail,$(CLOCK_ENV) CLOCK_LEVEL=flat CLOCK_EXTRA_SDC=$(SELFTEST)/late_top.sdc \
+	  $(STA) $(CHECK_SCRIPTS)/clock_tree.tcl,clock_target_insertion,^FAIL clock_tree: .*; over the release target: insertion$$)
+	@$(call expect_fail,$(CLOCK_ENV) CLOCK_LEVEL=flat $(call late_sinks,clk,earliest,4) \
+	  $(STA) $(CHECK_SCRIPTS)/clock_tree.tcl,clock_target_skew,^FAIL clock_tree: [^;]*; over the release target: skew$$)
+	@$(call expect_fail,$(CLOCK_ENV) CLOCK_LEVEL=flat $(call late_sinks,hclk,mean,2) \
+	  $(STA) $(CHECK_SCRIPTS)/clock_tree.tcl,clock_target_port_skew,^FAIL clock_tree: [^;]*; over the release target: hclk port skew$$)
+	@$(call sink_slew,0.38,slow_slew)
+	@$(call expect_fail,$(CLOCK_ENV) CLOCK_LEVEL=flat FLAT_CORNER=slow_1p08V_125C FLAT_MODE=func \
+	  CLOCK_EXTRA_SDC=$(SELFTEST)/slow_slew.sdc CLOCK_SLEW_REPORT=$(SELFTEST)/clock_target_slew.rpt \
+	  $(STA) $(CHECK_SCRIPTS)/clock_slew.tcl,clock_target_slew,^FAIL clock_slew: [^;]*; over the release target: clock-path slew$$)
+	@$(call expect_target,clock_target_slew)
+	@$(call sink_slew,0.14,typical_slew)
+	@$(call expect_fail,$(CLOCK_ENV) CLOCK_LEVEL=flat FLAT_CORNER=typ_1p20V_25C FLAT_MODE=func \
+	  CLOCK_EXTRA_SDC=$(SELFTEST)/typical_slew.sdc CLOCK_SLEW_REPORT=$(SELFTEST)/clock_target_sink_slew.rpt \
+	  $(STA) $(CHECK_SCRIPTS)/clock_slew.tcl,clock_target_sink_slew,^FAIL clock_slew: [^;]*; over the release target: clock-pin slew$$)
+	@$(call expect_target,clock_target_sink_slew)
 	@$(call expect_fail,python3 -B $(CHECK_SCRIPTS)/four_state.py --out $(SELFTEST)/four_state --define INJECT_X,four_state,^FAIL.*irq x)
 	@$(call expect_fail,python3 -B $(CHECK_SCRIPTS)/power.py --out $(SELFTEST)/power \
 	  --reports $(POWER)/workload.rpt $(POWER)/partial.rpt $(POWER)/idle.rpt,power,^FAIL.*over: idle)
+	@$(MAKE) --no-print-directory spares-selftest
 	@echo "checks-selftest: every check failed on its faulty input"
+
+spares-selftest:
+	@mkdir -p $(SELFTEST)
+	@$(OPENROAD_CHECK) $(CHECK_SCRIPTS)/bad_inputs.py spare-group $(CHECK_TILE_DB) $(SELFTEST)/spare_group.odb $(SPARE_PREFIX) \
+	  > $(SELFTEST)/spare_group.log 2>&1 || (tail -3 $(SELFTEST)/spare_group.log; exit 1)
+	@grep '^removed' $(SELFTEST)/spare_group.log
+	@$(call expect_fail,$(OPENROAD_CHECK) $(CHECK_SCRIPTS)/spare_distance.py $(SELFTEST)/spare_group.odb \
+	  --ceiling $(SPARE_CEILING_corr_tile) --prefix $(SPARE_PREFIX),spare_distance,^FAIL.*over 150 um from a spare group)
 
 # Views of a level from its routed database and extracted parasitics, one
 # corner a session. The tile's are written by the views target above, and the
@@ -590,7 +716,10 @@ $(BUILD)/block_views/$(TOP)_%.lib: $(BUILD)/6_final.odb $(call RC_CORNER_FILES,$
 # ideal, so each written view gets check margins over the data transition and
 # clock-to-output shifts over the load, fitted to flat timing of the final
 # layout: the tile's inside the top, the top's in a wrapper under the top's
-# hand-off constraints. The top itself is built from the written tile views.
+# hand-off constraints and in six runs of 0.15 to 1.5 ns at the data inputs
+# and 20 to 250 fF at the outputs. The top's check tables also take points
+# at the kit's own transition index. The top itself is built from the written
+# tile views.
 COMPARE_DIR = build/model_compare
 HANDOFF_DIR = build/handoff
 TILE_FINAL = build/corr_tile/6_final
@@ -623,14 +752,22 @@ $(TOP_BOUNDED_LIBS) &: $(foreach corner,$(VIEW_CORNERS),build/corr_top/block_vie
 	$(TOP_COMPARE) bound > $(COMPARE_DIR).top.log 2>&1 || (tail -20 $(COMPARE_DIR).top.log; exit 1)
 
 # Both levels' bounded views timed against flat, with tables of the path
-# groups and the largest excess and pessimism over every pin
+# groups and the largest excess and pessimism over every pin. The top is
+# also timed, view and flat at slow and fast, at five transitions and loads
+# between the fitted ones, held to the same 5 ps, and at 2.0 ns and 400 fF,
+# which is only reported. Its sweep.rst gives every run's figures for the
+# inputs, rst_n and the outputs apart.
 model-compare:
 	$(MAKE) handoff
 	$(TILE_COMPARE) compare
 	$(TOP_COMPARE) compare
 
-# The written tile views in place of the bounded ones must fail the comparison
+# The written tile views in place of the bounded ones must fail the
+# comparison. So must the top's views with their missing checks added and
+# no margins, in each of the ten runs between the fitted loads. The top's
+# flat sessions are taken from the last comparison.
 COMPARE_SELFTEST = $(COMPARE_DIR)/selftest
+TOP_SELFTEST = $(COMPARE_DIR)/selftest_top
 model-compare-selftest:
 	@mkdir -p $(COMPARE_SELFTEST)
 	cp $(COMPARE_DIR)/tile/raw.*.log $(COMPARE_DIR)/tile/flat.*.log $(COMPARE_SELFTEST)/
@@ -638,6 +775,15 @@ model-compare-selftest:
 	  echo "selftest: the comparison passed the written views"; exit 1; fi
 	@grep -m 1 '^FAIL tile' $(COMPARE_SELFTEST).log || { tail -3 $(COMPARE_SELFTEST).log; exit 1; }
 	@echo "selftest: the written views failed the comparison"
+	@mkdir -p $(TOP_SELFTEST)/views
+	cp $(COMPARE_DIR)/top/raw.*.log $(COMPARE_DIR)/top/flat.*.log $(TOP_SELFTEST)/
+	$(foreach corner,$(VIEW_CORNERS),cp $(TOP_BOUNDED_DIR)/corr_top_$(corner).complete.lib $(TOP_SELFTEST)/views/corr_top_$(corner).lib;)
+	@if $(TOP_COMPARE) --out $(TOP_SELFTEST) --bounded $(TOP_SELFTEST)/views --keep-flat compare > $(TOP_SELFTEST).log 2>&1; then \
+	  echo "selftest: the comparison passed the top's views without margins"; exit 1; fi
+	@test $$(grep -c '^FAIL top func_[0-9]*fF .*held to' $(TOP_SELFTEST).log) = 10 \
+	  || { echo "selftest: not every run between the fitted loads failed"; tail -15 $(TOP_SELFTEST).log; exit 1; }
+	@grep -m 1 '^FAIL top func_[0-9]*fF .*held to' $(TOP_SELFTEST).log
+	@echo "selftest: the top's views without margins failed the runs between the fitted loads"
 
 # Self-contained SDCs. Each corner's session finds the register whose clock
 # arrival the port budgets count from, and the arrivals of all three corners
@@ -663,10 +809,11 @@ $(HANDOFF_SDC_DIR)/$(TOP).%.sdc: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SDC_
 	python3 -B $(COMMON)/handoff_sdc.py --out $@ $(filter %.tsv,$^)
 
 # Hand-off files of a level, one folder a level, each named with its level,
-# corner and mode. The Liberty views are the bounded ones.
+# corner and mode. The Liberty views are the bounded ones, and the spare
+# table lists every spare cell of the level with its place and group.
 HANDOFF_LEVEL_DIR = $(HANDOFF_DIR)/$(TOP)
 LEVEL_BOUNDED_DIR = $(if $(filter corr_tile,$(LEVEL)),$(TILE_BOUNDED_DIR),$(TOP_BOUNDED_DIR))
-HANDOFF_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).func.sdc $(TOP).shift.sdc \
+HANDOFF_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).func.sdc $(TOP).shift.sdc $(TOP).spares.tsv \
   $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
 
 $(HANDOFF_LEVEL_DIR)/$(TOP).gds: $(BUILD)/6_final.gds
@@ -691,6 +838,9 @@ $(HANDOFF_LEVEL_DIR)/$(TOP)_fast_1p32V_m40C.spef: $(BUILD)/6_final.fast.spef
 	@mkdir -p $(@D)
 	cp $< $@
 $(HANDOFF_LEVEL_DIR)/$(TOP).%.sdc: $(HANDOFF_SDC_DIR)/$(TOP).%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_LEVEL_DIR)/$(TOP).spares.tsv: $(BUILD)/6_final.spares.tsv
 	@mkdir -p $(@D)
 	cp $< $@
 

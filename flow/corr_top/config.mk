@@ -59,6 +59,10 @@ export PDN_STRAP_OFFSET = 20.0
 # Placement
 export PLACE_DENSITY = 0.60
 
+# Spare groups, each within SPARE_REACH (um) of every register it covers
+export SPARE_REACH = 125
+export SPARE_PREFIX = spare
+
 # Root clock gates, placed by hand where the tree starts
 export ROOT_CLOCK_GATES = u_top_gate.u_icg u_ingress_gate.u_icg \
   u_tile_gate0.u_icg u_tile_gate1.u_icg u_tile_gate2.u_icg u_tile_gate3.u_icg
@@ -75,21 +79,28 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
 export CTS_BUF_DISTANCE = 200
 
-# Branch balance. No tile pin is delayed past 2.5 ns, against the plan's
-# 2.6 ns.
+# Branch balance. No tile pin is delayed past 2.55 ns late at slow, against
+# the plan's 2.6 ns (the derated arrival reads 5% over the flat check's).
 export CTS_BALANCE_CELL = sg13g2_buf_2
-export CTS_BALANCE_STEP = 0.085
-export TILE_PIN_MAX = 2.5
+export CTS_BALANCE_STEP = 0.15
+export TILE_PIN_MAX = 2.55
 
-# Gated trunks: a buffer beside each clock gate whose net runs further than
-# TRUNK_LENGTH, and a repeater every TRUNK_BUFFER_DISTANCE on the way
+# Trunks: a buffer beside each clock gate whose net runs further than
+# TRUNK_LENGTH, and a repeater every TRUNK_BUFFER_DISTANCE on the way to each
+# far load of any clock net. A leaf buffer further than LEAF_REACH from the
+# centre of its registers is moved there.
 export TRUNK_BUFFER = sg13g2_buf_16
 export TRUNK_LENGTH = 200
-export TRUNK_BUFFER_DISTANCE = 500
+export TRUNK_BUFFER_DISTANCE = 400
+export LEAF_REACH = 60
 
-# Clock wires in the estimates, per um (the kit's and Metal5's halfway)
-export CLOCK_WIRE_RES = 1.585E-03
-export CLOCK_WIRE_CAP = 1.15E-04
+# Clock nets that drive no register are routed on Metal4 and Metal5. The
+# tree's estimates take a wire model fitted to the extracted top: with it the
+# sinks' arrivals at slow came out 2 ps early on average, where the mean of
+# the kit's values for the two layers read them 0.29 ns early (per um)
+export CLOCK_ROUTING_LAYERS = Metal4-Metal5
+export CLOCK_WIRE_RES = 6.58E-04
+export CLOCK_WIRE_CAP = 2.2E-04
 
 # Hold is repaired once, after the tree, with margin for the routes, which
 # took 0.12 ns of it. Setup is repaired after the tree and again at global
@@ -102,8 +113,13 @@ export ROUTE_SETUP_MARGIN = 0.3
 # slow corner, whose extraction takes 1.12 times the nominal capacitance
 export ROUTE_SLEW_MARGIN = 50
 export ROUTE_CAP_MARGIN = 30
-LEVEL_CTS_VARS = TILE_PIN_MAX CLOCK_WIRE_RES CLOCK_WIRE_CAP TRUNK_BUFFER TRUNK_LENGTH TRUNK_BUFFER_DISTANCE
-LEVEL_GRT_VARS = ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN
+LEVEL_CTS_VARS = TILE_PIN_MAX CLOCK_WIRE_RES CLOCK_WIRE_CAP TRUNK_BUFFER TRUNK_LENGTH TRUNK_BUFFER_DISTANCE LEAF_REACH
+# Leaf balance at global route: the target quantile of the leaves' mean
+# arrivals, and the delay of one sg13g2_buf_2 ahead of a leaf at slow
+export LEAF_QUANTILE = 0.9
+export LEAF_STEP = 0.11
+LEVEL_GRT_VARS = ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN CLOCK_ROUTING_LAYERS LEAF_QUANTILE LEAF_STEP TILE_PIN_MAX \
+  CTS_BALANCE_CELL
 
 # Routing. Global routing leaves Metal1 to the detailed router. The tile's
 # adjustments (0.65, 0.5 and 0.15) left 1,520 overflow in the SRAM channels,
@@ -122,40 +138,18 @@ export GRT_ADJUST_ABOVE = 0.1
 export ANTENNA_MARGIN = 30
 export DROUTE_END_ITER = 64
 
-# ECO on the routed top, timed on the corner extractions. Sign-off judges
-# the clock sinks at the typical corner, where they read 0.8 to 0.9 times
-# the slow slew.
-# Up to seven rounds. A round whose input is clean passes it on unchanged.
+# ECO on the routed top, timed on the corner extractions. It repairs data
+# paths only and leaves the clock tree as routed. Up to seven rounds; a
+# round whose input is clean passes it on unchanged.
 export FINAL_SOURCE = 5_9_eco
 export ECO_CLEAN_MARGIN = 0.05
-export CLOCK_SINK_SLEW = 0.15
-# A buffer on the SRAM read-side flops, the latest on clk at 0.165 ns and
-# under the limit at typical, took the skew across the hierarchy from 0.556
-# to 0.594 ns
-export CLOCK_SINK_SLEW_CLK = 0.17
-export ECO_CLOCK_BUFFER = sg13g2_buf_8
-export ECO_CLOCK_REACH = 350
 export ECO_DRIVER_BUFFER = sg13g2_buf_8
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 20
 export ECO_HOLD_MARGIN = 0.15
 export ECO_SETUP_MARGIN = 0.1
-
-# Clock balance on the extraction: each clock with its mode and target on
-# the late arrivals at slow (clk over every sink, tiles included, against the
-# skew limit of 0.6 ns; hclk around its mean, against the port skew limit of
-# 0.6 ns either way). A buffer is removed only from a chain where the merged
-# wire stays short, and an sg13g2_buf_2 ahead of a branch adds 0.10 to
-# 0.16 ns at slow.
-export ECO_BALANCE_CLOCKS = clk window 0.42 hclk mean 0.8
-export ECO_BALANCE_CELL = sg13g2_buf_2
-export ECO_BALANCE_STEP = 0.13
-export ECO_BALANCE_EDITS = 40
-export ECO_MERGE_LOAD = 0.05
-export ECO_TILE_PIN_MAX = 2.5
-ECO_VARS = ECO_CLEAN_MARGIN CLOCK_SINK_SLEW CLOCK_SINK_SLEW_CLK ECO_CLOCK_BUFFER ECO_CLOCK_REACH ECO_DRIVER_BUFFER ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN \
-  ECO_BALANCE_CLOCKS ECO_BALANCE_CELL ECO_BALANCE_STEP ECO_BALANCE_EDITS ECO_MERGE_LOAD ECO_TILE_PIN_MAX \
-  DROUTE_END_ITER DONT_USE_CELLS
+ECO_VARS = ECO_CLEAN_MARGIN ECO_DRIVER_BUFFER ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN \
+  DROUTE_END_ITER DONT_USE_CELLS CLOCK_ROUTING_LAYERS
 
 # Fill, without decap cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -171,6 +165,9 @@ SCAN_MODELS = build/corr_tile/6_final.v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_b
 SCAN_LENGTHS = $$(awk 'FNR == 1 {file++} file == 1 {tile[$$1]++} file == 2 {top[$$1]++} \
   END {for (k = 0; k < 4; k++) for (c in tile) printf "+chain%d=%d ", 2 * k + c, tile[c]; \
   for (c in top) printf "+chain%s=%d ", c, top[c]}' build/corr_tile/4_2_stitch.chains $(BUILD)/4_2_stitch.chains)
+
+# Clocks drawn by make clock-picture
+CLOCK_PICTURE_PORTS = clk hclk
 
 # Layout: the SRAMs' GDS from the kit, the tile's from its own flow
 export MACRO_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/common/platform.tcl
 read_db $::env(BUILD)/5_2_global_route.odb
 set_dont_use $::env(DONT_USE_CELLS)
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 set route_args [list \
   -output_drc $::env(BUILD)/5_route.drc.rpt \
   -output_maze $::env(BUILD)/5_route.maze.log \

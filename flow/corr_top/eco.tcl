@@ -1,5 +1,5 @@
-# Routed top: clock sink slew, electrical limits and hold, as an ECO round.
-# A round's estimate of a new net misses its detour round the SRAM stacks
+# Routed top: electrical limits, hold and setup on the data paths, as an ECO
+# round. The clock tree is left as the routing stage built it. A round's estimate of a new net misses its detour round the SRAM stacks
 # (a sample bus net split by an sg13g2_buf_1 carried 381 fF at sign-off on
 # its far half), so a second round repairs on the first one's extraction.
 source $::env(FLOW_DIR)/common/platform.tcl
@@ -12,7 +12,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 source $::env(SET_RC)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
 set_max_fanout 8 [current_design]
 
@@ -26,79 +26,20 @@ read_corner_spefs $::env(BUILD)/$::env(ECO_INPUT).spef
 slack_summary "routed"
 report_check_types -max_slew -max_capacitance -violators
 
-# Clock balance edits that the extraction asks for. The last round makes
-# none, since only a later round's extraction and repair can follow them.
-source $::env(FLOW_DIR)/corr_top/clock_balance.tcl
-set balance_edits 0
-if {$::env(ECO_OUTPUT) ne $::env(FINAL_SOURCE)} {
-  foreach {clock mode target} $::env(ECO_BALANCE_CLOCKS) {
-    incr balance_edits [balance_clock $clock $mode $target 0]
-  }
-}
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc tree_cell {inst} {
-  regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
-}
-
-proc sta_pin {term} {
-  get_pins -quiet [string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"]
-}
-
-# Clock sinks whose slew at the slow corner is over CLOCK_SINK_SLEW, which
-# keeps sign-off's limit at the typical corner (150 ps) with margin. Slow
-# read 1.1 to 1.2 times typical at the routed top's sinks. clk sinks have a
-# limit of their own (CLOCK_SINK_SLEW_CLK), because clk carries the skew
-# budget across the hierarchy.
-proc slow_sinks {} {
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    foreach term [$net getITerms] {
-      if {![$term isInputSignal] || [tree_cell [$term getInst]]} continue
-      set pin [sta_pin $term]
-      if {$pin eq ""} continue
-      set slew [get_property $pin slew_max]
-      set limit $::env(CLOCK_SINK_SLEW)
-      if {[get_full_name [get_property $pin clocks]] eq "clk"} {
-        set limit $::env(CLOCK_SINK_SLEW_CLK)
-      }
-      if {$slew > $limit} {
-        dict lappend found [$net getName] [list $term $slew]
-      }
-    }
-  }
-  return $found
-}
-
-proc report_sinks {title sinks} {
-  set count 0
-  dict for {net list} $sinks {
-    foreach entry $list {
-      incr count
-      lassign $entry term slew
-      puts [format "%s: %.3f ns at %s/%s (%s)" $title $slew [[$term getInst] getName] [[$term getMTerm] getName] $net]
-    }
-  }
-  puts "$title: $count clock sinks over their limit at slow"
-}
-
-# A round whose input is clean leaves the database as it is: no clock sink
-# or pin over its limit, and setup and hold with ECO_CLEAN_MARGIN. Each round
-# that edits reroutes its changes, whose slack only the next round's
-# extraction shows (0.175 ns before a round's last repairs, 0.045 ns after).
+# A round whose input is clean leaves the database as it is: no pin over its
+# limit, and setup and hold with ECO_CLEAN_MARGIN. Each round that edits
+# reroutes its changes, whose slack only the next round's extraction shows
+# (0.175 ns before a round's last repairs, 0.045 ns after).
 set slow_scene [sta::find_scene slow]
 set fast_scene [sta::find_scene fast]
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene $slow_scene max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_scene $fast_scene min]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set initial_sinks [dict size [slow_sinks]]
-puts [format "input: %d clock nets with sinks over the limit, %d electrical violations, setup %.3f ns, hold %.3f ns, %d clock balance edits" \
-  $initial_sinks $electrical $setup_slack $hold_slack $balance_edits]
-if {!$initial_sinks && !$electrical && $setup_slack >= $::env(ECO_CLEAN_MARGIN) && $hold_slack >= $::env(ECO_CLEAN_MARGIN)
-    && !$balance_edits} {
+puts [format "input: %d electrical violations, setup %.3f ns, hold %.3f ns" $electrical $setup_slack $hold_slack]
+if {!$electrical && $setup_slack >= $::env(ECO_CLEAN_MARGIN) && $hold_slack >= $::env(ECO_CLEAN_MARGIN)} {
   puts "input is clean: database kept"
   write_db $::env(BUILD)/$::env(ECO_OUTPUT).odb
   foreach suffix {spef slow.spef fast.spef} {
@@ -106,6 +47,19 @@ if {!$initial_sinks && !$electrical && $setup_slack >= $::env(ECO_CLEAN_MARGIN) 
   }
   exit
 }
+
+# The clock trees stay as routed: repair may size or buffer the logic
+# between registers, but no clock net, and it may not size a flop, since a
+# resized flop had moved in legalization and taken its clock net with it.
+# The clock nets' marks are taken off before the database is written.
+set held_tree {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend held_tree $net
+    $net setDoNotTouch 1
+  }
+}
+set_dont_use [get_lib_cells {*/sg13g2_sdf* */sg13g2_df*}]
 
 # Connections before the edits, to find the nets whose wires must go
 proc connections {} {
@@ -127,12 +81,13 @@ foreach inst [$block getInsts] {
 # diagonal (DRT-1010), and stops. It takes two short paths on one layer that
 # meet at a corner, one of them ending in an extended point, as a single
 # segment. Every such net loses its wires and is routed again from its
-# guides, and any that the router still rejects goes the same way.
+# guides, and any that the router still rejects goes the same way. Clock
+# nets keep their wires, since the ECO leaves the tree as it was routed.
 proc cornered_nets {} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
+    if {$wire eq "NULL" || [$net getSigType] eq "CLOCK"} continue
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     set points {}
@@ -177,169 +132,77 @@ set cornered [cornered_nets]
 
 global_route -start_incremental
 
-# A balance round makes only the clock edits, once no clock sink is over its
-# limit. Hold and setup are repaired on the next round's extraction, since
-# this one's no longer holds for the edited branches.
-set balance_round [expr {!$initial_sinks && $balance_edits}]
-if {$balance_round} {
-  foreach {clock mode target} $::env(ECO_BALANCE_CLOCKS) {
-    balance_clock $clock $mode $target 1
+# Electrical limits, with margin. Repair estimates a new net along its own
+# straight wire and misses the detour round the SRAM stacks, so an
+# sg13g2_buf_1 that it placed (0.3 pF limit) read 0.35 pF on the next
+# extraction. Its buffers here drive 1.2 pF at least.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+
+# Drivers that repair leaves over their limit on the extraction, such as a
+# hold delay cell (0.31 pF against 0.3) that it did not touch in three
+# rounds, get a buffer beside them
+proc load_limits {} {
+  set limits {}
+  foreach lib [concat [list $::env(SLOW_LIB)] $::env(MACRO_SLOW_LIBS)] {
+    set in [open $lib]
+    set cell ""
+    set pin ""
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+        set pin ""
+      } elseif {[regexp {^\s*(pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> kind pin]} {
+      } elseif {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.]+)} $line -> value]
+                && ![dict exists $limits default]} {
+        dict set limits default $value
+      } elseif {[regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> value] && $cell ne "" && $pin ne ""} {
+        dict set limits $cell/$pin $value
+      }
+    }
+    close $in
   }
-} else {
-  # Clock sinks over the limit. The CTS leaves some small gated trees with a
-  # leaf buffer beside the root gate and its flops 600 to 900 um away, and
-  # hangs SRAM clock pins on one buffer across a whole stack. The far loads of
-  # such a net are grouped by place, and each group with a sink over the limit
-  # gets its own buffer at its loads. A first try put the buffers halfway,
-  # where an sg13g2_buf_8 drove the far half worse than the tree's
-  # sg13g2_buf_16 had driven the whole net.
-  set sinks [slow_sinks]
-  report_sinks "before" $sinks
-  set clock_buffers 0
-  dict for {net_name list} $sinks {
-    set net [$block findNet $net_name]
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver $term
-      }
-    }
-    if {$driver eq ""} continue
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set slow_terms [lmap entry $list {lindex $entry 0}]
-
-    set groups {}
-    foreach term [$net getITerms] {
-      if {![$term isInputSignal]} continue
-      lassign [$term getAvgXY] found x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) < 100 * $dbu} continue
-      set placed 0
-      for {set i 0} {$i < [llength $groups]} {incr i} {
-        lassign [lindex [lindex $groups $i] 0] first_x first_y
-        if {abs($x - $first_x) + abs($y - $first_y) < 150 * $dbu} {
-          set group [lindex $groups $i]
-          lappend group [list $x $y $term]
-          lset groups $i $group
-          set placed 1
-          break
-        }
-      }
-      if {!$placed} {
-        lappend groups [list [list $x $y $term]]
-      }
-    }
-
-    foreach group $groups {
-      set terms [lmap load $group {lindex $load 2}]
-      set over 0
-      foreach term $terms {
-        if {$term in $slow_terms} {
-          set over 1
-        }
-      }
-      if {!$over} continue
-      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-      incr clock_buffers
-      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) \
-        -load_pins [lmap term $terms {sta_pin $term}] \
-        -buffer_name clock_eco_ -net_name clock_eco_net_]]
-      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-      $buffer setPlacementStatus PLACED
-      [[$buffer findITerm X] getNet] setSigType CLOCK
-      puts [format "%s: %d loads of %s, at (%.1f, %.1f)" [$buffer getName] [llength $terms] $net_name \
-        [expr {$x / $dbu}] [expr {$y / $dbu}]]
-
-      # A group far from the driver gets repeaters on the way, since the wire
-      # to its buffer alone reached 0.61 ns of slew over 721 um
-      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      set repeaters [expr {int($distance / ($::env(ECO_CLOCK_REACH) * $dbu))}]
-      set fed $buffer
-      for {set i $repeaters} {$i >= 1} {incr i -1} {
-        set share [expr {double($i) / ($repeaters + 1)}]
-        incr clock_buffers
-        set fed [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) \
-          -load_pins [sta_pin [$fed findITerm A]] -buffer_name clock_eco_ -net_name clock_eco_net_]]
-        $fed setLocation [expr {int($driver_x + ($x - $driver_x) * $share)}] [expr {int($driver_y + ($y - $driver_y) * $share)}]
-        $fed setPlacementStatus PLACED
-        [[$fed findITerm X] getNet] setSigType CLOCK
-      }
-    }
-  }
-  puts "clock buffers: $clock_buffers"
-
-  # Electrical limits, with margin. Repair estimates a new net along its own
-  # straight wire and misses the detour round the SRAM stacks, so an
-  # sg13g2_buf_1 that it placed (0.3 pF limit) read 0.35 pF on the next
-  # extraction. Its buffers here drive 1.2 pF at least.
-  set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-  unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
-
-  # Drivers that repair leaves over their limit on the extraction, such as a
-  # hold delay cell (0.31 pF against 0.3) that it did not touch in three
-  # rounds, get a buffer beside them
-  proc load_limits {} {
-    set limits {}
-    foreach lib [concat [list $::env(SLOW_LIB)] $::env(MACRO_SLOW_LIBS)] {
-      set in [open $lib]
-      set cell ""
-      set pin ""
-      while {[gets $in line] >= 0} {
-        if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
-          set pin ""
-        } elseif {[regexp {^\s*(pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> kind pin]} {
-        } elseif {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.]+)} $line -> value]
-                  && ![dict exists $limits default]} {
-          dict set limits default $value
-        } elseif {[regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> value] && $cell ne "" && $pin ne ""} {
-          dict set limits $cell/$pin $value
-        }
-      }
-      close $in
-    }
-    return $limits
-  }
-  set limits [load_limits]
-  set scene [sta::find_scene slow]
-  set driver_buffers 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver $term
-      }
-    }
-    if {$driver eq ""} continue
-    set master [[$driver getInst] getMaster]
-    set pin_name [[$driver getMTerm] getName]
-    regsub {\[[0-9]+\]$} $pin_name {} bus_name
-    set limit [dict get $limits default]
-    foreach key [list [$master getName]/$bus_name [$master getName]/$pin_name] {
-      if {[dict exists $limits $key]} {
-        set limit [dict get $limits $key]
-      }
-    }
-    set sta_net [get_nets -quiet [string map {\\ {}} [$net getName]]]
-    if {$sta_net eq ""} continue
-    set load [sta::capacitance_sta_ui [sta::Net_capacitance $sta_net $scene max]]
-    if {$load <= $limit} continue
-    lassign [$driver getAvgXY] found x y
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(ECO_DRIVER_BUFFER) -net $sta_net \
-      -buffer_name driver_eco_ -net_name driver_eco_net_]]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr driver_buffers
-    puts [format "%s: %s/%s drove %.3f pF (limit %.3f)" [$buffer getName] [[$driver getInst] getName] $pin_name $load $limit]
-  }
-  puts "driver buffers: $driver_buffers"
-
-  # Hold and setup on the new clock arrivals, with the extraction still in
-  # place for every net that has not changed
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+  return $limits
 }
+set limits [load_limits]
+set scene [sta::find_scene slow]
+set driver_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver eq ""} continue
+  set master [[$driver getInst] getMaster]
+  set pin_name [[$driver getMTerm] getName]
+  regsub {\[[0-9]+\]$} $pin_name {} bus_name
+  set limit [dict get $limits default]
+  foreach key [list [$master getName]/$bus_name [$master getName]/$pin_name] {
+    if {[dict exists $limits $key]} {
+      set limit [dict get $limits $key]
+    }
+  }
+  set sta_net [get_nets -quiet [string map {\\ {}} [$net getName]]]
+  if {$sta_net eq ""} continue
+  set load [sta::capacitance_sta_ui [sta::Net_capacitance $sta_net $scene max]]
+  if {$load <= $limit} continue
+  lassign [$driver getAvgXY] found x y
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(ECO_DRIVER_BUFFER) -net $sta_net \
+    -buffer_name driver_eco_ -net_name driver_eco_net_]]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr driver_buffers
+  puts [format "%s: %s/%s drove %.3f pF (limit %.3f)" [$buffer getName] [[$driver getInst] getName] $pin_name $load $limit]
+}
+puts "driver buffers: $driver_buffers"
+
+# Hold and setup, with the extraction still in place for every net that has
+# not changed
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 
 # Only new and resized cells move, since every other cell's wires are drawn
 proc legalize_new {} {
@@ -380,6 +243,9 @@ dict for {name pins} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins && ![dict exists $moved $name]} continue
   set net [$block findNet $name]
   if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getSigType] eq "CLOCK"} {
+    error "the ECO changed the pins of clock net $name"
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -424,6 +290,9 @@ if {![design_is_routed]} {
   error "nets remain unrouted"
 }
 report_design_area
+foreach object $held_tree {
+  $object setDoNotTouch 0
+}
 write_db $::env(BUILD)/$::env(ECO_OUTPUT).odb
 
 # Result on the new wires
@@ -434,4 +303,3 @@ write_corner_spefs $::env(BUILD)/$::env(ECO_OUTPUT).spef
 read_corner_spefs $::env(BUILD)/$::env(ECO_OUTPUT).spef
 slack_summary "after the ECO"
 report_check_types -max_slew -max_capacitance -violators
-report_sinks "after" [slow_sinks]

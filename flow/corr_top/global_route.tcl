@@ -2,6 +2,7 @@
 source $::env(FLOW_DIR)/common/platform.tcl
 source $::env(FLOW_DIR)/common/slack.tcl
 source $::env(FLOW_DIR)/corr_top/macro_sides.tcl
+source $::env(FLOW_DIR)/corr_top/clock_summary.tcl
 read_db $::env(BUILD)/5_1_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -54,7 +55,9 @@ check_placement -verbose
 # Metal1 holds the cells' pins and rails and is left to the detailed router.
 # Metal2 and Metal3 are kept light, because crowding them slows detailed
 # routing most. Over the SRAMs only Metal5 is free, by their obstructions.
-set_routing_layers -signal $::env(GRT_BOTTOM_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Clock nets take Metal4 and Metal5, with a quarter of Metal2's resistance per
+# um, since on Metal2 and Metal3 the long leaf nets reached 0.42 ns of slew.
+set_routing_layers -signal $::env(GRT_BOTTOM_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_ABOVE)
@@ -107,6 +110,93 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 slack_summary "after electrical rounds"
 
+# Leaf balance on clk, on the global routes' parasitics, which see the
+# detours round the SRAM stacks that the tree stage's estimate misses (the
+# groups in result block B's channel came 0.25 ns after the rest once
+# routed). A leaf is a buffer that drives registers or SRAM clock pins, or
+# a tile pin with the middle of its tile's insertion. The target is fixed in
+# the first round at the LEAF_QUANTILE of the leaves' mean arrivals, and a
+# leaf gets a buffer ahead of its driver for each whole LEAF_STEP that it
+# lags, a tile pin no later than the latest tile pin or TILE_PIN_MAX. Only the new buffers move in legalization.
+set tile_middle [expr {([tile_insertion min] + [tile_insertion max]) / 2}]
+set leaf_target ""
+set leaf_buffers 0
+for {set round 1} {$round <= 2} {incr round} {
+  sta::worst_slack_cmd max
+  set leaves {}
+  set tile_pins {}
+  foreach pin [sta::all_registers -clock clk -clock_pins] {
+    set term [sta::sta_to_db_pin $pin]
+    set driver ""
+    foreach other [[$term getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} continue
+    set time [late_arrival $pin]
+    if {[[[$term getInst] getMaster] getName] eq "corr_tile"} {
+      dict set tile_pins [$driver getName] $time
+      set time [expr {$time + $tile_middle}]
+    }
+    dict lappend leaves [$driver getName] $time
+  }
+  set means {}
+  dict for {name times} $leaves {
+    dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  set sorted [lsort -real [dict values $means]]
+  if {$round == 1} {
+    set latest_pin [expr {min([tcl::mathfunc::max {*}[dict values $tile_pins]], $::env(TILE_PIN_MAX))}]
+  }
+  if {$leaf_target eq ""} {
+    set leaf_target [lindex $sorted [expr {int($::env(LEAF_QUANTILE) * ([llength $sorted] - 1))}]]
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend held $inst
+    }
+  }
+  set added 0
+  dict for {name mean} $means {
+    set inst [$block findInst $name]
+    set count [expr {int(($leaf_target - $mean) / $::env(LEAF_STEP))}]
+    if {[dict exists $tile_pins $name]} {
+      set count [expr {min($count, int(($latest_pin - [dict get $tile_pins $name]) / $::env(LEAF_STEP)))}]
+    }
+    if {$count <= 0} continue
+    lassign [$inst getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      incr leaf_buffers
+      incr added
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(CTS_BALANCE_CELL) \
+        -load_pins [sta::find_pin [[$inst findITerm A] getName]] \
+        -buffer_name leaf_balance_$leaf_buffers -net_name leaf_balance_net_$leaf_buffers]]
+      [[$buffer findITerm X] getNet] setSigType CLOCK
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  puts [format "leaf round %d: %d leaves from %.3f to %.3f ns, target %.3f ns, %d buffers" $round \
+    [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $leaf_target $added]
+  if {!$added} break
+  foreach inst $held {
+    $inst setPlacementStatus LOCKED
+  }
+  move_off_macros
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -congestion_report_file $::env(BUILD)/5_2_global_route.repair.congestion.rpt
+  estimate_parasitics -global_routing
+}
+puts "leaf balance: $leaf_buffers buffers"
+clock_summary "after the leaf balance"
+slack_summary "after the leaf balance"
+
 # Diodes where a gate sees too much metal, with margin, since the detailed
 # router's wires differ from the global ones
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
@@ -115,6 +205,7 @@ check_antennas -report_file $::env(BUILD)/5_2_global_route.antenna.rpt
 
 estimate_parasitics -global_routing
 slack_summary "after antennas"
+clock_summary "global route"
 report_design_area
 
 write_db $::env(BUILD)/5_2_global_route.odb

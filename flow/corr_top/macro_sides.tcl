@@ -40,8 +40,17 @@ proc move_off_macros {} {
         $inst setLocation [$box xMin] [$macro yMax]
       } elseif {$x < [$macro xMin]} {
         $inst setLocation [expr {[$macro xMin] - [$box getDX]}] [$box yMin]
-      } else {
+      } elseif {$x > [$macro xMax]} {
         $inst setLocation [$macro xMax] [$box yMin]
+      } else {
+        # Pins on both sides: the nearest edge to their centre
+        set sides [list \
+          [list [expr {$y - [$macro yMin]}] [$box xMin] [expr {[$macro yMin] - [$box getDY]}]] \
+          [list [expr {[$macro yMax] - $y}] [$box xMin] [$macro yMax]] \
+          [list [expr {$x - [$macro xMin]}] [expr {[$macro xMin] - [$box getDX]}] [$box yMin]] \
+          [list [expr {[$macro xMax] - $x}] [$macro xMax] [$box yMin]]]
+        lassign [lindex [lsort -real -index 0 $sides] 0] distance side_x side_y
+        $inst setLocation $side_x $side_y
       }
       incr moved
       break
