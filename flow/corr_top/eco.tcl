@@ -199,6 +199,32 @@ foreach net [$block getNets] {
 }
 puts "driver buffers: $driver_buffers"
 
+# Slew that repair leaves on the extraction, which it times without wire
+# estimates (EST-0027): a repair buffer in the band drove an SRAM data pin
+# in the channel round the end of its stack at 0.61 ns against 0.60. A
+# buffer that drives such a pin takes the next size up.
+tee -quiet -variable slew_report {report_check_types -max_slew -violators}
+set upsized 0
+foreach line [split $slew_report \n] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![dict exists {sg13g2_buf_1 - sg13g2_buf_2 - sg13g2_buf_4 - sg13g2_buf_8 -} $master]} continue
+  set bigger [expr {$master eq "sg13g2_buf_8" ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+  set cell [get_cells -quiet [$inst getName]]
+  if {$cell eq ""} continue
+  replace_cell $cell [lindex [get_lib_cells */$bigger] 0]
+  incr upsized
+  puts "[$inst getName] drove $name over its slew limit: now $bigger"
+}
+puts "drivers sized up for slew: $upsized"
+
 # Hold and setup, with the extraction still in place for every net that has
 # not changed
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
