@@ -9,6 +9,7 @@ NUMBER = r"(-?\d+\.\d+|none)"
 PIN_LINE = re.compile(rf"^pin (\S+) (input|output)" + rf" {NUMBER}" * 8 + "$")
 DERATE = re.compile(r"^\s*set_timing_derate -(early|late) -cell_delay ([0-9.]+)\s*$", re.M)
 GUARD = 0.0005
+PLATEAU = 0.002
 TOLERANCE = 0.005
 
 # Check tables over the data transition at the pin, in ns
@@ -160,9 +161,18 @@ def slew_table(points, breaks):
     others = [excess - curve(slew) for slew, excess, mode in driven if mode != mode_of_curve]
     lift = max(0.0, max(others) - (max(base) if base else 0.0)) if others else 0.0
 
+    # Each transition seen under the constraints' drive gets a flat stretch of
+    # PLATEAU either side at its own margin. The logs give transitions to
+    # 0.1 ps, and a single knot beside a kit index point 0.2 ps away made a
+    # step of 27 ps over that gap, so a session whose pin saw a transition a
+    # fraction of a picosecond off read 5.9 ps better than flat.
+    driven_slews = {round(slew, 4) for slew, _, _ in driven}
+    edges = {round(slew + side, 4) for slew in driven_slews for side in (-PLATEAU, PLATEAU)}
     knots = []
-    for slew in sorted(set(SLEW_INDEX) | set(inner_slews) | {round(slew, 4) for slew, _, _ in driven}):
-        at = [excess for point, excess, _ in driven if round(point, 4) == slew]
+    for slew in sorted(set(SLEW_INDEX) | set(inner_slews) | driven_slews | edges):
+        if slew < 0:
+            continue
+        at = [excess for point, excess, _ in driven if abs(round(point, 4) - slew) <= PLATEAU + 1e-9]
         knots.append((slew, max([curve(slew) + lift] + at) + GUARD))
     knot_slews = [slew for slew, _ in knots]
     margins = [margin for _, margin in knots]
