@@ -3,7 +3,9 @@ Design review
 
 The architecture plan was reviewed before any design work from three sides:
 ordinary operation, limits with errors and mode changes, and budgets. A second
-review of the plan later added cases S1 to S5. Each finding below is a fault
+review of the plan later added cases S1 to S5, and the plan of release 1.2
+(a clock tree built to its targets, and spare cells) was reviewed in the
+same way, with its own cases S1 to S5 in the last table. Each finding below is a fault
 that could be shown with a failing case. The specification carries every fix,
 and the last column names the testbench run (``test=NAME`` of
 ``corr_tb``) or flow run that covers it.
@@ -261,3 +263,78 @@ flow's parasitics and clock trunks, and the project's own checks.
      - The declaration is packed, proved equal to the old one, and the check
        runs on the committed files.
      - runs record corr_top_crossings_1
+
+Release 1.2: clock tree and spare cells
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With every spare input tied, clock pin included, the tile's groups
+       give spare flops whose clock pins have no clock, and the project's
+       clock-tree check stops on them before it prints skew or insertion.
+       Spares that exist before the tree stage would lead the tree script
+       from a spare's clock net to a tie cell. Later, a leaf net already at
+       fanout 8 can't take a spare flop by metal without breaking sign-off's
+       fanout limit.
+     - high
+     - Spare flops take their area's gated clock and scan enable before the
+       tree is built and sit on the scan chains, with only D and RESET_B
+       tied.
+     - ``make check-clock-tree``, ``make check-gated-flops`` and
+       ``make scan-sim`` on the routed tile and top with spares (runs record
+       clock_tree_1)
+   * - S2
+     - The plan did not say what gives way if the built tree misses a
+       specification limit. Release 1.1's tree as built had 22 ``hclk``
+       sinks over 150 ps at typical (up to 315 ps) and 0.845 ns of skew, and
+       with the ECO barred from the clock such a tree would fail sign-off's
+       clock check.
+     - high
+     - Only the release targets and the clock-free ECO may go to
+       signoff/pending. If a specification limit is missed after three
+       attempts, the earlier clock repair runs, its cells are listed under the
+       frozen check's ``except`` with a reason, and the release still passes.
+     - the clean ``make signoff`` of the release (runs record clock_tree_1)
+   * - S3
+     - The frozen check compares clock-tree cells, places and sinks, not
+       wiring. The ECO's reroute list took clock nets (over 1,200 nets a
+       round), and an antenna repair on a rerouted clock net added a buffer,
+       which the frozen check then fails.
+     - medium
+     - Clock nets stay out of the ECO's reroute list (a round stops if a
+       clock net's pins change), an antenna on a clock pin gets a diode, and
+       the clock figures are measured again on the final database.
+     - the frozen check in the top's sign-off, ``make check-clock-route``
+       and ``make check-clock-tree`` (runs record clock_tree_1)
+   * - S4
+     - The SRAMs are about 119 um tall, so a group in the band reaches only
+       about 31 um into a 93 um channel. About 19 groups of 15 cells give
+       about 285 cells, over 2% of the top's own cells, and the listed places
+       left out the west end and the band, where the distance check would
+       fail.
+     - medium
+     - The top's groups cover every place that has registers, its channels
+       each with groups of their own, under 5% of its own placed cells. The
+       tile keeps 2%.
+     - ``make check-spares`` on both levels, which prints the largest
+       distance and the spare count, and ``make spares-selftest``
+   * - S5
+     - The clock-tree check had 0.6 ns and 4.6 ns written in, the slew
+       check read 0.4 ns from the SDC, and sign-off used 150 ps, so a layout
+       with 0.58 ns of skew, 4.5 ns of insertion, 0.39 ns of slew and 148 ps
+       passed all three.
+     - medium
+     - The project's checks take the release targets as settings that fail
+       under their own names, and each level's sign-off configuration
+       tightens the clock-pin slew to 135 ps and sets a goal of 0.50 ns on
+       port skew. The locked limits are unchanged.
+     - ``make checks`` and ``make checks-selftest``, and sign-off on the
+       release build

@@ -520,23 +520,56 @@ that reads more than 5 ps better.
        and with 0.15 to 1.5 ns at the inputs and 20, 40, 70, 100, 170 and
        250 fF at the outputs
      - 1 ps
-     - 1 ps, except ``rst_n``: 0.39 ns of setup at slow
-   * - outputs at loads between those, as sessions at 30, 55, 85, 135 and
-       210 fF read them
-     - 4 ps
-     - 5 ps
-   * - outputs at 400 fF
-     - 38 ps of setup (fast)
+     - 1 ps at the outputs; at the inputs 0.195 ns at ``rst_n`` (setup,
+       slow) and 91 ps at ``scan_in[5]`` (shift, slow) under the SDC's
+       drive
+   * - inputs and outputs between those, as sessions at 0.22 ns and 30 fF,
+       0.42 ns and 55 fF, 0.7 ns and 85 fF, 0.95 ns and 135 fF, and 1.3 ns
+       and 210 fF read them
+     - 5 ps (4.2 ps in this build)
+     -
+   * - 2.0 ns at the inputs and 400 fF at the outputs
+     - 36 ps of setup at ``scan_out[2]`` (fast), 16 ps of hold at
+       ``rx0_data[12]`` (slow)
      -
 
-Within 250 fF and 1.5 ns the model needs no margin beyond the 5 ps of the
-comparison. Above 250 fF its shift stays at the 250 fF value, and at
-400 fF it read 38 ps better than flat, so a chip that loads an output more
-heavily should time that output flat or add margin that grows with the
-load. ``rst_n`` keeps one model for both modes,
-and its setup check holds the shift mode's longer path, which makes it
-0.39 ns pessimistic in the functional mode. The tile's models are fitted
+``make model-compare`` runs every row of this table on every build and
+fails when a fitted or in-between run reads more than 5 ps better than
+flat. Within 250 fF and 1.5 ns the model needs no margin beyond those 5 ps.
+Above them its tables continue their last slopes and shifts, and at 400 fF
+and 2.0 ns it read up to 36 ps better than flat, so a chip that drives an
+input more slowly or loads an output more heavily should time that port
+flat or add margin that grows with the transition and the load. Each input
+check is one table over the data transition that serves both the SDC's
+driving cell and a set transition, which leaves up to 91 ps of pessimism
+at the SDC's own drive. ``rst_n`` keeps one model for both modes, and its
+setup check holds the shift mode's longer path, which makes it up to
+0.195 ns pessimistic in the functional mode. The tile's models are fitted
 inside this top only, for its flat timing and its sign-off.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for metal-only changes, so that a
+late logic fix after the hand-off needs new masks for the metal and via
+layers only. ``build/handoff/LEVEL/LEVEL.spares.tsv`` lists every spare
+cell of the level with its cell, place in um and group, and every spare
+cell's name begins with ``spare_``. A group holds two scan flops
+(``sg13g2_sdfrbpq_1``), two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, an ``sg13g2_mux2_1``, an ``sg13g2_xnor2_1`` and an
+``sg13g2_buf_4``, with a tie-high and two tie-low cells. Every register of
+a level lies within 150 um of a group. The tile's groups lie over its lag
+groups and its shadow chain, so each of the four tile instances carries its
+own. The top's lie at the west end, along the band above the SRAMs, in each
+SRAM channel and at the east end.
+
+The spare logic's inputs are tied and its outputs are open. A change
+disconnects the inputs it needs from their tie cells and wires them and
+the output on the metal layers. The spare flops already take their area's
+gated clock and scan enable and sit on the scan chains, with D tied low and
+RESET_B tied high, so a change rewires only D, RESET_B and the loads of Q,
+and the clock tree and the chains stay as they are. A spare flop's Q also
+feeds the next flop's scan input, which a change leaves in place.
 
 Releases
 --------
@@ -545,6 +578,10 @@ Release 1.0 is the signed-off layout: a clean build of commit 2b0e194
 gives SIGNOFF PASS at both levels and passes the project's own checks. Its
 SDCs sourced the sign-off command's ``sdc.tcl``, and its models were the
 model writer's own. Release 1.1 has the same layout, byte for byte, with
-the self-contained SDCs and the bounded models above. What was not checked
+self-contained SDCs and bounded models. Release 1.2 is a new layout of the
+same RTL: the top's clock tree is built to tighter targets before routing
+and the ECO after routing leaves it alone, both levels carry the spare
+cells above, and the top's model is fitted over input transitions as well.
+Its ports, pins, outline and constraints are those of release 1.1. What was not checked
 and what stays open are listed under Open items in the repository's
 overview, with the runs behind each figure.

@@ -455,23 +455,110 @@ The budget across the hierarchy is 4.6 ns of insertion and 0.6 ns of skew at
 the slow corner. We plan 1.8 ns inside the tile from its clock pin, including
 the group gates, and at most 2.6 ns from ``clk`` to each tile pin, 4.4 ns in
 all, which leaves 0.2 ns of margin. The tile's Liberty carries its internal
-insertion, and the top's tree is built to that latency so that top flops,
-SRAM clock pins and tile flops are balanced. The path from ``frame_ctrl`` to the root gates is budgeted, because its
+insertion (1.30 to 1.46 ns at slow), and the top's tree is built to that
+latency so that top flops, SRAM clock pins and tile flops are balanced. The
+path from ``frame_ctrl`` to the root gates is budgeted, because its
 flops' clock arrives late against the gates' own clock pins, which sit near
 the root. The path loses most of the insertion delay, so the gate enables
 come straight from flops with no logic after them.
 
 Every pin of the clock trees is held to a slew of 0.4 ns at the slow corner
-(``set_max_transition -clock_path`` in each mode). That is the output
-transition of the kit's ``sg13g2_buf_8`` at about a fifth of its 2.4 pF load
-limit, and it maps to about 0.26 ns at typical by the 1.54 ratio of the
-kit's buffer tables, which leaves the 150 ps sink limit to the leaf nets. A
+(``set_max_transition -clock_path`` in each mode), and every register clock
+pin to 150 ps at typical. That is the output transition of the kit's
+``sg13g2_buf_8`` at about a fifth of its 2.4 pF load limit, and it maps to
+about 0.26 ns at typical by the 1.54 ratio of the kit's buffer tables. A
 clock gate, ``sg13g2_slgcp_1``, reaches 0.4 ns with only 65 fF, about
-300 um of wire. The top's root gates sit together in the band, up to 1.3 mm
-from the trees they feed, so each gate whose net runs further than 200 um
-gets an ``sg13g2_buf_16`` beside it and a repeater every 500 um on the way.
-Without them the tile gates' nets reached 1.27 ns at slow, and the late
-arrival of a weak trunk moved the insertion delay of a whole branch.
+300 um of wire.
+
+The tree is built to tighter release targets at the tree stage, so that the
+routed tree meets them before any repair and the ECO after routing has no
+reason to touch it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release target
+   * - skew across the hierarchy over every ``clk`` sink, slow
+     - 0.6 ns
+     - 0.50 ns
+   * - insertion, slow
+     - 4.6 ns
+     - 4.3 ns
+   * - ``hclk`` port registers from their mean arrival, slow
+     - 0.6 ns
+     - 0.50 ns
+   * - slew at every clock-tree pin, slow
+     - 0.4 ns
+     - 0.36 ns
+   * - slew at register clock pins, typical
+     - 150 ps
+     - 135 ps
+
+The ``clk`` tree follows the data flow. The root gates sit together in the
+band over the ``clk`` pin, in the gap east of the code banks. The four tile
+gates' trunks run west and east along the band under the tile row to each
+tile's clock pin on its south edge, 230 um for tile 2 and up to 1.3 mm for
+tile 0. The top gate's tree spreads along the band to the register groups
+of the spine and down the gaps between the SRAM stacks into their channels,
+and a macro tree reaches the six SRAM clock pins. The ingress gate's tree
+runs west to ``smp_ingress`` beside the sample pins. The ``hclk`` gates sit
+among their registers at the east end, each with a small tree of its own.
+
+Trunks are ``sg13g2_buf_16`` cells, one beside each gate whose net runs
+further than 200 um and one every 400 um on the way to each far load, and
+they run on Metal4 and Metal5. The router keeps the nets that reach
+registers on the signal layers, so no leaf buffer stands more than 60 um
+from the centre of its registers. On Metal4 and Metal5 a buf_16 drives
+400 um of wire in about 35 ps, where on Metal2 and Metal3 release 1.1's
+leaf nets of up to 850 um reached 0.42 ns of slew. We use no non-default
+rule beyond the one that the tree builder puts on its root nets: the
+trunks' slew stays well inside the target on single-width Metal4 and
+Metal5, and wider wires would take tracks from the band, which carries the
+sample and window buses.
+
+The tree stage times the tree with a clock wire model of its own: the kit's
+resistance of Metal4 and Metal5 and a capacitance fitted to the extraction
+of a routed top, because the kit's values read every cell of the tree 11 ps
+fast and the sinks 0.29 ns early on average. The tiles' insertion is
+balanced against the top's sinks at the tree stage: each branch (a gate's
+clock input, or the free subtree's) is brought towards the mean arrival of
+its clock's sinks, a tile pin counting with the middle of its tile's
+Liberty insertion, and the early tile pins are delayed until they are level
+with the latest, no later than 2.5 ns at slow. The global route stage then
+balances the leaves once more on the routes' parasitics, which see the
+detours round the SRAM stacks into the channels: every leaf group that lags
+the 90th percentile of the leaves' arrivals by a whole buffer delay
+(0.11 ns) gets buffers ahead of it.
+
+The ECO after routing repairs data paths only, and sign-off's frozen check
+holds its clock trees to the routed database's. If the built tree missed a
+specification limit (not a release target) after three well-founded
+attempts, release 1.1's clock repair in the ECO would run again, with its
+cells listed under the frozen check's ``except`` and the reason given.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes, so that a late logic
+fix needs new masks for the metal and via layers only. A group holds two
+scan flops, two inverters, two NAND2, two NOR2, a MUX2, an XNOR2 and an
+``sg13g2_buf_4``, with one tie-high and two tie-low cells for their inputs.
+The logic's outputs are open. The flops take the gated clock of their area
+and its scan enable before the tree is built and sit on the scan chains, with
+only D and RESET_B tied, so they are ordinary gated sinks of the tree and a
+change rewires data pins only. Every spare cell's name begins with
+``spare_``, followed by its group's place in um.
+
+Groups are placed from the registers: every register of a level lies within
+150 um of a group. In the tile they lie over the lag groups and the shadow
+chain, so all four tiles carry them. In the top they lie at the west end
+(``smp_ingress``, ``frame_ctrl``), along the band above the SRAMs, in each
+SRAM channel, and at the east end over the stream, the AHB registers and the
+crossings. The spares stay under 2% of the tile's cells and under 5% of the
+top's own placed cells. They are added by the flow after global placement,
+and the RTL has none.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
@@ -556,58 +643,74 @@ global route of the placed top had no overflow.
 Margins of the signed-off build
 -------------------------------
 
-The signed-off build (a clean ``make signoff`` of 76cb9d7, runs record
-corr_top_closure_2) leaves these margins against the budgets above.
+The release 1.2 layout (runs record clock_tree_1) leaves these margins
+against the budgets above and the release targets of the clock tree.
 
 .. list-table::
    :header-rows: 1
 
    * - budget
      - limit
-     - signed-off build
-     - margin
+     - release target
+     - release 1.2
+     - margin to the limit
    * - insertion across the hierarchy, slow
      - 4.6 ns
-     - 3.846 ns
-     - 0.75 ns
+     - 4.3 ns
+     - 4.251 ns
+     - 0.35 ns
    * - ``clk`` to the tile pins, slow
      - 2.6 ns
-     - 2.359 ns
-     - 0.24 ns
+     -
+     - 2.600 ns
+     - none
    * - insertion inside the tile, slow
      - 1.8 ns
-     - 1.675 ns
-     - 0.13 ns
+     -
+     - 1.664 ns
+     - 0.14 ns
    * - skew over every ``clk`` sink, slow
      - 0.6 ns
-     - 0.390 ns
-     - 0.21 ns
+     - 0.50 ns
+     - 0.464 ns
+     - 0.14 ns
    * - ``hclk`` port skew, slow (sign-off)
      - 0.6 ns
-     - 0.368 ns
-     - 0.23 ns
+     - 0.50 ns
+     - 0.284 ns
+     - 0.32 ns
    * - clock-path slew, slow
      - 0.4 ns
-     - 0.397 ns
-     - 0.003 ns
+     - 0.36 ns
+     - 0.356 ns
+     - 0.044 ns
+   * - clock pin slew, typical (sign-off)
+     - 150 ps
+     - 135 ps
+     - 117 ps
+     - 33 ps
    * - static drop, tile / top / both
      - 1% / 2% / 3%
-     - 0.04% / 0.09% / 0.13%
+     -
+     - 0.04% / 0.09% / 0.12%
      - large
    * - setup, tile / top (sign-off, slow)
      - 0
-     - +1.192 / +0.342 ns
+     -
+     - +1.295 / +0.255 ns
      -
    * - hold, tile / top / flat (fast)
      - 0
-     - +0.054 / +0.139 / +0.061 ns
+     -
+     - +0.109 / +0.119 / +0.074 ns
      - above the 0.05 ns aimed at
 
 The drop shares (1% to the tile and 2% to the top) leave the grid large
-margins, so the grid could be thinned if routing ever needs the tracks. The
-clock-path slew has almost no margin left: its worst pin is the input of an
-ECO clock sink buffer at the end of a long branch, and a later layout has to
-move it.
+margins. The tile pins have no margin left to the plan's 2.6 ns: the top's
+registers end near 4.0 ns at slow after the leaf balance, and the tiles'
+flops reach them only through pins at about 2.6 ns. A later layout that
+needs more insertion at the top must first take delay out of the top's
+own tree.
 
 RTL freeze
 ----------

@@ -17,3 +17,8 @@ corr_top_closure_2,corr_top,global_route,0.388,0.000,0.003,0.0000,,,clean build 
 corr_top_closure_2,corr_top,final,0.342,0.000,0.139,0.0000,0,259927,clean build of 76cb9d7 (scratch build byte-equal); ECO rounds 5_3 to 5_7 with two clock balance rounds, then clean; sign-off +0.3416/+0.1393 SIGNOFF PASS (--record); flat skew 0.390 ns; hclk port skew 0.368 ns; area is cells without SRAMs
 handoff_views_1,both,handoff,,,,,,,"copy of release 1.0 build (2b0e194); self-contained SDCs 8/8 within 0.000002 ns; bounded views: worst excess over flat +2.2 ps tile, +0.7 ps top; top signoff with bounded tile views SIGNOFF PASS (+0.3416/+0.1393); clean build of fb6da07: DEFs byte-equal to 1.0, tile SIGNOFF PASS, stopped (wrapper SDC race)"
 handoff_views_1,both,final,0.342,0.000,0.139,0.0000,0,259927,"clean build of 437ed05: DEFs byte-equal to release 1.0; SIGNOFF PASS corr_tile (28) and corr_top (30), --release PASS both; model-compare PASS 30 of 30; hand-off SDC test 8 of 8; make checks all passed"
+clock_tree_1,corr_top,route,,,,,,,"trial 1 on a copy of release 1.1's build: clock nets without registers on Metal4 and Metal5, leaf buffers at their registers, repeaters on every long clock net, hclk balanced; flat before the ECO: skew 0.622 ns, insertion 4.072 ns, clock-path slew 0.313 ns, clock pin 148 ps (typ)"
+clock_tree_1,corr_top,route,,,,,,,"trial 3: leaf balance at global route (90th percentile target); flat before the ECO: skew 0.450 ns, insertion 4.235 ns, tile pins 2.662 ns over the plan's 2.6 ns, clock-path slew 0.389 ns, clock pin 140 ps"
+clock_tree_1,corr_top,route,,,,,,,"trial 4: tile pins held to 2.55 ns at the tree stage; flat before the ECO: skew 0.443 ns, insertion 4.158 ns, tile pins 2.585 ns, clock-path slew 0.330 ns, clock pin 134 ps; every release target met"
+clock_tree_1,corr_tile,final,1.295,0.000,0.109,0.0000,0,454714,"release layout of ab66b3d with spares (28 groups, 392 cells) and the inner-net buffer; signoff PASS (28); insertion 1.664 ns, skew 0.162 ns at slow"
+clock_tree_1,corr_top,final,0.255,0.000,0.119,0.0000,0,265369,"release layout of ab66b3d; ECO two editing rounds, then clean; signoff PASS (30) with the record rewritten; frozen clock tree 6 of 6; flat setup +0.295 hold +0.074; before the ECO skew 0.444 insertion 4.232 tile pins 2.597; final skew 0.464 insertion 4.251 tile pins 2.600 ns; area is standard cells without SRAMs"

@@ -35,7 +35,7 @@ def cell_kind(inst):
         return "inverter"
     if name.startswith("trunk_buffer"):
         return "trunk"
-    if name.startswith(("clock_balance", "clock_skew")):
+    if name.startswith(("clock_balance", "leaf_balance", "clock_skew")):
         return "balance"
     if name.startswith("clock_eco"):
         return "eco"

@@ -14,14 +14,20 @@ valid/ready port, and is set up over AHB-Lite on the 50 MHz fabric clock.
 
 ## Status
 
-The design is signed off at both levels, and release 1.1 hands it off with
-self-contained constraints and timing models bounded by the layout. A clean
-`make signoff` of commit 437ed05 (release 1.1) gives SIGNOFF PASS on the
-tile and on the top, `make model-compare` finds no view better than flat
-timing, and `make checks` passes on its databases. Its DEFs are byte-equal
-to those of release 1.0, so the figures below, which come from that build,
-are the layout's of both releases. `signoff run --release` gives SIGNOFF
-PASS at both levels on it.
+Release 1.2 gives both levels a clock tree built to its targets before
+routing, with an ECO after routing that repairs data paths only, and spare
+cells for metal-only changes. Its layout was built twice. A build of
+ab66b3d whose stages up to routing had run at fbb7f89, with the same flow
+files, gave the figures below: SIGNOFF PASS on the tile (28 checks) and on
+the top (30 checks, once `signoff run --record` had written the new
+layout's record into runs/signoff.csv, the one check that had failed),
+`make checks` all passed, and `make model-compare` passed with the view fix
+of 9888744. A clean `make signoff` of ab66b3d in a fresh clone then gave
+byte-equal DEFs (top md5 90034eea, tile db1ac015) and SIGNOFF PASS on the
+tile; at this commit its later steps have not finished (Open items). The
+clock tree meets every release target on the routed top before the ECO and
+again on the final layout, and sign-off's frozen check finds the ECO's
+clock tree unchanged (runs record clock_tree_1).
 
 ### Releases
 
@@ -29,29 +35,34 @@ PASS at both levels on it.
 |---|---|---|---|
 | 1.0 | 2b0e194 | `make signoff`: SIGNOFF PASS on corr_tile (28 checks) and corr_top (30), `make checks` passed; DEFs byte-equal to the clean build of 76cb9d7 (top md5 7e8b2712, tile 8d4713a0) | the signed-off layout: clock balance on the routed top, frozen outline, READY after the reset echo (runs record corr_top_closure_2) |
 | 1.1 | 437ed05 | `make signoff`: SIGNOFF PASS on corr_tile (28) and corr_top (30), `make model-compare` and `make checks` passed; `--release` SIGNOFF PASS at both levels; DEFs byte-equal to 1.0 | hand-off SDCs that read no file, Liberty views bounded by flat timing at both levels, `make model-compare` at the top as well, plain hand-off rules and no repeated flow code (runs record handoff_views_1) |
+| 1.2 | ab66b3d | DEFs top 90034eea, tile db1ac015 in both builds; SIGNOFF PASS on corr_tile (28) and on corr_top (30, with this layout's record), `make checks` passed; `make model-compare` passed with 9888744's view fit | the top's clock tree built to the release targets before routing and an ECO without clock edits, spare cells at both levels, the top's view fitted over input transitions as well (runs record clock_tree_1) |
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | lags per tile | 48 to 72, nearest 18,000 cells | 56 (18,116 cells after synthesis) | tile synthesis, fb96fbd |
 | throughput | 4 x LAGS bins per 256 cycles | 224 bins per 256 cycles | bench `test=workload` |
 | latency, sample pins to accumulator | at most 6 cycles, equal for all receivers | 5 register stages for every receiver | specification, Pipeline |
-| tile setup, slow corner, 5% OCV | 7.52 ns met | +1.192 ns (signoff) | clean build, 437ed05 |
-| tile hold, fast corner | met | +0.054 ns (signoff) | clean build, 437ed05 |
-| top setup, slow corner, 5% OCV | 7.52 ns met | +0.342 ns (signoff); +0.342 ns flat across both levels | clean build, 437ed05 |
-| top hold, fast corner | met | +0.139 ns (signoff); +0.061 ns flat across both levels | clean build, 437ed05 |
-| tile insertion and skew | 1.8 ns budget inside the tile | 1.675 ns, 0.161 ns skew (slow) | `make check-clock-tree`, clean build |
-| insertion / skew across the hierarchy | at most 4.6 ns / 0.6 ns over every clk sink | 3.846 ns / 0.390 ns, 2.359 ns to the tile pins | `make check-clock-tree`, clean build |
-| clock-path slew | 0.4 ns at every clock-tree pin, every corner and mode | 0.397 ns worst (slow) | `make check-clock-slew`, clean build |
-| clock sink slew | 150 ps at typical | 127 ps (signoff) | clean build |
-| port register skew, hclk | 0.6 ns at slow (signoff) | 0.368 ns | clean build |
-| outline | frozen 2,656.80 x 1,769.04 um (top), 637.44 x 1,256.22 um (tile) | both met (top 2,656.80 x 1,769.04 um) | clean build |
-| flops behind clock gates | at least 90% at each level | tile 97.3%, top 94.3% | `make check-gated-flops`, clean build |
-| idle / two-receiver power | at most 15% / 60% of full load | 2.0% / 56.3% (netlist simulation, typical) | `make check-power`, clean build |
-| static IR drop | tile 1.0%, top 2.0%, both 3% | tile 0.04%, top 0.09%, both 0.13% | `make check-ir-em`, clean build |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 5.000 um closest | `make check-tm2`, clean build |
-| bench, coverage, mutants | every run; 90% lines and branches, 85% and 70% | 12 of 12 runs; 100% lines, 99.5% branches; mutants 93.3% and control 90.0% (bench alone) | signoff on the top, clean build |
-| hand-off views against flat timing | no pin better than flat by over 5 ps | tile +2.2 ps, top +0.7 ps at worst; pessimism at most 79 ps (tile) and 0.6 ps (top), except the top's `rst_n` (0.39 ns) | `make model-compare`, clean build |
-| hand-off SDCs | same worst slack as the project's SDCs within 1 ps, no file read | 8 of 8 sessions, 0.000002 ns at most | `make handoff`, clean build |
+| tile setup, slow corner, 5% OCV | 7.52 ns met | +1.295 ns (signoff) | release build, ab66b3d |
+| tile hold, fast corner | met | +0.109 ns (signoff) | release build |
+| top setup, slow corner, 5% OCV | 7.52 ns met | +0.255 ns (signoff); +0.295 ns flat across both levels | release build |
+| top hold, fast corner | met | +0.119 ns (signoff); +0.074 ns flat across both levels | release build |
+| tile insertion and skew | 1.8 ns budget inside the tile | 1.664 ns, 0.162 ns skew (slow) | `make check-clock-tree`, release build |
+| insertion across the hierarchy | 4.6 ns; release target 4.3 ns | 4.232 ns before the ECO, 4.251 ns final (slow) | `make check-clock-route`, `check-clock-tree` |
+| skew over every clk sink | 0.6 ns; release target 0.50 ns | 0.444 ns before the ECO, 0.464 ns final | same |
+| clk to the tile pins | 2.6 ns (plan) | 2.597 ns before the ECO, 2.600 ns final | same |
+| hclk port register skew | 0.6 ns; release target 0.50 ns | 0.282 ns before the ECO, 0.279 ns final (flat); 0.284 ns (signoff, over both clocks) | same, and signoff |
+| clock-path slew, every tree pin | 0.4 ns; release target 0.36 ns at slow | 0.356 ns before the ECO and final (slow), 0.300 ns (typical), 0.254 ns (fast) | `make check-clock-route`, `check-clock-slew` |
+| clock pin slew | 150 ps at typical; release target 135 ps | 116 ps before the ECO, 117 ps final; 117.5 ps (signoff, bar 135 ps) | same, and signoff |
+| clock tree through the ECO | unchanged | frozen check: 6 of 6 items passed against `5_route.odb` | signoff on the top |
+| spare cells | every register within 150 um; under 2% (tile), 5% (top) | tile 28 groups, 392 cells (1.72% of 22,763), farthest register 129.4 um; top 24 groups, 336 cells (3.06% of 10,981), farthest 131.1 um | `make check-spares`, release build |
+| outline | frozen 2,656.80 x 1,769.04 um (top), 637.44 x 1,256.22 um (tile) | both met (top 2,656.80 x 1,769.04 um) | `make check-outline`, release build |
+| flops behind clock gates | at least 90% at each level | tile 97.4%, top 94.4%, the 56 and 48 spare flops counted and all gated | `make check-gated-flops`, release build |
+| idle / two-receiver power | at most 15% / 60% of full load | 2.2% / 56.6% (netlist simulation, typical) | `make check-power`, release build |
+| static IR drop | tile 1.0%, top 2.0%, both 3% | tile 0.04%, top 0.09%, both 0.12% | `make check-ir-em`, release build |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 5.000 um closest | `make check-tm2`, release build |
+| bench, coverage, mutants | every run; 90% lines and branches, 85% and 70% | 16 of 16 runs; 100% lines, 99.5% branches; mutants 96.7% and control 100% | signoff on the top, release build |
+| hand-off views against flat timing | no pin better than flat by over 5 ps | tile +2.2 ps, top +0.7 ps at worst; top between the fitted drives and loads +4.2 ps | `make model-compare` at 9888744 on the release layout |
+| hand-off SDCs | same worst slack as the project's SDCs within 1 ps, no file read | 8 of 8 sessions, 0.000002 ns at most | `make handoff`, release build |
 
 ## Closed
 
@@ -61,8 +72,7 @@ PASS at both levels on it.
 - The flow extracts and times each corner as sign-off does (runs record
   corr_top_closure_1).
 - Every stage runs on four threads, and two clean builds give byte-equal
-  layouts. Repair on global routes and a narrow ECO rule replace the blanket
-  driver buffering. Each stage has one script.
+  layouts. Each stage has one script.
 - Clock-path slew is limited to 0.4 ns and read at every clock-tree pin of
   both levels at each corner and mode. The skew check takes every `clk`
   sink (runs record clock_checks_1).
@@ -70,50 +80,71 @@ PASS at both levels on it.
   snapshot, so a swap request made as soon as READY reads 1 is never lost.
   The bench run `reset_race` passes, with a second sweep of two resets that
   catches the one mutant of the fix that had survived.
-- Skew: the ECO balances `clk` and `hclk` on the extraction of the routed
-  top (runs record corr_top_closure_2). Sign-off's port skew covers every
-  `hclk` register, since all 216 sit on port paths.
 - The top's floorplan takes the frozen outline as a setting, and the global
-  route stage routes every net again after each repair, which the reset fix's
-  layout needed (runs record corr_top_closure_2).
+  route stage routes every net again after each repair (runs record
+  corr_top_closure_2).
 - The four-state simulation runs on the committed RTL. Power comes from
   simulation of the final netlists (runs record power_1). The integration
   notes are in doc/integration.rst.
 - Hand-off SDCs: each level's SDCs give the port delays as numbers, from the
-  reference register's clock arrival at every corner, and read no file.
-  They time every path group as the project's SDCs do within 0.000002 ns,
-  and the project's own SDCs fail that test (runs record handoff_views_1).
+  reference register's clock arrival at every corner, and read no file
+  (runs record handoff_views_1).
 - Hand-off views: the Liberty views of both levels are bounded by flat
   timing of the final layout, and `make model-compare` holds every pin of
-  both levels to it at every corner, the top's also at six heavier drives
-  and loads. Release 1.0's views read up to 0.58 ns (tile) and 0.32 ns
-  (top) better than flat (runs record handoff_views_1).
-- The Makefile's hand-off rules are plain rules, the ECO rounds one rule,
-  and the arrival procs one proc. `duplicates --change --base e9e5b95`
-  finds no repeat added since the clock-balance work, and the folded flow
-  gives byte-equal layouts.
+  both levels to it at every corner. The top's view is fitted and compared
+  at six heavier drives and loads, with the input transitions now reaching
+  the inputs (the hand-off SDC's driving cell had kept them off in release
+  1.1), and timed between them and at 400 fF in every build.
+- Clock tree: the top's tree meets the release targets on the routed
+  database before any ECO round and on the final database, and the ECO
+  leaves it as routed, which sign-off's frozen check shows (runs record
+  clock_tree_1). Release 1.1's clock sink buffers and balance rounds are
+  gone. The checks hold the targets apart from the limits.
+- Spare cells: both levels carry groups within 150 um of every register,
+  on the gated clocks and scan chains, listed in the hand-off
+  (`make check-spares`).
 
 ## Open items
 
-- The worst clock-path slew is 0.397 ns at slow against the 0.4 ns limit,
-  at the input of an ECO clock sink buffer, which leaves 3 ps.
-- The ECO's clock balance judges the tiles' flops through their Liberty
-  insertion. It expected 0.382 ns where the flat check then read 0.468 ns on
-  a trial layout, and read 0.402 ns against the flat check's 0.390 ns on the
-  clean build. The flat check is the reference.
+- The clean `make signoff` of the release commit is not finished at this
+  commit. The figures above come from the build of the same layout
+  described under Status, and the Releases table gives the clean build's
+  result once it ends.
+- The tile pins meet the plan's 2.6 ns from `clk` with no margin (2.600 ns
+  on the final layout, 2.597 ns before the ECO). The leaf balance at
+  global route lifts the top's registers towards 4.0 ns at slow, and the
+  tiles' flops must meet them through their own 1.30 to 1.49 ns. The tree
+  stage holds the tile pins to 2.55 ns of derated arrival on its
+  estimates, and the limit of 2.6 ns is met only just. The insertion target has 0.05 ns left and
+  the clock-path slew target 4 ps (0.356 ns at the input of
+  `u_ctrl_cdc.u_src_gate`, a clock gate's clock pin).
+- Setup at the top lost 0.087 ns against release 1.1 (+0.255 ns,
+  `res_ready` to `res_data[56]`) and hold 0.020 ns (+0.119 ns, `rst_n` to
+  the reset pin of `read_data[14]`). Both are port paths, whose budgets
+  count from the mean clock arrival, and the `clk` sinks now spread over
+  0.464 ns, where release 1.1's spread over 0.390 ns after its ECO.
+  Flat hold rose from +0.061 to +0.074 ns.
+- The tile's skew is 0.162 ns against 0.161 ns in release 1.1, with its
+  insertion down from 1.675 to 1.664 ns, spares included.
+- Seven small gated areas of the top (the held-data gates of the control
+  and status crossings, and five AHB register gates, 4 to 25 registers
+  each) have no spare group on their own gated clock. Their registers lie within reach of other groups, whose flops sit
+  on another clock, so a metal-only change there uses a flop of a
+  neighbouring area's clock or its spare logic.
+- No metal-only change has been made with the spares; their use is
+  described in the integration notes and not yet exercised.
 - The top's view is bounded for loads up to 250 fF and input transitions
-  up to 1.5 ns. At 400 fF it read 38 ps better than flat, and the
-  integration notes ask for flat timing or margin there.
-- The views keep some pessimism: the tile's up to 79 ps at slow (`rst_n`,
-  whose excess differs by instance and mode), and the top's 0.39 ns of
-  setup at `rst_n` in the functional mode, because one view serves both
-  modes.
-- The bounded views are fitted to this layout, the tile's inside this top,
-  on the flow's corner SPEFs rather than sign-off's own extraction. The
-  top's flow reads the written tile views, as release 1.0 did, and only its
-  sign-off and hand-off read the bounded ones.
-- `ctl_active` never reset survives the mutant run and is argued equivalent
-  in tb/README.rst.
+  up to 1.5 ns. At 400 fF and 2.0 ns it read 36 ps better than flat
+  (`scan_out[2]` setup, fast) and 16 ps at the inputs (`rx0_data[12]`
+  hold, slow), and the integration notes ask for flat timing or margin
+  there.
+- Fitting the top's inputs over the transition left pessimism at the SDC's
+  own drive: up to 0.195 ns at `rst_n` (setup, slow, one view for both
+  modes) and 91 ps at `scan_in[5]` in the shift mode. The tile's views
+  keep up to 79 ps (`rst_n`). The views are fitted to this layout, the
+  tile's inside this top, on the flow's corner SPEFs.
+- `ctl_active` never reset survives the mutant run and is argued
+  equivalent in tb/README.rst.
 
 ## Layout of the repository
 
@@ -149,16 +180,19 @@ through placement. `make signoff` rebuilds both levels to GDS, runs
 `signoff` at each level, compares the views with flat timing (`make
 model-compare`) and then runs the project's own checks (`make checks`:
 flat timing, clock tree, gated flops, power ratios, IR drop and current
-density, TopMetal2 spacing, the four-state simulation and the outline, and
-the slew at every clock-tree pin), which `make checks-selftest` shows
-failing on planted faults. It runs outside CI and takes between two hours
+density, TopMetal2 spacing, the four-state simulation, the outline, the
+slew at every clock-tree pin, the clock figures of the routed top before
+the ECO against the release targets (`check-clock-route`) and the spare
+cells' reach (`check-spares`)), which `make checks-selftest` shows failing
+on planted faults. It runs outside CI and takes between two hours
 and ten minutes and three and a quarter hours on a 15-core machine with
 four threads a stage, depending on the sign-off jobs running beside it.
 Every stage runs on four threads, because placement and routing repeat
 exactly only at one thread count. `make handoff` writes the hand-off files
 of both levels (GDS, LEF, bounded Liberty and SPEF per corner, netlist,
-self-contained SDC per mode) with a manifest into build/handoff and tests
-the SDCs; `make handoff-sdc-selftest` and `make model-compare-selftest`
+self-contained SDC per mode, spare cell table) with a manifest into
+build/handoff and tests the SDCs; `make handoff-sdc-selftest` and `make model-compare-selftest`
 show that test and the comparison failing on release 1.0's SDCs and views.
 `make power-reports` writes the three power reports from simulation of the
-final netlists.
+final netlists, and `make LEVEL=corr_top clock-picture` draws the top's
+clock tree over its floorplan (runs/corr_top_clock_tree.png).
