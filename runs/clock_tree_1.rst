@@ -96,9 +96,15 @@ dont-touch and keeps the flops' masters out of repair.
 Release build
 -------------
 
-The release's layout was built from commit ab66b3d: the stages up to
-routing from fbb7f89, whose flow files up to routing are the same, and the
-ECO and later stages again. Its tile carries the spares and the inner-net
+The release's layout was built from commit ab66b3d twice: once with the
+stages up to routing from fbb7f89, whose flow files up to routing are the
+same, and the ECO and later stages again, and once by a clean
+``make signoff`` in a fresh clone (2 h 2 min). Both gave the same DEFs
+(top md5 90034eea, tile db1ac015) and the same figures below. The clean
+build's own sign-off failed only the top's ``record``, against release
+1.1's figures, and its ``make model-compare`` failed at one pin (below);
+at 8fe3647, with the view fix and this layout's record, the top gave
+SIGNOFF PASS with 31 checks and the comparison passed 48 of 48. Its tile carries the spares and the inner-net
 buffer of ``common/inner_sinks.tcl``. The tree stage moved 14 clock gates
 onto their registers and 64 leaf buffers to their registers, put in 36
 trunk buffers, removed 26 of the builder's delay buffers and added 23, and
@@ -162,5 +168,16 @@ tile pins stand at the plan's 2.6 ns with no margin left: the leaf balance
 lifts the top's registers to about 3.8 to 4.25 ns at slow, and the tiles'
 flops have to meet them through their own 1.3 to 1.49 ns.
 
-The clean build of the release commit and the sign-off figures are in the
-README.
+The first comparison of the views failed on this layout::
+
+   FAIL top func slow_1p08V_125C bounded: largest excess over flat +0.0059 ns (haddr[2] hold fall), ...
+
+The bounded view's hold table for ``haddr[2]`` had a knot at the
+transition seen under the SDC's buffer drive (0.1742 ns) 0.2 ps from a kit
+index point (0.1740 ns), with a step of 27 ps between them, and the
+session's pin saw a transition a fraction of a picosecond off the logged
+one. Each such transition now gets a flat stretch of 2 ps either side
+(commit 9888744).
+
+The sign-off figures and the project's checks of the clean build are in
+the README.

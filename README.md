@@ -16,18 +16,20 @@ valid/ready port, and is set up over AHB-Lite on the 50 MHz fabric clock.
 
 Release 1.2 gives both levels a clock tree built to its targets before
 routing, with an ECO after routing that repairs data paths only, and spare
-cells for metal-only changes. Its layout was built twice. A build of
-ab66b3d whose stages up to routing had run at fbb7f89, with the same flow
-files, gave the figures below: SIGNOFF PASS on the tile (28 checks) and on
-the top (30 checks, once `signoff run --record` had written the new
-layout's record into runs/signoff.csv, the one check that had failed),
-`make checks` all passed, and `make model-compare` passed with the view fix
-of 9888744. A clean `make signoff` of ab66b3d in a fresh clone then gave
-byte-equal DEFs (top md5 90034eea, tile db1ac015) and SIGNOFF PASS on the
-tile; at this commit its later steps have not finished (Open items). The
-clock tree meets every release target on the routed top before the ECO and
-again on the final layout, and sign-off's frozen check finds the ECO's
-clock tree unchanged (runs record clock_tree_1).
+cells for metal-only changes. A clean `make signoff` of ab66b3d in a fresh
+clone (2 h 2 min) built the layout (top DEF md5 90034eea, tile db1ac015),
+gave SIGNOFF PASS on the tile (28 checks), and passed `make checks`. Its
+top failed only `record`, against release 1.1's figures, and its
+`make model-compare` failed on one pin by 0.9 ps over the bound. Commit
+9888744 fixed the view fit, and 8fe3647 holds this layout's record, written
+by `signoff run --record`. In the same checkout at 8fe3647, where no flow
+file that builds the layout differs from ab66b3d, `signoff run` gave SIGNOFF
+PASS on the top (31 checks, record included) and `make model-compare`
+passed 48 of 48. `signoff run --release` gave SIGNOFF PASS at both levels
+on a second build of the same layout, byte for byte. The clock tree meets
+every release target on the routed top before the ECO and again on the
+final layout, and sign-off's frozen check finds the ECO's clock tree
+unchanged (runs record clock_tree_1).
 
 ### Releases
 
@@ -35,34 +37,34 @@ clock tree unchanged (runs record clock_tree_1).
 |---|---|---|---|
 | 1.0 | 2b0e194 | `make signoff`: SIGNOFF PASS on corr_tile (28 checks) and corr_top (30), `make checks` passed; DEFs byte-equal to the clean build of 76cb9d7 (top md5 7e8b2712, tile 8d4713a0) | the signed-off layout: clock balance on the routed top, frozen outline, READY after the reset echo (runs record corr_top_closure_2) |
 | 1.1 | 437ed05 | `make signoff`: SIGNOFF PASS on corr_tile (28) and corr_top (30), `make model-compare` and `make checks` passed; `--release` SIGNOFF PASS at both levels; DEFs byte-equal to 1.0 | hand-off SDCs that read no file, Liberty views bounded by flat timing at both levels, `make model-compare` at the top as well, plain hand-off rules and no repeated flow code (runs record handoff_views_1) |
-| 1.2 | ab66b3d | DEFs top 90034eea, tile db1ac015 in both builds; SIGNOFF PASS on corr_tile (28) and on corr_top (30, with this layout's record), `make checks` passed; `make model-compare` passed with 9888744's view fit | the top's clock tree built to the release targets before routing and an ECO without clock edits, spare cells at both levels, the top's view fitted over input transitions as well (runs record clock_tree_1) |
+| 1.2 | 8fe3647 | `make signoff` of ab66b3d (same layout files): SIGNOFF PASS on corr_tile (28), `make checks` passed; at 8fe3647 SIGNOFF PASS on corr_top (31) and `make model-compare` 48 of 48; `--release` SIGNOFF PASS at both levels; DEFs top 90034eea, tile db1ac015 | the top's clock tree built to the release targets before routing and an ECO without clock edits, spare cells at both levels, the top's view fitted over input transitions as well (runs record clock_tree_1) |
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | lags per tile | 48 to 72, nearest 18,000 cells | 56 (18,116 cells after synthesis) | tile synthesis, fb96fbd |
 | throughput | 4 x LAGS bins per 256 cycles | 224 bins per 256 cycles | bench `test=workload` |
 | latency, sample pins to accumulator | at most 6 cycles, equal for all receivers | 5 register stages for every receiver | specification, Pipeline |
-| tile setup, slow corner, 5% OCV | 7.52 ns met | +1.295 ns (signoff) | release build, ab66b3d |
-| tile hold, fast corner | met | +0.109 ns (signoff) | release build |
-| top setup, slow corner, 5% OCV | 7.52 ns met | +0.255 ns (signoff); +0.295 ns flat across both levels | release build |
-| top hold, fast corner | met | +0.119 ns (signoff); +0.074 ns flat across both levels | release build |
-| tile insertion and skew | 1.8 ns budget inside the tile | 1.664 ns, 0.162 ns skew (slow) | `make check-clock-tree`, release build |
-| insertion across the hierarchy | 4.6 ns; release target 4.3 ns | 4.232 ns before the ECO, 4.251 ns final (slow) | `make check-clock-route`, `check-clock-tree` |
+| tile setup, slow corner, 5% OCV | 7.52 ns met | +1.295 ns (signoff) | clean build of ab66b3d |
+| tile hold, fast corner | met | +0.109 ns (signoff) | clean build |
+| top setup, slow corner, 5% OCV | 7.52 ns met | +0.255 ns (signoff); +0.295 ns flat across both levels | clean build |
+| top hold, fast corner | met | +0.119 ns (signoff); +0.074 ns flat across both levels | clean build |
+| tile insertion and skew | 1.8 ns budget inside the tile | 1.664 ns, 0.162 ns skew (slow) | `make check-clock-tree`, clean build |
+| insertion across the hierarchy | 4.6 ns; release target 4.3 ns | 4.232 ns before the ECO, 4.251 ns final (slow) | `make check-clock-route`, `check-clock-tree`, clean build |
 | skew over every clk sink | 0.6 ns; release target 0.50 ns | 0.444 ns before the ECO, 0.464 ns final | same |
 | clk to the tile pins | 2.6 ns (plan) | 2.597 ns before the ECO, 2.600 ns final | same |
 | hclk port register skew | 0.6 ns; release target 0.50 ns | 0.282 ns before the ECO, 0.279 ns final (flat); 0.284 ns (signoff, over both clocks) | same, and signoff |
 | clock-path slew, every tree pin | 0.4 ns; release target 0.36 ns at slow | 0.356 ns before the ECO and final (slow), 0.300 ns (typical), 0.254 ns (fast) | `make check-clock-route`, `check-clock-slew` |
 | clock pin slew | 150 ps at typical; release target 135 ps | 116 ps before the ECO, 117 ps final; 117.5 ps (signoff, bar 135 ps) | same, and signoff |
 | clock tree through the ECO | unchanged | frozen check: 6 of 6 items passed against `5_route.odb` | signoff on the top |
-| spare cells | every register within 150 um; under 2% (tile), 5% (top) | tile 28 groups, 392 cells (1.72% of 22,763), farthest register 129.4 um; top 24 groups, 336 cells (3.06% of 10,981), farthest 131.1 um | `make check-spares`, release build |
-| outline | frozen 2,656.80 x 1,769.04 um (top), 637.44 x 1,256.22 um (tile) | both met (top 2,656.80 x 1,769.04 um) | `make check-outline`, release build |
-| flops behind clock gates | at least 90% at each level | tile 97.4%, top 94.4%, the 56 and 48 spare flops counted and all gated | `make check-gated-flops`, release build |
-| idle / two-receiver power | at most 15% / 60% of full load | 2.2% / 56.6% (netlist simulation, typical) | `make check-power`, release build |
-| static IR drop | tile 1.0%, top 2.0%, both 3% | tile 0.04%, top 0.09%, both 0.12% | `make check-ir-em`, release build |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 5.000 um closest | `make check-tm2`, release build |
-| bench, coverage, mutants | every run; 90% lines and branches, 85% and 70% | 16 of 16 runs; 100% lines, 99.5% branches; mutants 96.7% and control 100% | signoff on the top, release build |
-| hand-off views against flat timing | no pin better than flat by over 5 ps | tile +2.2 ps, top +0.7 ps at worst; top between the fitted drives and loads +4.2 ps | `make model-compare` at 9888744 on the release layout |
-| hand-off SDCs | same worst slack as the project's SDCs within 1 ps, no file read | 8 of 8 sessions, 0.000002 ns at most | `make handoff`, release build |
+| spare cells | every register within 150 um; under 2% (tile), 5% (top) | tile 28 groups, 392 cells (1.72% of 22,763), farthest register 129.4 um; top 24 groups, 336 cells (3.06% of 10,981), farthest 131.1 um | `make check-spares`, clean build |
+| outline | frozen 2,656.80 x 1,769.04 um (top), 637.44 x 1,256.22 um (tile) | both met (top 2,656.80 x 1,769.04 um) | `make check-outline`, clean build |
+| flops behind clock gates | at least 90% at each level | tile 97.4%, top 94.4%, the 56 and 48 spare flops counted and all gated | `make check-gated-flops`, clean build |
+| idle / two-receiver power | at most 15% / 60% of full load | 2.2% / 56.6% (netlist simulation, typical) | `make check-power`, clean build |
+| static IR drop | tile 1.0%, top 2.0%, both 3% | tile 0.04%, top 0.09%, both 0.12% | `make check-ir-em`, clean build |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 5.000 um closest | `make check-tm2`, clean build |
+| bench, coverage, mutants | every run; 90% lines and branches, 85% and 70% | 16 of 16 runs; 100% lines, 99.5% branches; mutants 96.7% and control 100% | signoff on the top, clean build |
+| hand-off views against flat timing | no pin better than flat by over 5 ps | tile +2.2 ps, top +0.7 ps at worst; top between the fitted drives and loads +4.2 ps | `make model-compare` at 8fe3647 on the clean build |
+| hand-off SDCs | same worst slack as the project's SDCs within 1 ps, no file read | 8 of 8 sessions, 0.000002 ns at most | `make handoff`, clean build |
 
 ## Closed
 
@@ -106,10 +108,10 @@ clock tree unchanged (runs record clock_tree_1).
 
 ## Open items
 
-- The clean `make signoff` of the release commit is not finished at this
-  commit. The figures above come from the build of the same layout
-  described under Status, and the Releases table gives the clean build's
-  result once it ends.
+- The release's clean build ran at ab66b3d, before the view fix and the
+  new record, so its own `make signoff` ended with those two failures; the
+  top's sign-off and the view comparison passed when they were run again on
+  its layout at 8fe3647. No clean build of 8fe3647 itself was run.
 - The tile pins meet the plan's 2.6 ns from `clk` with no margin (2.600 ns
   on the final layout, 2.597 ns before the ECO). The leaf balance at
   global route lifts the top's registers towards 4.0 ns at slow, and the
