@@ -896,3 +896,6 @@ signoff-top:
 	$(MAKE) LEVEL=corr_top final gds scan-sim
 	$(MAKE) handoff
 	signoff run signoff/corr_top.toml -j $(SIGNOFF_JOBS)
+
+# Release 1.3, the metal-only change
+include eco/eco1.mk

@@ -253,7 +253,7 @@ addresses read as 0 and ignore writes, with an OKAY response.
    * - 0x000
      - ID
      - RO
-     - 31:16 0x5243, 15:8 version 0x01, 7:0 LAGS
+     - 31:16 0x5243, 15:8 version 0x02, 7:0 LAGS
    * - 0x004
      - RX_EN
      - RW
@@ -311,11 +311,18 @@ clear and READY is set. A request while PENDING is set is ignored, also in
 the ``hclk`` cycle in which the commit clears PENDING. Two requests back to
 back therefore give one swap, and software requests a swap only after it has
 read PENDING clear. Writing 0 to bit 0 does nothing, and a pending swap is
-withdrawn only by a reset. A BANK read returns PENDING with the request or
-commit of the same cycle already applied, but ACTIVE and BUSY as they stood
-at the start of that cycle. So a read in the very cycle of a commit can show
-PENDING clear with the old ACTIVE, and software that has just seen PENDING
-clear reads BANK once more before it relies on ACTIVE.
+withdrawn only by a reset. A BANK read returns PENDING, ACTIVE and BUSY with
+the request, the commit and the status copy of the same ``hclk`` cycle
+already applied. A read that shows PENDING clear after a swap request
+therefore also shows the new ACTIVE, and the BUSY of the same status copy,
+so software reads BANK once after a swap. From the cycle in which READY
+falls because the correlator domain is in reset, ACTIVE and BUSY read 0.
+
+Version 0x02 of the block (release 1.3) behaves as above. Version 0x01
+(release 1.2 and earlier) reads 0x01 in ID bits 15:8 and returns ACTIVE and
+BUSY as they stood at the start of the read's cycle, so a read in the very
+cycle of a commit can show PENDING clear with the old ACTIVE, and software
+for version 0x01 reads BANK once more before it relies on ACTIVE.
 
 When a write takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~
