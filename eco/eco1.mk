@@ -15,3 +15,16 @@ $(ECO1_SOURCE)/.patched: eco/version2.patch $(shell find $(ECO1_COPIED) -type f 
 	find $(ECO1_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
 	patch -d $(ECO1_SOURCE) -p1 --no-backup-if-mismatch -s < eco/version2.patch
 	touch $@
+
+# The patched RTL through release 1.2's synthesis, in the change's folder.
+# The top leaves the tile out only when its files are named as hardened RTL,
+# so the copies' paths are named here.
+ECO1_DESIGN = designs/corr_top_eco1.json
+ECO1_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN))
+ECO1_HARDENED = $(ECO1_SOURCE)/rtl/corr_tile.sv $(ECO1_SOURCE)/rtl/lag_slice.sv
+ECO1_LEVEL = LEVEL=corr_top BUILD=$(ECO1) DESIGN_JSON=$(ECO1_DESIGN) RTL_FILES="$(ECO1_RTL)" \
+  HARDENED_RTL="$(ECO1_HARDENED)" FINAL_SOURCE=5_eco
+
+.PHONY: eco1-synth
+eco1-synth: $(ECO1_SOURCE)/.patched
+	$(MAKE) $(ECO1_LEVEL) $(ECO1)/1_synth.v
