@@ -348,6 +348,8 @@ ci:
 	python3 -m unittest model/test_model.py
 	signoff run signoff/corr_top.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_function
 	signoff run signoff/corr_tile.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/tile_function
+	$(MAKE) eco1-source
+	signoff run signoff/corr_top_eco1.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/eco1_function
 	$(MAKE) ci-flow
 	signoff run signoff/corr_tile.toml --early build/corr_tile/4_1_global_place.odb -j $(SIGNOFF_JOBS) \
 	  --out $(CI_OUT)/tile_early
@@ -577,21 +579,23 @@ check-tm2:
 	  grep -E '^(PASS|FAIL)' $(CHECKS)/tm2/$$level.log || { tail -3 $(CHECKS)/tm2/$$level.log; status=1; }; \
 	done; exit $$status
 
+FOUR_STATE_DESIGN = designs/corr_top.json
 check-four-state:
-	@python3 -B $(CHECK_SCRIPTS)/four_state.py --out $(CHECKS)/four_state
+	@python3 -B $(CHECK_SCRIPTS)/four_state.py --out $(CHECKS)/four_state --design $(FOUR_STATE_DESIGN)
 
 # Spare groups: every register of a level within 150 um of one, and the
 # spares, ties included, under 2% of the tile's cells and under 5% of the
 # top's own (the tiles are not counted)
 SPARE_CEILING_corr_tile = 2
 SPARE_CEILING_corr_top = 5
+SPARE_OPTIONS =
 check-spares:
 	@mkdir -p $(CHECKS)/spares
 	@status=0; for level in corr_tile corr_top; do \
 	  database=$$([ $$level = corr_tile ] && echo $(CHECK_TILE_DB) || echo $(CHECK_TOP_DB)); \
 	  ceiling=$$([ $$level = corr_tile ] && echo $(SPARE_CEILING_corr_tile) || echo $(SPARE_CEILING_corr_top)); \
 	  $(OPENROAD_CHECK) $(CHECK_SCRIPTS)/spare_distance.py $$database --ceiling $$ceiling --prefix $(SPARE_PREFIX) \
-	    > $(CHECKS)/spares/$$level.log 2>&1 \
+	    $(SPARE_OPTIONS) > $(CHECKS)/spares/$$level.log 2>&1 \
 	    || status=1; \
 	  grep -E '^(PASS|FAIL)' $(CHECKS)/spares/$$level.log || { tail -3 $(CHECKS)/spares/$$level.log; status=1; }; \
 	done; exit $$status
@@ -725,7 +729,9 @@ HANDOFF_DIR = build/handoff
 TILE_FINAL = build/corr_tile/6_final
 TOP_FINAL = build/corr_top/6_final
 TILE_BOUNDED_DIR = $(TILE_VIEW_DIR)/bounded
+TOP_RAW_DIR = build/corr_top/block_views
 TOP_BOUNDED_DIR = build/corr_top/block_views/bounded
+TOP_HANDOFF_DIR = $(HANDOFF_DIR)/corr_top
 TILE_BOUNDED_LIBS = $(foreach corner,$(VIEW_CORNERS),$(TILE_BOUNDED_DIR)/corr_tile_$(corner).lib)
 TOP_BOUNDED_LIBS = $(foreach corner,$(VIEW_CORNERS),$(TOP_BOUNDED_DIR)/corr_top_$(corner).lib)
 FINAL_FILES = $(TILE_FINAL).v $(TOP_FINAL).v $(call RC_CORNER_FILES,$(TILE_FINAL)) $(call RC_CORNER_FILES,$(TOP_FINAL))
@@ -733,8 +739,8 @@ COMPARE_PARTS = $(COMMON)/model_compare.py $(COMMON)/bound_views.py $(COMMON)/vi
 TILE_COMPARE = PDK_ROOT=$(or $(PDK_ROOT),/opt/pdk) python3 -B $(COMMON)/model_compare.py tile --out $(COMPARE_DIR)/tile --tile $(TILE_FINAL) \
   --top $(TOP_FINAL) --raw $(TILE_VIEW_DIR) --bounded $(TILE_BOUNDED_DIR) --sdc constraints/corr_tile.func.sdc
 TOP_COMPARE = PDK_ROOT=$(or $(PDK_ROOT),/opt/pdk) python3 -B $(COMMON)/model_compare.py top --out $(COMPARE_DIR)/top --tile $(TILE_FINAL) \
-  --top $(TOP_FINAL) --raw build/corr_top/block_views --bounded $(TOP_BOUNDED_DIR) --sdc constraints/corr_top.func.sdc \
-  --wrapper $(COMPARE_DIR)/corr_top_wrapper.v --handoff-sdc $(HANDOFF_DIR)/corr_top
+  --top $(TOP_FINAL) --raw $(TOP_RAW_DIR) --bounded $(TOP_BOUNDED_DIR) --sdc constraints/corr_top.func.sdc \
+  --wrapper $(COMPARE_DIR)/corr_top_wrapper.v --handoff-sdc $(TOP_HANDOFF_DIR)
 
 bounded-views: $(TILE_BOUNDED_LIBS) $(TOP_BOUNDED_LIBS)
 
@@ -746,9 +752,9 @@ $(COMPARE_DIR)/corr_top_wrapper.v: $(TOP_FINAL).v $(COMMON)/wrapper.py
 	@mkdir -p $(@D)
 	python3 -B $(COMMON)/wrapper.py $< corr_top $@
 
-$(TOP_BOUNDED_LIBS) &: $(foreach corner,$(VIEW_CORNERS),build/corr_top/block_views/corr_top_$(corner).lib) \
-    $(COMMON)/port_timing.tcl $(COMPARE_DIR)/corr_top_wrapper.v $(HANDOFF_DIR)/corr_top/corr_top.func.sdc \
-    $(HANDOFF_DIR)/corr_top/corr_top.shift.sdc $(COMPARE_PARTS)
+$(TOP_BOUNDED_LIBS) &: $(foreach corner,$(VIEW_CORNERS),$(TOP_RAW_DIR)/corr_top_$(corner).lib) \
+    $(COMMON)/port_timing.tcl $(COMPARE_DIR)/corr_top_wrapper.v $(TOP_HANDOFF_DIR)/corr_top.func.sdc \
+    $(TOP_HANDOFF_DIR)/corr_top.shift.sdc $(COMPARE_PARTS)
 	$(TOP_COMPARE) bound > $(COMPARE_DIR).top.log 2>&1 || (tail -20 $(COMPARE_DIR).top.log; exit 1)
 
 # Both levels' bounded views timed against flat, with tables of the path
@@ -761,6 +767,7 @@ model-compare:
 	$(MAKE) handoff
 	$(TILE_COMPARE) compare
 	$(TOP_COMPARE) compare
+	$(MAKE) eco1-model-compare
 
 # The written tile views in place of the bounded ones must fail the
 # comparison. So must the top's views with their missing checks added and
@@ -789,6 +796,7 @@ model-compare-selftest:
 # arrival the port budgets count from, and the arrivals of all three corners
 # replace the sign-off command's own procedures in a copy of the SDC.
 HANDOFF_SDC_DIR = $(BUILD)/handoff_sdc
+HANDOFF_LEVEL_DIR = $(HANDOFF_DIR)/$(TOP)
 HANDOFF_TILE_LIBS = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/corr_tile/corr_tile_$(corner).lib)
 SRAM_LIB_DIR = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 handoff_liberty = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(if $(filter corr_top,$(TOP)),\
@@ -796,11 +804,11 @@ handoff_liberty = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(if $(filter corr
   $(foreach sram,$(SRAMS),$(SRAM_LIB_DIR)/$(sram)_$(subst m40C,m55C,$(1)).lib))
 stem_word = $(word $(1),$(subst ., ,$(2)))
 
-$(HANDOFF_SDC_DIR)/$(TOP).%.tsv: $(HANDOFF_DIR)/$(TOP)/$(TOP).v $$(HANDOFF_DIR)/$(TOP)/$(TOP)_$$(call stem_word,2,$$*).spef \
+$(HANDOFF_SDC_DIR)/$(TOP).%.tsv: $(HANDOFF_LEVEL_DIR)/$(TOP).v $(HANDOFF_LEVEL_DIR)/$(TOP)_$$(call stem_word,2,$$*).spef \
     constraints/$(TOP).$$(call stem_word,1,$$*).sdc $(COMMON)/handoff_sdc.tcl $(if $(filter corr_top,$(TOP)),$(HANDOFF_TILE_LIBS))
 	@mkdir -p $(@D)
 	HANDOFF_TOP=$(TOP) HANDOFF_LIBERTY="$(call handoff_liberty,$(call stem_word,2,$*))" \
-	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP)/$(TOP).v HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)/$(TOP)_$(call stem_word,2,$*).spef \
+	  HANDOFF_NETLIST=$(HANDOFF_LEVEL_DIR)/$(TOP).v HANDOFF_SPEF=$(HANDOFF_LEVEL_DIR)/$(TOP)_$(call stem_word,2,$*).spef \
 	  HANDOFF_SDC=constraints/$(TOP).$(call stem_word,1,$*).sdc HANDOFF_ARRIVALS=$@ \
 	  $(STA) $(COMMON)/handoff_sdc.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
 
@@ -811,7 +819,6 @@ $(HANDOFF_SDC_DIR)/$(TOP).%.sdc: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SDC_
 # Hand-off files of a level, one folder a level, each named with its level,
 # corner and mode. The Liberty views are the bounded ones, and the spare
 # table lists every spare cell of the level with its place and group.
-HANDOFF_LEVEL_DIR = $(HANDOFF_DIR)/$(TOP)
 LEVEL_BOUNDED_DIR = $(if $(filter corr_tile,$(LEVEL)),$(TILE_BOUNDED_DIR),$(TOP_BOUNDED_DIR))
 HANDOFF_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).func.sdc $(TOP).shift.sdc $(TOP).spares.tsv \
   $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
@@ -840,7 +847,8 @@ $(HANDOFF_LEVEL_DIR)/$(TOP)_fast_1p32V_m40C.spef: $(BUILD)/6_final.fast.spef
 $(HANDOFF_LEVEL_DIR)/$(TOP).%.sdc: $(HANDOFF_SDC_DIR)/$(TOP).%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_LEVEL_DIR)/$(TOP).spares.tsv: $(BUILD)/6_final.spares.tsv
+HANDOFF_SPARES = $(BUILD)/6_final.spares.tsv
+$(HANDOFF_LEVEL_DIR)/$(TOP).spares.tsv: $(HANDOFF_SPARES)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -877,7 +885,7 @@ handoff-sdc-selftest:
 # Full sign-off: every level from a clean checkout to GDS, the signoff command
 # at each level, the views against flat timing, then the project's own checks. Every step runs, and the
 # failures are listed at the end.
-SIGNOFF_STEPS = signoff-tile signoff-top model-compare checks
+SIGNOFF_STEPS = signoff-tile signoff-top signoff-eco1 model-compare checks checks-eco1 check-masks
 
 .PHONY: signoff signoff-tile signoff-top
 signoff:
@@ -899,3 +907,6 @@ signoff-top:
 
 # Release 1.3, the metal-only change
 include eco/eco1.mk
+include eco/checks.mk
+include eco/handoff.mk
+include eco/bench.mk

@@ -28,3 +28,29 @@ ECO1_LEVEL = LEVEL=corr_top BUILD=$(ECO1) DESIGN_JSON=$(ECO1_DESIGN) RTL_FILES="
 .PHONY: eco1-synth
 eco1-synth: $(ECO1_SOURCE)/.patched
 	$(MAKE) $(ECO1_LEVEL) $(ECO1)/1_synth.v
+
+# The ECO stage on a copy of release 1.2's final top: rewiring by query,
+# then routing of the touched nets alone. Release 1.2's database is only
+# read.
+ECO1_INPUT = build/corr_top/6_final.odb
+ifneq ($(BUILD),$(ECO1))
+$(ECO1)/5_eco.odb: $(ECO1_INPUT) eco/rewire.py eco/route.py
+	@mkdir -p $(@D)
+	@rm -f $(ECO1)/5_1_rewire.odb $@
+	cp $(ECO1_INPUT) $(ECO1)/5_0_input.odb
+	$(OPENROAD_PYTHON) eco/rewire.py $(ECO1)/5_0_input.odb $(ECO1)/5_1_rewire.odb $(ECO1)/5_eco.touched.txt \
+	  $(ECO1)/5_eco.spares.tsv > $(ECO1)/5_1_rewire.log 2>&1; test -f $(ECO1)/5_1_rewire.odb || (tail -20 $(ECO1)/5_1_rewire.log; exit 1)
+	@grep -E '^(spares used|nets touched)' $(ECO1)/5_1_rewire.log
+	$(OPENROAD_PYTHON) eco/route.py $(ECO1)/5_1_rewire.odb $@ $(ECO1)/5_eco.touched.txt $(ECO1)/5_eco \
+	  > $(ECO1)/5_eco.log 2>&1; test -f $@ || (grep -v 'DRT-021[56]' $(ECO1)/5_eco.log | tail -20; exit 1)
+	@grep -E '^(stored wires|routed|new wires)' $(ECO1)/5_eco.log
+endif
+
+# The whole change: release 1.2's top, the patched synthesis, the ECO stage
+# and the change's final files by release 1.2's final and stream rules
+.PHONY: eco1
+eco1: $(ECO1_SOURCE)/.patched
+	$(MAKE) LEVEL=corr_top final gds
+	$(MAKE) $(ECO1_LEVEL) $(ECO1)/1_synth.v
+	$(MAKE) $(ECO1)/5_eco.odb
+	$(MAKE) $(ECO1_LEVEL) final gds $(ECO1)/6_final.spares.tsv

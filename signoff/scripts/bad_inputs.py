@@ -78,10 +78,11 @@ elif kind == "tm2":
     odb.write_db(block.getDataBase(), target)
     print(f"added two TopMetal2 lines 4 um apart at ({x / dbu}, {y / dbu})")
 
-elif kind == "spare-group":
+elif kind in ("spare-group", "spare-use"):
     # The spare group farthest from any other loses all its cells and tie
-    # nets. Each group stands on a register, so that register is left about
-    # that far from the nearest spares.
+    # nets, or a change takes its first NAND2 and first inverter. Each group
+    # stands on a register, so that register is left about that far from the
+    # nearest complete group.
     import math
 
     import odb
@@ -109,6 +110,21 @@ elif kind == "spare-group":
         return min(math.hypot(x - other[0], y - other[1]) for name, other in places.items() if name != group)
 
     group = max(places, key=alone)
+    if kind == "spare-use":
+        # The NAND2 drives the inverter, whose input leaves its tie cell
+        nand = block.findInst(f"{prefix}_{group}_nand0")
+        inverter = block.findInst(f"{prefix}_{group}_inv0")
+        net = odb.dbNet_create(block, f"{prefix}_{group}_planted")
+        for inst in (nand, inverter):
+            inst.setDoNotTouch(False)
+        inverter.findITerm("A").getNet().setDoNotTouch(False)
+        inverter.findITerm("A").disconnect()
+        inverter.findITerm("A").connect(net)
+        nand.findITerm("Y").connect(net)
+        odb.write_db(block.getDataBase(), target)
+        print(f"used {nand.getName()} to drive {inverter.getName()}/A in group {group}, "
+              f"{alone(group):.1f} um from the nearest other group")
+        sys.exit(0)
     nets = {term.getNet().getName() for inst in groups[group] for term in inst.getITerms()
             if term.getNet() is not None and term.getNet().getName().startswith(prefix + "_")}
     for name in nets:

@@ -22,6 +22,8 @@ parser.add_argument("--ceiling", type=float, required=True, help="spare cells in
 parser.add_argument("--limit", type=float, default=150.0, help="um from a register to its nearest group")
 parser.add_argument("--spread", type=float, default=75.0, help="um from a group's centre to its farthest cell")
 parser.add_argument("--prefix", default="spare")
+parser.add_argument("--unused-only", action="store_true",
+                    help="leave out spares that drive a load or whose inputs are no longer tied")
 args = parser.parse_args()
 
 # Least content of a group. An XOR2 may stand in for the XNOR2.
@@ -54,11 +56,78 @@ def center(inst):
     return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
 
 
+def signal_terms(inst, io_type):
+    return [term for term in inst.getITerms()
+            if term.getMTerm().getSigType() in ("SIGNAL", "CLOCK") and term.getMTerm().getIoType() == io_type]
+
+
+def tied(net):
+    drivers = [term.getInst() for term in net.getITerms() if term.getMTerm().getIoType() == "OUTPUT"]
+    return len(drivers) == 1 and not signal_terms(drivers[0], "INPUT") and not net.getBTerms()
+
+
+def buffer_output(inst):
+    inputs, outputs = signal_terms(inst, "INPUT"), signal_terms(inst, "OUTPUT")
+    if len(inputs) == 1 and len(outputs) == 1 and re.search(r"buf|dly", inst.getMaster().getName()):
+        return outputs[0].getNet()
+    return None
+
+
+# Loads of a net other than the scan path. Hold and output buffers lie
+# between a spare flop's Q and the next scan input or the scan-out port, so
+# the path is followed through them. Ports are frozen in a metal-only change,
+# so a port at the end of such a path is a scan-out.
+def other_load(net, driver, scan_path, depth=0):
+    if net.getBTerms() and not (scan_path and depth):
+        return f"port {net.getBTerms()[0].getName()}"
+    for load in net.getITerms():
+        if load.getInst().getName() == driver or load.getMTerm().getIoType() == "OUTPUT":
+            continue
+        name = f"{load.getInst().getName()}/{load.getMTerm().getName()}"
+        if scan_path and load.getMTerm().getName() == "SCD":
+            continue
+        after = buffer_output(load.getInst()) if scan_path and depth < 8 else None
+        if after is None:
+            return name
+        further = other_load(after, load.getInst().getName(), scan_path, depth + 1)
+        if further:
+            return f"{further} through {name}"
+    return None
+
+
+# A spare is in use once its output has a load or an input has left its tie
+# cell. A spare flop's clock and scan enable come from the tree and its Q
+# feeds the scan path, so only its D, RESET_B and other loads of Q count. A
+# tie cell is in use once it drives a cell other than a spare.
+def use(inst, kind):
+    for term in signal_terms(inst, "INPUT"):
+        pin = term.getMTerm().getName()
+        if kind == "flop" and pin not in ("D", "RESET_B"):
+            continue
+        if term.getNet() is None or not tied(term.getNet()):
+            return f"input {pin} not tied"
+    for term in signal_terms(inst, "OUTPUT"):
+        net = term.getNet()
+        if net is None:
+            continue
+        if kind in ("tielo", "tiehi"):
+            loads = [load for load in net.getITerms() if load.getMTerm().getIoType() != "OUTPUT"
+                     and not load.getInst().getName().startswith(args.prefix + "_")]
+            found = f"{loads[0].getInst().getName()}/{loads[0].getMTerm().getName()}" if loads else None
+            found = f"port {net.getBTerms()[0].getName()}" if net.getBTerms() else found
+        else:
+            found = other_load(net, inst.getName(), kind == "flop")
+        if found:
+            return f"output {term.getMTerm().getName()} drives {found}"
+    return None
+
+
 # Cells: standard-cell instances other than fill and taps. Macros (the tiles
 # and SRAMs at the top) are not cells of the level.
 cells = 0
 registers = []
 groups = defaultdict(list)
+used = defaultdict(list)
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP"):
@@ -72,6 +141,12 @@ for inst in block.getInsts():
         if not match:
             fail(f"spare instance {name} does not name its group and kind")
         groups[match.group(1)].append((match.group(2), inst))
+        reason = use(inst, match.group(2)) if args.unused_only else None
+        if reason:
+            used[match.group(1)].append((match.group(2), inst))
+            print(f"used: {name} ({master.getName()}), {reason}")
+            if match.group(2) == "flop":
+                registers.append((name, *center(inst)))
         continue
 
     # Registers: flops (CLK) and latches (GATE, GATE_N). Clock gates belong
@@ -91,15 +166,28 @@ if not registers:
 if not groups:
     fail(f"no spare cells named {args.prefix}_* in {args.database}")
 
-# Each group stands at the centre of its cells
+
+def shortfall(members):
+    kinds = Counter("xnor" if kind == "xor" else kind for kind, _ in members)
+    return [f"{count - kinds[kind]} {kind}" for kind, count in CONTENT.items() if kinds[kind] < count]
+
+
+# Each group stands at the centre of its cells. A group that a change has
+# used below its least content is no longer a group, but it is not a fault
+# of the layout.
 problems = []
 places = {}
 spread = 0.0
 for group, members in sorted(groups.items()):
-    kinds = Counter("xnor" if kind == "xor" else kind for kind, _ in members)
-    missing = [f"{count - kinds[kind]} {kind}" for kind, count in CONTENT.items() if kinds[kind] < count]
+    missing = shortfall(members)
     if missing:
         problems.append(f"group {group} lacks {', '.join(missing)}")
+        continue
+    taken = {inst.getName() for _, inst in used[group]}
+    unused = [(kind, inst) for kind, inst in members if inst.getName() not in taken]
+    missing = shortfall(unused)
+    if missing:
+        print(f"group {group} short of {', '.join(missing)} after the change, not counted")
         continue
     points = [center(inst) for _, inst in members]
     x = sum(point[0] for point in points) / len(points)
@@ -110,10 +198,13 @@ for group, members in sorted(groups.items()):
         problems.append(f"group {group} spreads {reach:.1f} um from its centre, over {args.spread:g} um")
     spread = max(spread, reach)
 
-spare_cells = sum(len(members) for members in groups.values())
+used_cells = sum(len(members) for members in used.values())
+spare_cells = sum(len(members) for members in groups.values()) - used_cells
 share = 100.0 * spare_cells / cells
-print(f"groups: {len(groups)} ({len(places)} complete), {spare_cells} spare cells, "
-      f"{share:.2f}% of {cells} cells, ceiling {args.ceiling:g}%")
+if args.unused_only:
+    print(f"used spares: {used_cells} left out, in {sum(1 for members in used.values() if members)} groups")
+print(f"groups: {len(groups)} ({len(places)} complete), {spare_cells} spare cells"
+      f"{' unused' if args.unused_only else ''}, {share:.2f}% of {cells} cells, ceiling {args.ceiling:g}%")
 print(f"group spread: {spread:.1f} um at most from a group's centre to its cells")
 if share >= args.ceiling:
     problems.append(f"spare cells {share:.2f}% of the cells, not under {args.ceiling:g}%")
@@ -137,6 +228,8 @@ if over:
 
 detail = (f"{len(registers)} registers, largest distance {distance:.1f} um ({name}), {len(places)} groups, "
           f"{spare_cells} spare cells, {share:.2f}% of {cells} cells")
+if args.unused_only:
+    detail += f", {used_cells} used spares left out"
 if problems:
     print(f"FAIL spare_distance: {'; '.join(problems)}; {detail}")
     sys.exit(1)

@@ -80,34 +80,38 @@ def main():
     parser.add_argument("--sdc", help="folder of the hand-off SDCs under test, the hand-off folder by default")
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--level", action="append", metavar="FOLDER[:LEVEL]",
+                        help="hand-off folder under test, with its level where the two differ; corr_tile and corr_top"
+                        " by default")
     args = parser.parse_args()
+    folders = [(entry.split(":") + [entry])[:2] for entry in args.level or LEVELS]
     sdc_dir = args.sdc or args.handoff
     os.makedirs(args.out, exist_ok=True)
 
     runs = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
-        for level in LEVELS:
+        for folder, level in folders:
             for mode in MODES:
                 for corner in CORNERS:
                     design = dict(COMPARE_TOP=level, COMPARE_LIBERTY=liberty(args.handoff, level, corner),
-                                  COMPARE_NETLIST=f"{args.handoff}/{level}/{level}.v",
-                                  COMPARE_SPEF=f"{args.handoff}/{level}/{level}_{corner}.spef")
-                    sdc = {"handoff": (f"{sdc_dir}/{level}/{level}.{mode}.sdc", "1"),
+                                  COMPARE_NETLIST=f"{args.handoff}/{folder}/{level}.v",
+                                  COMPARE_SPEF=f"{args.handoff}/{folder}/{level}_{corner}.spef")
+                    sdc = {"handoff": (f"{sdc_dir}/{folder}/{level}.{mode}.sdc", "1"),
                            "project": (f"{args.constraints}/{level}.{mode}.sdc", "0")}
                     for side, (path, sealed) in sdc.items():
-                        log = f"{args.out}/{level}.{mode}.{corner}.{side}.log"
+                        log = f"{args.out}/{folder}.{mode}.{corner}.{side}.log"
                         env = dict(design, COMPARE_SDC=path, COMPARE_SEALED=sealed)
-                        runs[level, mode, corner, side] = (log, pool.submit(run, log, env))
+                        runs[folder, mode, corner, side] = (log, pool.submit(run, log, env))
 
     failed, largest = False, (0.0, None)
-    for level in LEVELS:
+    for folder, level in folders:
         for mode in MODES:
             for corner in CORNERS:
                 problems = [f"file access in the hand-off SDC, {where}"
-                            for where in file_access(f"{sdc_dir}/{level}/{level}.{mode}.sdc")]
+                            for where in file_access(f"{sdc_dir}/{folder}/{level}.{mode}.sdc")]
                 found = {}
                 for side in ("handoff", "project"):
-                    log, status = runs[level, mode, corner, side]
+                    log, status = runs[folder, mode, corner, side]
                     found[side], side_problems = slacks(log, status.result())
                     problems += [f"{side}: {problem}" for problem in side_problems]
                 worst = 0.0
@@ -124,13 +128,13 @@ def main():
                             problems.append(f"{name} slack {found['handoff'][group]:.6f} against "
                                             f"{found['project'][group]:.6f}")
                         if difference >= largest[0]:
-                            largest = (difference, f"{level} {mode} {corner} {name}")
+                            largest = (difference, f"{folder} {mode} {corner} {name}")
                 verdict = "FAIL" if problems else "PASS"
                 failed |= bool(problems)
                 compared = "not compared"
                 if found["handoff"] is not None and found["project"] is not None:
                     compared = f"{len(found['project'])} group slacks, largest difference {worst:.6f} ns"
-                print(f"{verdict} {level} {mode} {corner}: {compared}" + "".join(f"; {problem}" for problem in problems))
+                print(f"{verdict} {folder} {mode} {corner}: {compared}" + "".join(f"; {problem}" for problem in problems))
     if largest[1]:
         print(f"largest difference {largest[0]:.6f} ns ({largest[1]})")
     sys.exit(1 if failed else 0)

@@ -175,7 +175,8 @@ The test command of every landing is
     make ci
 
 which `.ci/run` calls. It runs the model's unit tests, signoff's lock,
-design, bench, coverage and mutants checks, both levels through placement
+design, bench, coverage and mutants checks (all but coverage on version 0x02
+as well), both levels through placement
 with the floorplan check, and signoff's early run on both placed levels.
 `make LEVEL=corr_tile all` and `make LEVEL=corr_top all` build a level
 through placement. `make signoff` rebuilds both levels to GDS, runs
@@ -186,9 +187,15 @@ density, TopMetal2 spacing, the four-state simulation, the outline, the
 slew at every clock-tree pin, the clock figures of the routed top before
 the ECO against the release targets (`check-clock-route`) and the spare
 cells' reach (`check-spares`)), which `make checks-selftest` shows failing
-on planted faults. It runs outside CI and takes between two hours
-and ten minutes and three and a quarter hours on a 15-core machine with
-four threads a stage, depending on the sign-off jobs running beside it.
+on planted faults. It also builds version 0x02 (`make eco1`), runs its
+scan test and `signoff`, the same checks on its layout into build/checks_eco1
+(`make checks-eco1`, without the routed-database clock check and the
+outline, which the change shares with release 1.2), and compares its GDS
+with release 1.2's layer by layer (`make check-masks`, shown failing by
+`make masks-selftest`). It runs outside CI, and release 1.2's steps alone
+take between two hours and ten minutes and three and a quarter hours on a
+15-core machine with four threads a stage, depending on the sign-off jobs
+running beside it.
 Every stage runs on four threads, because placement and routing repeat
 exactly only at one thread count. `make handoff` writes the hand-off files
 of both levels (GDS, LEF, bounded Liberty and SPEF per corner, netlist,
