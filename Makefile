@@ -701,7 +701,7 @@ corner_kind = $(if $(filter slow%,$(1)),SLOW,$(if $(filter fast%,$(1)),FAST,TYP)
 # The typical corner takes the nominal extraction
 corner_spef = $(1)$(foreach name,$(filter $(firstword $(subst _, ,$(2))),slow fast),.$(name)).spef
 
-.PHONY: block-views bounded-views handoff handoff-level handoff-sdc-test handoff-sdc-selftest model-compare model-compare-selftest
+.PHONY: block-views bounded-views handoff handoff-release-1.2 handoff-level handoff-sdc-test handoff-sdc-selftest model-compare model-compare-selftest
 block-views: $(BUILD)/block_views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/block_views/$(TOP)_$(corner).lib)
 
 $(BUILD)/block_views/$(TOP).lef: $(BUILD)/6_final.odb $(COMMON)/write_views.tcl
@@ -857,11 +857,15 @@ handoff-level: $(addprefix $(HANDOFF_LEVEL_DIR)/,$(HANDOFF_FILES))
 # The tile goes first, because the top's constraints and views are resolved
 # on its views. The manifest fails on a missing file, and on a file in a
 # level's folder that it does not list.
-handoff:
+handoff-release-1.2:
 	$(MAKE) LEVEL=corr_tile handoff-level
 	$(MAKE) LEVEL=corr_top handoff-level
 	python3 -B $(COMMON)/handoff_manifest.py $(HANDOFF_DIR) corr_tile corr_top
 	$(MAKE) handoff-sdc-test
+
+# Version 0x02 beside release 1.2
+handoff: handoff-release-1.2
+	$(MAKE) eco1-handoff
 
 # Each hand-off SDC against the project's, worst slack of each path group at
 # slow and fast in both modes, in plain sta sessions that may read no file
@@ -902,7 +906,7 @@ signoff-tile:
 # the top's settings
 signoff-top:
 	$(MAKE) LEVEL=corr_top final gds scan-sim
-	$(MAKE) handoff
+	$(MAKE) handoff-release-1.2
 	signoff run signoff/corr_top.toml -j $(SIGNOFF_JOBS)
 
 # Release 1.3, the metal-only change

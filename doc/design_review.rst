@@ -338,3 +338,74 @@ Release 1.2: clock tree and spare cells
        port skew. The locked limits are unchanged.
      - ``make checks`` and ``make checks-selftest``, and sign-off on the
        release build
+
+Release 1.3: version 0x02 as a metal-only change
+------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - On release 1.2's routed top the detailed router reads stored wires
+       at SRAM pins and ports as diagonal (DRT-1010), so an ECO that routes
+       in place strips and routes every such net again (1,307 and 1,238 in
+       two rounds of release 1.2's ECO, runs record corr_top_eco_1). That
+       moved the clock figures by up to 0.02 ns and needed antenna buffers,
+       which a metal-only change can't add, and no frozen item held the
+       wires.
+     - high
+     - The touched nets alone are routed, in a session of their own where
+       every other net is special and its wires are fixed shapes, and only
+       their new wires are added to the rewired database. The change's
+       frozen table compares the wires and vias of Metal1 to TopMetal2 with
+       only the touched nets excepted by name.
+     - sign-off's frozen check with ``base_layers`` and ``layers`` and its
+       ``nets_rerouted`` figure on ``corr_top-eco1``, and ``make
+       check-masks``
+   * - M2
+     - The top's synthesis leaves the tile out only when its files are
+       named as hardened RTL, so a copy of the RTL in build/ would flatten
+       all four tiles (about 4 x 18,100 cells), fail the size check and
+       equivalence, and, written into release 1.2's folder, rebuild release
+       1.2 from the patched netlist.
+     - high
+     - The patched RTL is synthesized in the change's own folder with
+       release 1.2's script, the copies of the tile's files named as
+       hardened RTL. Release 1.2's folder is only read.
+     - sign-off's ``size`` and ``equiv`` checks on ``corr_top-eco1``, and
+       release 1.2's DEFs from the same clean build against md5 90034eea
+       (top) and db1ac015 (tile)
+   * - M3
+     - The project's own checks read the top's final database, netlist,
+       parasitics and design file, which are release 1.2's, so the figures
+       that rerouting moves would go unmeasured on the change.
+     - medium
+     - ``make checks-eco1`` runs the same checks on the change's layout,
+       netlist, parasitics and design file, into a folder of their own, and
+       ``make signoff`` runs it with the scan test of the change's netlist.
+     - the clean ``make signoff`` of the release, with both tops' checks in
+       its log
+   * - M4
+     - The interface specification gave version 0x01 and a BANK read in a
+       commit cycle with the old ACTIVE, so a bench written from it would
+       test the opposite of the change.
+     - medium
+     - The specification describes version 0x02 and says how version 0x01
+       differs.
+     - the bench test ``bank_commit`` and the ID read, which fail on release
+       1.2's RTL (``make eco1-bench-on-1.2``) and pass on the patched RTL
+   * - M5
+     - The spare table listed every ``spare_`` cell by name and the
+       integration notes called every spare output open, which is false for
+       the cells the change used.
+     - medium
+     - The change's spare table marks each spare that drives a load with
+       what it now does, and the integration notes name the group used.
+     - ``make handoff``'s table for version 0x02 and ``make
+       eco1-handoff-selftest``

@@ -588,6 +588,51 @@ count from its mean clock arrival:
      - input 50%, output 45%
      - the top's default
 
+Metal-only change (version 0x02)
+--------------------------------
+
+Version 0x02 (release 1.3) is release 1.2's top with new wiring on Metal1 to
+Metal5 and Via1 to Via4. Every cell keeps its master and place, fill
+included, and so do the tile, the clock tree, the scan chains, the pins and
+the outline. A BANK read returns ACTIVE and BUSY with the status copy of its
+own ``hclk`` cycle applied, and ID reads version 0x02 (interface document,
+Register map). Release 1.2's RTL, scripts and settings are unchanged, and
+the change is a patch (``eco/version2.patch``) that the flow applies to a
+copy of the RTL, the model and the bench in the change's own build folder.
+
+The change needs one new logic term and moves four pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - read data
+     - change in the netlist
+   * - BANK bit 0 (ACTIVE)
+     - the read multiplexer's pin on ``u_ahb.bank_active`` moves to that
+       register's D net, its next state
+   * - BANK bit 3 (BUSY)
+     - the same for ``u_ahb.frame_busy``
+   * - ID bit 8
+     - the ID term's input of the bit's AND-OR gate goes to a tie-low
+   * - ID bit 9
+     - a spare NAND2 forms the ID select from the decode of ``haddr[4:2]``
+       and the register read qualifier, and a spare MUX2 ahead of the bit's
+       repair buffer passes the read data, or a tie-high while ID is read
+
+The spares come from group ``x2017_y163``, the group nearest the read
+logic: ``nand0``, ``mux0``, ``tielo1`` and ``tiehi0``. The two tie cells also
+still tie the group's unused inputs. The group's other ten cells and every
+other group stay free. The rewiring script finds
+the registers, the decode and the group by query and checks that no cell
+was added, removed, resized or moved.
+
+Eleven nets change their pins, and only they are routed again, in a
+routing session of their own in which every other net is special and its
+wires are fixed shapes. The new wires are then added to the rewired
+database, whose other wires no router has read. The mask comparison with
+release 1.2 lists nine changed layers, Metal1 to Metal5 and Via1 to Via4.
+
 Sizes
 -----
 

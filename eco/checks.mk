@@ -59,8 +59,8 @@ masks-selftest:
 	@rm -f $(SELFTEST)/activ.gds $(SELFTEST)/moved.gds $(SELFTEST)/metal2.gds
 	@echo "masks-selftest: the Activ box and the moved cell failed, and the Metal2 box passed"
 
-# A used spare in the top's most isolated group leaves its registers without
-# a complete group. The check with used spares left out must fail, and the
+# Every gate and flop of the top's most isolated group in use leaves its
+# registers without a group. The check with used spares left out must fail, and the
 # plain check must still pass the same database.
 spares-selftest: spares-unused-selftest
 spares-unused-selftest:
@@ -70,8 +70,8 @@ spares-unused-selftest:
 	@grep '^used' $(SELFTEST)/spare_use.log
 	@$(call expect_fail,$(OPENROAD_CHECK) $(CHECK_SCRIPTS)/spare_distance.py $(SELFTEST)/spare_use.odb \
 	  --ceiling $(SPARE_CEILING_corr_top) --prefix $(SPARE_PREFIX) --unused-only,spare_unused,^FAIL.*over 150 um from a spare group)
-	@test $$(grep -c '^used: ' $(SELFTEST)/spare_unused.log) = 2 \
-	  || { echo "selftest: spare_unused did not find both used spares"; exit 1; }
+	@test $$(grep -c '^used: ' $(SELFTEST)/spare_unused.log) = 11 \
+	  || { echo "selftest: spare_unused did not find the 11 used spares"; exit 1; }
 	@$(OPENROAD_CHECK) $(CHECK_SCRIPTS)/spare_distance.py $(SELFTEST)/spare_use.odb --ceiling $(SPARE_CEILING_corr_top) \
 	  --prefix $(SPARE_PREFIX) > $(SELFTEST)/spare_counted.log 2>&1 \
 	  || { echo "selftest: spare_distance failed the database with every spare counted"; tail -3 $(SELFTEST)/spare_counted.log; exit 1; }

@@ -33,6 +33,11 @@ eco1-synth: $(ECO1_SOURCE)/.patched
 # then routing of the touched nets alone. Release 1.2's database is only
 # read.
 ECO1_INPUT = build/corr_top/6_final.odb
+
+# The router keeps one violation that the routing session makes up (at the
+# end of a fixed rectangle joined to another of its net) through every
+# iteration, so ten iterations are enough
+ECO1_ROUTE_ITER = 10
 ifneq ($(BUILD),$(ECO1))
 $(ECO1)/5_eco.odb: $(ECO1_INPUT) eco/rewire.py eco/route.py
 	@mkdir -p $(@D)
@@ -41,9 +46,9 @@ $(ECO1)/5_eco.odb: $(ECO1_INPUT) eco/rewire.py eco/route.py
 	$(OPENROAD_PYTHON) eco/rewire.py $(ECO1)/5_0_input.odb $(ECO1)/5_1_rewire.odb $(ECO1)/5_eco.touched.txt \
 	  $(ECO1)/5_eco.spares.tsv > $(ECO1)/5_1_rewire.log 2>&1; test -f $(ECO1)/5_1_rewire.odb || (tail -20 $(ECO1)/5_1_rewire.log; exit 1)
 	@grep -E '^(spares used|nets touched)' $(ECO1)/5_1_rewire.log
-	$(OPENROAD_PYTHON) eco/route.py $(ECO1)/5_1_rewire.odb $@ $(ECO1)/5_eco.touched.txt $(ECO1)/5_eco \
+	DROUTE_END_ITER=$(ECO1_ROUTE_ITER) $(OPENROAD_PYTHON) eco/route.py $(ECO1)/5_1_rewire.odb $@ $(ECO1)/5_eco.touched.txt $(ECO1)/5_eco \
 	  > $(ECO1)/5_eco.log 2>&1; test -f $@ || (grep -v 'DRT-021[56]' $(ECO1)/5_eco.log | tail -20; exit 1)
-	@grep -E '^(stored wires|routed|new wires)' $(ECO1)/5_eco.log
+	@grep -E '^(stored wires|router violations|violation at|routed)' $(ECO1)/5_eco.log
 endif
 
 # The whole change: release 1.2's top, the patched synthesis, the ECO stage

@@ -42,7 +42,6 @@ $(ECO1)/6_final.spare_use.tsv: $(ECO1)/6_final.odb $(ECO1)/6_final.spares.tsv $(
 
 $(foreach setting,$(ECO1_VIEWS),$(eval eco1-model-compare: $(setting)))
 eco1-model-compare:
-	$(MAKE) eco1-handoff
 	@echo "model-compare: the top of version 0x02 from $(TOP_FINAL)"
 	$(TOP_COMPARE) compare
 

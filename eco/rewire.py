@@ -213,19 +213,15 @@ cells_after = {inst.getName(): (inst.getMaster().getName(), inst.getLocation(), 
 if cells_after != cells_before:
     fail("a cell was added, removed, resized or moved")
 
-# Nets whose pins changed are routed again later. A net that lost a pin
-# loses its wires, since they still reach that pin. One that only gained a
-# pin keeps them, and the router adds the new branch.
+# Nets whose pins changed are routed again by the next step, which reads
+# their old wires first
 touched = []
 for net in block.getNets():
     pins = sorted((term.getInst().getName(), term.getMTerm().getName()) for term in net.getITerms())
-    before = pins_before.get(net.getName(), [])
-    if before != pins:
+    if pins_before.get(net.getName(), []) != pins:
         if net.getSigType() != "SIGNAL":
             fail(f"the change touches {net.getSigType()} net {net.getName()}")
         touched.append(net.getName())
-        if not set(before) <= set(pins) and net.getWire() is not None:
-            odb.dbWire_destroy(net.getWire())
 
 for line in moves:
     print("moved", line)

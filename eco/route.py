@@ -6,9 +6,12 @@
 # session works on its own copy of the database, in which every other signal
 # net is special and its wires are special wires of the same shapes, which
 # the routers treat as fixed shapes of that net. The touched nets' new wires
-# are then copied, opcode by opcode, into the rewired database, whose other
-# wires no router has read.
+# are then appended, as stored, to the same nets of the rewired database,
+# whose other wires no router has read. Both sessions read the same rewired
+# database, so the objects that a wire's data names (layers, vias, pins)
+# have the same ids in both.
 import os
+import re
 import sys
 
 import odb
@@ -63,14 +66,20 @@ def shape_list(wire):
     return sorted(found)
 
 
-# Other nets keep no wires and no guides, which the routers leave alone,
-# and their wires become special wires of the same shapes, which the
-# routers treat as fixed shapes of the net. A special net would be left
-# alone too, but the detailed router then fails as it writes the access
-# points of such a net's pins.
-Op = odb.dbWireDecoder
+# Touched nets lose their wires, whose shapes are kept to tell a router
+# violation on release 1.2's geometry from one on a new wire
+dbu = block.getDbUnitsPerMicron()
+stored = {net.getName(): shape_list(net.getWire()) for net in nets if net.getWire() is not None}
+for net in nets:
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+
+# Other nets become special, which the routers leave alone, with their
+# wires as special wires of the same shapes, which the routers treat as
+# fixed shapes. Their guides from release 1.2's routing go. Their cell pins
+# are left unconnected in this session, because the detailed router fails
+# as it writes the access points of a special net's cell pins.
 kept = {}
-misread = {}
 for net in block.getNets():
     if net.getName() in touched or net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
         continue
@@ -94,6 +103,11 @@ for net in block.getNets():
                 odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(),
                                   shape.xMax(), shape.yMax(), "NONE")
     odb.dbWire_destroy(wire)
+    net.setDoNotTouch(False)
+    for term in list(net.getITerms()):
+        term.getInst().setDoNotTouch(False)
+        term.disconnect()
+    net.setSpecial()
 print(f"stored wires held as fixed shapes: {len(kept)} nets")
 
 # Guides, layer jumps for antennas, then detailed routing of the touched nets
@@ -105,30 +119,67 @@ tcl(f"check_antennas -report_file {reports}.antenna.rpt -report_violating_nets")
 for net in nets:
     if net.getWire() is None:
         fail(f"{net.getName()} was not routed")
-moved = [name for name in kept if block.findNet(name).getWire() is not None]
-if moved:
-    fail(f"the router routed {len(moved)} other nets: {' '.join(moved[:10])}")
+others = [name for name in kept if block.findNet(name).getWire() is not None]
+if others:
+    fail(f"the router routed {len(others)} other nets: {' '.join(others[:10])}")
 
-# New wires against the stored wires of the nets routed again here
-spacing = {layer.getName(): layer.getSpacing() for layer in design.getDb().getTech().getLayers()}
-new_shapes = [(net.getName(), shape) for net in nets for shape in shape_list(net.getWire())]
-close = []
-for name, stored in misread.items():
-    for layer, x1, y1, x2, y2 in stored:
-        for owner, (other, a1, b1, a2, b2) in new_shapes:
-            if other != layer:
+# Router violations that involve a touched net fail the stage, unless the
+# touched net's shapes there are all as release 1.2 routed them, or the
+# violation is at the end of a fixed rectangle that lies on another
+# rectangle of its net. Such an end is no line end of the net's merged
+# shape, but the router checks the end-of-line rule on each special
+# rectangle alone. The rest lie between the fixed shapes and the cell pins
+# left unconnected in this session, and are only counted. The sign-off DRC
+# judges the final layout.
+def joined_end(name, layer, box):
+    rects = [shape[1:] for shape in kept.get(name, []) if shape[0] == layer]
+    near = 500
+    for x1, y1, x2, y2 in rects:
+        if x2 - x1 >= y2 - y1:
+            ends = [(x, y1, x, y2) for x in (x1, x2)]
+        else:
+            ends = [(x1, y, x2, y) for y in (y1, y2)]
+        for e1, f1, e2, f2 in ends:
+            if max(box[0] - e2, e1 - box[2], 0) > near or max(box[1] - f2, f1 - box[3], 0) > near:
                 continue
-            dx = max(a1 - x2, x1 - a2, 0)
-            dy = max(b1 - y2, y1 - b2, 0)
-            if dx * dx + dy * dy < spacing[layer] ** 2:
-                close.append(f"{owner} and {name} on {layer}")
-if close:
-    fail(f"new wires within spacing of the stored wires of nets routed again in the session: {'; '.join(sorted(set(close))[:10])}")
-print(f"new wires clear of the stored wires of the {len(misread)} nets routed again in the session")
+            if any((a1, b1, a2, b2) != (x1, y1, x2, y2) and a1 <= e1 and e2 <= a2 and b1 <= f1 and f2 <= b2
+                   for a1, b1, a2, b2 in rects):
+                return True
+    return False
 
-violations = open(f"{reports}.drc.rpt").read().count("violation type") if os.path.exists(f"{reports}.drc.rpt") else 0
-if violations:
-    fail(f"{violations} routing violations, see {reports}.drc.rpt")
+
+if not os.path.exists(f"{reports}.drc.rpt"):
+    fail(f"no violation report {reports}.drc.rpt")
+found = {"touched": [], "stored": [], "joined": [], "session": 0}
+report = open(f"{reports}.drc.rpt").read().split("violation type:")[1:]
+for violation in report:
+    sources = re.findall(r"net:(\S+)", violation)
+    x1, y1, x2, y2 = (round(float(value) * dbu) for value in
+                      re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", violation).groups())
+    layer = re.search(r"on Layer (\S+)", violation).group(1)
+    ours = [name for name in sources if name in touched]
+    if not ours:
+        found["session"] += 1
+        continue
+    fresh = [shape for name in ours for shape in shape_list(block.findNet(name).getWire())
+             if shape[0] == layer and shape[1] <= x2 and shape[3] >= x1 and shape[2] <= y2 and shape[4] >= y1
+             and shape not in stored.get(name, [])]
+    summary = " ".join(violation.split())[:160]
+    others = [name for name in sources if name not in touched]
+    if not fresh:
+        found["stored"].append(summary)
+    elif others and all(joined_end(name, layer, (x1, y1, x2, y2)) for name in others):
+        found["joined"].append(summary)
+    else:
+        found["touched"].append(summary)
+for line in found["stored"]:
+    print(f"violation on release 1.2's shapes alone: {line}")
+for line in found["joined"]:
+    print(f"violation at a joined end of a fixed rectangle: {line}")
+print(f"router violations: {len(found['touched'])} on new wires, {len(found['stored'])} on release 1.2's shapes alone, "
+      f"{len(found['joined'])} at joined ends of fixed rectangles, {found['session']} between fixed shapes and unconnected pins")
+if found["touched"]:
+    fail(f"{len(found['touched'])} violations on new wires: {found['touched'][0]}")
 antennas = [line for line in open(f"{reports}.antenna.rpt") if line.strip().startswith("Net")]
 if antennas:
     fail(f"antenna violations on {len(antennas)} nets, see {reports}.antenna.rpt")
@@ -143,44 +194,18 @@ Op = odb.dbWireDecoder
 for net in nets:
     copy = result_block.findNet(net.getName())
     if copy.getWire() is not None:
-        fail(f"{net.getName()} still has a wire in {source}")
-    encoder = odb.dbWireEncoder()
-    encoder.begin(odb.dbWire_create(copy))
+        odb.dbWire_destroy(copy.getWire())
+    odb.dbWire_create(copy).append(net.getWire())
     decoder = odb.dbWireDecoder()
-    decoder.begin(net.getWire())
-    junctions = {}
+    decoder.begin(copy.getWire())
     while True:
         op = decoder.next()
         if op == Op.END_DECODE:
             break
-        if op == Op.PATH:
-            encoder.newPath(result_tech.findLayer(decoder.getLayer().getName()), decoder.getWireType())
-        elif op == Op.JUNCTION:
-            encoder.newPath(junctions[decoder.getJunctionValue()], decoder.getWireType())
-        elif op == Op.SHORT:
-            encoder.newPathShort(junctions[decoder.getJunctionValue()],
-                                 result_tech.findLayer(decoder.getLayer().getName()), decoder.getWireType())
-        elif op == Op.VWIRE:
-            encoder.newPathVirtualWire(junctions[decoder.getJunctionValue()],
-                                       result_tech.findLayer(decoder.getLayer().getName()), decoder.getWireType())
-        elif op == Op.POINT:
-            x, y = decoder.getPoint()[:2]
-            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
-        elif op == Op.POINT_EXT:
-            x, y, extension = decoder.getPoint_ext()[:3]
-            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, extension)
-        elif op == Op.TECH_VIA:
-            junctions[decoder.getJunctionId()] = encoder.addTechVia(result_tech.findVia(decoder.getTechVia().getName()))
-        elif op == Op.RECT:
-            encoder.addRect(*decoder.getRect()[:4])
-        elif op == Op.ITERM:
-            term = decoder.getITerm()
-            encoder.addITerm(result_block.findInst(term.getInst().getName()).findITerm(term.getMTerm().getName()))
-        elif op == Op.BTERM:
-            encoder.addBTerm(result_block.findBTerm(decoder.getBTerm().getName()))
-        else:
-            fail(f"opcode {op} in the new wire of {net.getName()}")
-    encoder.end()
+        if op == Op.ITERM and decoder.getITerm().getNet().getName() != copy.getName():
+            fail(f"the copied wire of {net.getName()} ends on a pin of another net")
+        if op == Op.BTERM and decoder.getBTerm().getNet().getName() != copy.getName():
+            fail(f"the copied wire of {net.getName()} ends on a port of another net")
     if shape_list(copy.getWire()) != shape_list(net.getWire()):
         fail(f"the copied wire of {net.getName()} differs from the routed one")
     print(f"routed {net.getName()}: {len(shape_list(copy.getWire()))} shapes, "

@@ -15,7 +15,7 @@ clock_slew_ps = 135
 start = "build/corr_top/6_final.odb"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = []
+except = ["_0806_", "_0807_", "_0931_", "_0937_", "_2065_", "eco1_hrdata9_data", "eco1_id_select_n", "spare_x2017_y163_tiehi0_net", "spare_x2017_y163_tielo1_net", "u_ahb.bank_active", "u_ahb.frame_busy"]
 reason = "the nets that the change rewired to spare gates and tie cells, routed again"
 
 # The patched RTL, synthesized with release 1.2's script and settings

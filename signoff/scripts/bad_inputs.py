@@ -80,7 +80,7 @@ elif kind == "tm2":
 
 elif kind in ("spare-group", "spare-use"):
     # The spare group farthest from any other loses all its cells and tie
-    # nets, or a change takes its first NAND2 and first inverter. Each group
+    # nets, or a change takes all its gates and flops. Each group
     # stands on a register, so that register is left about that far from the
     # nearest complete group.
     import math
@@ -111,18 +111,26 @@ elif kind in ("spare-group", "spare-use"):
 
     group = max(places, key=alone)
     if kind == "spare-use":
-        # The NAND2 drives the inverter, whose input leaves its tie cell
-        nand = block.findInst(f"{prefix}_{group}_nand0")
-        inverter = block.findInst(f"{prefix}_{group}_inv0")
-        net = odb.dbNet_create(block, f"{prefix}_{group}_planted")
-        for inst in (nand, inverter):
-            inst.setDoNotTouch(False)
-        inverter.findITerm("A").getNet().setDoNotTouch(False)
-        inverter.findITerm("A").disconnect()
-        inverter.findITerm("A").connect(net)
-        nand.findITerm("Y").connect(net)
+        # A change takes every gate and flop of the group: each gate drives
+        # the next one's first input, and the last drives both flops' D
+        gates = sorted((inst for inst in groups[group] if not re.search(r"_(tie\w+|flop)\d+$", inst.getName())),
+                       key=lambda inst: inst.getName())
+        flops = [inst for inst in groups[group] if re.search(r"_flop\d+$", inst.getName())]
+        loads = [[gate] for gate in gates[1:]] + [flops]
+        for number, (gate, targets) in enumerate(zip(gates, loads)):
+            net = odb.dbNet_create(block, f"{prefix}_{group}_planted{number}")
+            gate.setDoNotTouch(False)
+            output = [term for term in gate.getITerms() if term.isOutputSignal()][0]
+            output.connect(net)
+            for load in targets:
+                load.setDoNotTouch(False)
+                pin = load.findITerm("D") or [term for term in load.getITerms() if term.isInputSignal()][0]
+                if pin.getNet() is not None:
+                    pin.getNet().setDoNotTouch(False)
+                    pin.disconnect()
+                pin.connect(net)
         odb.write_db(block.getDataBase(), target)
-        print(f"used {nand.getName()} to drive {inverter.getName()}/A in group {group}, "
+        print(f"used {len(gates)} gates and {len(flops)} flops of group {group}, "
               f"{alone(group):.1f} um from the nearest other group")
         sys.exit(0)
     nets = {term.getNet().getName() for inst in groups[group] for term in inst.getITerms()

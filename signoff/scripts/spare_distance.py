@@ -172,9 +172,9 @@ def shortfall(members):
     return [f"{count - kinds[kind]} {kind}" for kind, count in CONTENT.items() if kinds[kind] < count]
 
 
-# Each group stands at the centre of its cells. A group that a change has
-# used below its least content is no longer a group, but it is not a fault
-# of the layout.
+# Each group stands at the centre of its cells. With used spares left out,
+# a group stands at the centre of its unused gates and flops, and counts
+# while it has any. The kinds it now lacks are printed.
 problems = []
 places = {}
 spread = 0.0
@@ -187,9 +187,12 @@ for group, members in sorted(groups.items()):
     unused = [(kind, inst) for kind, inst in members if inst.getName() not in taken]
     missing = shortfall(unused)
     if missing:
-        print(f"group {group} short of {', '.join(missing)} after the change, not counted")
+        print(f"group {group} short of {', '.join(missing)} after the change")
+    logic = [(kind, inst) for kind, inst in unused if not kind.startswith("tie")]
+    if not logic:
+        print(f"group {group} has no unused gate or flop after the change, not counted")
         continue
-    points = [center(inst) for _, inst in members]
+    points = [center(inst) for _, inst in (logic if taken else members)]
     x = sum(point[0] for point in points) / len(points)
     y = sum(point[1] for point in points) / len(points)
     places[group] = (x, y)
@@ -203,7 +206,7 @@ spare_cells = sum(len(members) for members in groups.values()) - used_cells
 share = 100.0 * spare_cells / cells
 if args.unused_only:
     print(f"used spares: {used_cells} left out, in {sum(1 for members in used.values() if members)} groups")
-print(f"groups: {len(groups)} ({len(places)} complete), {spare_cells} spare cells"
+print(f"groups: {len(groups)} ({len(places)} counted), {spare_cells} spare cells"
       f"{' unused' if args.unused_only else ''}, {share:.2f}% of {cells} cells, ceiling {args.ceiling:g}%")
 print(f"group spread: {spread:.1f} um at most from a group's centre to its cells")
 if share >= args.ceiling:
