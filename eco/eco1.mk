@@ -59,3 +59,13 @@ eco1: $(ECO1_SOURCE)/.patched
 	$(MAKE) $(ECO1_LEVEL) $(ECO1)/1_synth.v
 	$(MAKE) $(ECO1)/5_eco.odb
 	$(MAKE) $(ECO1_LEVEL) final gds $(ECO1)/6_final.spares.tsv
+
+# The touched nets over the AHB logic, with the used spares in red and the
+# unused ones in orange
+.PHONY: eco1-picture
+eco1-picture: $(ECO1)/6_final.odb $(ECO1)/5_eco.touched.txt $(ECO1)/5_eco.spares.tsv eco/picture_dump.py eco/picture_nets.py
+	$(OPENROAD_PYTHON) eco/picture_dump.py $< $(ECO1)/5_eco.touched.txt $(ECO1)/5_eco.spares.tsv $(ECO1)/picture.tsv \
+	  > $(ECO1)/picture.log 2>&1; grep -q '^picture_dump:' $(ECO1)/picture.log || (tail -20 $(ECO1)/picture.log; exit 1)
+	$(PYTHON_EXE) eco/picture_nets.py $(ECO1)/picture.tsv runs/corr_top_eco1_nets.png >> $(ECO1)/picture.log 2>&1 \
+	  || (tail -20 $(ECO1)/picture.log; exit 1)
+	@ls -l runs/corr_top_eco1_nets.png
