@@ -48,7 +48,7 @@ $(ECO1)/5_eco.odb: $(ECO1_INPUT) eco/rewire.py eco/route.py
 	@grep -E '^(spares used|nets touched)' $(ECO1)/5_1_rewire.log
 	DROUTE_END_ITER=$(ECO1_ROUTE_ITER) $(OPENROAD_PYTHON) eco/route.py $(ECO1)/5_1_rewire.odb $@ $(ECO1)/5_eco.touched.txt $(ECO1)/5_eco \
 	  > $(ECO1)/5_eco.log 2>&1; test -f $@ || (grep -v 'DRT-021[56]' $(ECO1)/5_eco.log | tail -20; exit 1)
-	@grep -E '^(stored wires|router violations|violation at|routed)' $(ECO1)/5_eco.log
+	@grep -E '^(stored wires|router violations|violation at|route attempt|new wires|routed)' $(ECO1)/5_eco.log
 endif
 
 # The whole change: release 1.2's top, the patched synthesis, the ECO stage

@@ -74,6 +74,38 @@ for net in nets:
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
 
+# Patches of the stored wires (RECT in a wire), which the path iterator
+# leaves out and the Python binding of the wire decoder can't read. The DEF
+# writer gives them with their layer and anchor, and they are held as well.
+def read_patches(path, wanted=None):
+    found = {}
+    name = None
+    in_nets = False
+    for line in open(path):
+        if line.startswith("NETS "):
+            in_nets = True
+        elif line.startswith("END NETS"):
+            break
+        elif in_nets:
+            start = re.match(r"\s*- (\S+)", line)
+            if start:
+                name = start.group(1)
+            patch = re.search(r"(Metal\d|TopMetal\d)(?: TAPER| TAPERRULE \S+)? \( (-?\d+) (-?\d+) \) RECT "
+                              r"\( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", line)
+            if patch and (wanted is None or name in wanted):
+                layer, x, y, x1, y1, x2, y2 = patch.groups()
+                if design.getDb().getTech().findLayer(layer) is None:
+                    fail(f"patch on an unknown layer: {line.strip()}")
+                x, y = int(x), int(y)
+                found.setdefault(name, []).append((layer, x + int(x1), y + int(y1), x + int(x2), y + int(y2)))
+    return found
+
+
+tcl(f"write_def {reports}.patches.def")
+patches = read_patches(f"{reports}.patches.def")
+os.remove(f"{reports}.patches.def")
+print(f"patches of stored wires: {sum(len(found) for found in patches.values())} on {len(patches)} nets")
+
 # Other nets become special, which the routers leave alone, with their
 # wires as special wires of the same shapes, which the routers treat as
 # fixed shapes. Their guides from release 1.2's routing go. Their cell pins
@@ -102,6 +134,8 @@ for net in block.getNets():
             else:
                 odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(),
                                   shape.xMax(), shape.yMax(), "NONE")
+    for layer, x1, y1, x2, y2 in patches.get(net.getName(), []):
+        odb.dbSBox_create(special, design.getDb().getTech().findLayer(layer), x1, y1, x2, y2, "NONE")
     odb.dbWire_destroy(wire)
     net.setDoNotTouch(False)
     for term in list(net.getITerms()):
@@ -110,15 +144,66 @@ for net in block.getNets():
     net.setSpecial()
 print(f"stored wires held as fixed shapes: {len(kept)} nets")
 
-# Guides, layer jumps for antennas, then detailed routing of the touched nets
-tcl("global_route -verbose")
-tcl("repair_antennas -jumper_only")
-tcl(f"detailed_route -output_drc {reports}.drc.rpt -droute_end_iter {os.environ.get('DROUTE_END_ITER', '64')} "
-    "-verbose 1")
+# Patches (RECT) of the touched nets' new wires, from the DEF writer as
+# above
+def new_patches():
+    tcl(f"write_def {reports}.new.def")
+    found = read_patches(f"{reports}.new.def", set(touched))
+    os.remove(f"{reports}.new.def")
+    return found
+
+
+# Fixed shapes near the touched nets, by layer, with every via box
+tech_layers = {layer.getName(): layer for layer in design.getDb().getTech().getLayers()}
+fixed = {}
+for name, shapes in kept.items():
+    for shape in shapes + patches.get(name, []):
+        fixed.setdefault(shape[0], []).append((name, shape[1:]))
+
+
+# The stage measures the new wires against the fixed shapes as well, by
+# each layer's spacing. A first version that held no patches gave a Metal2
+# gap of 0.17 um to a clock net's patch, which the router could not see. A
+# fixed shape that a new wire comes too close to is blocked, bloated by the
+# spacing, and that net is routed again.
+def too_close():
+    found = []
+    extra = new_patches()
+    for net in nets:
+        for layer, x1, y1, x2, y2 in shape_list(net.getWire()) + extra.get(net.getName(), []):
+            spacing = tech_layers[layer].getSpacing()
+            for other, (a1, b1, a2, b2) in fixed.get(layer, []):
+                dx = max(a1 - x2, x1 - a2, 0)
+                dy = max(b1 - y2, y1 - b2, 0)
+                if dx * dx + dy * dy < spacing * spacing and not (dx == 0 and dy == 0 and other == net.getName()):
+                    found.append((net, other, layer, (a1, b1, a2, b2), spacing))
+    return found
+
+
+# Guides, layer jumps for antennas, then detailed routing of the touched
+# nets, again after blocking what the new wires came too close to
+for attempt in range(1, 4):
+    tcl("global_route -verbose")
+    tcl("repair_antennas -jumper_only")
+    tcl(f"detailed_route -output_drc {reports}.drc.rpt -droute_end_iter {os.environ.get('DROUTE_END_ITER', '64')} "
+        "-verbose 1")
+    for net in nets:
+        if net.getWire() is None:
+            fail(f"{net.getName()} was not routed")
+    close = too_close()
+    for net, other, layer, box, spacing in close:
+        print(f"route attempt {attempt}: {net.getName()} within {spacing / dbu:.2f} um of {other} on {layer}")
+    if not close:
+        break
+    if attempt == 3:
+        fail(f"new wires still too close to fixed shapes after {attempt} attempts")
+    for net, other, layer, box, spacing in close:
+        odb.dbObstruction_create(block, tech_layers[layer], box[0] - spacing, box[1] - spacing,
+                                 box[2] + spacing, box[3] + spacing)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+print("new wires clear of the fixed shapes by each layer's spacing")
 tcl(f"check_antennas -report_file {reports}.antenna.rpt -report_violating_nets")
-for net in nets:
-    if net.getWire() is None:
-        fail(f"{net.getName()} was not routed")
 others = [name for name in kept if block.findNet(name).getWire() is not None]
 if others:
     fail(f"the router routed {len(others)} other nets: {' '.join(others[:10])}")
