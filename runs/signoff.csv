@@ -35,3 +35,22 @@ corr_top,synth_cells,5453
 corr_top,throughput_ratio,1
 corr_top,timed_endpoints,14799
 corr_top,wire_length_um,1.48918e+06
+corr_top-eco1,bench_bins_per_256_cycles,224
+corr_top-eco1,bench_cycles,11303
+corr_top-eco1,bench_lags,56
+corr_top-eco1,bench_power_from_ns,58210
+corr_top-eco1,bench_power_to_ns,81552
+corr_top-eco1,cell_area_um2,265369
+corr_top-eco1,core_area_um2,4.43597e+06
+corr_top-eco1,die_area_um2,4.69999e+06
+corr_top-eco1,excepted_endpoints,478
+corr_top-eco1,exceptions,16
+corr_top-eco1,hold_slack_ns,0.119227
+corr_top-eco1,max_delays_ns,7.52
+corr_top-eco1,period_ns,7.52
+corr_top-eco1,power_mw,86.8993
+corr_top-eco1,setup_slack_ns,0.254975
+corr_top-eco1,synth_cells,5463
+corr_top-eco1,throughput_ratio,1
+corr_top-eco1,timed_endpoints,14799
+corr_top-eco1,wire_length_um,1.48952e+06
