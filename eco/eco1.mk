@@ -39,7 +39,7 @@ ECO1_INPUT = build/corr_top/6_final.odb
 # iteration, so ten iterations are enough
 ECO1_ROUTE_ITER = 10
 ifneq ($(BUILD),$(ECO1))
-$(ECO1)/5_eco.odb: $(ECO1_INPUT) eco/rewire.py eco/route.py
+$(ECO1)/5_eco.odb: $(ECO1_INPUT) eco/rewire.py eco/route.py eco/wire_shapes.py
 	@mkdir -p $(@D)
 	@rm -f $(ECO1)/5_1_rewire.odb $@
 	cp $(ECO1_INPUT) $(ECO1)/5_0_input.odb
@@ -63,7 +63,7 @@ eco1: $(ECO1_SOURCE)/.patched
 # The touched nets over the AHB logic, with the used spares in red and the
 # unused ones in orange
 .PHONY: eco1-picture
-eco1-picture: $(ECO1)/6_final.odb $(ECO1)/5_eco.touched.txt $(ECO1)/5_eco.spares.tsv eco/picture_dump.py eco/picture_nets.py
+eco1-picture: $(ECO1)/6_final.odb $(ECO1)/5_eco.touched.txt $(ECO1)/5_eco.spares.tsv eco/picture_dump.py eco/picture_nets.py eco/wire_shapes.py
 	$(OPENROAD_PYTHON) eco/picture_dump.py $< $(ECO1)/5_eco.touched.txt $(ECO1)/5_eco.spares.tsv $(ECO1)/picture.tsv \
 	  > $(ECO1)/picture.log 2>&1; grep -q '^picture_dump:' $(ECO1)/picture.log || (tail -20 $(ECO1)/picture.log; exit 1)
 	$(PYTHON_EXE) eco/picture_nets.py $(ECO1)/picture.tsv runs/corr_top_eco1_nets.png >> $(ECO1)/picture.log 2>&1 \

@@ -16,6 +16,7 @@ import sys
 
 import odb
 from openroad import Design, Tech
+from wire_shapes import pieces
 
 source, target, touched_path, reports = sys.argv[1:5]
 layers = f"{os.environ['MIN_ROUTING_LAYER']}-{os.environ['MAX_ROUTING_LAYER']}"
@@ -46,23 +47,17 @@ if None in nets or not nets:
 tcl(f"set_thread_count {os.environ.get('THREADS', '4')}")
 tcl(f"set_routing_layers -signal {layers}")
 
-# Shapes of a wire, for the checks below
+# Shapes of a wire, for the checks below, every via as its boxes
 def shape_list(wire):
     found = []
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    piece = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(piece):
-            shape = piece.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                boxes = [(box.getTechLayer().getName(), *shape.getViaXY(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
-                         for box in via.getBoxes()]
-                found.extend((name, x + x1, y + y1, x + x2, y + y2) for name, x, y, x1, y1, x2, y2 in boxes)
-            else:
-                found.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    for shape in pieces(wire):
+        if shape.isVia():
+            via = shape.getTechVia() or shape.getVia()
+            boxes = [(box.getTechLayer().getName(), *shape.getViaXY(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                     for box in via.getBoxes()]
+            found.extend((name, x + x1, y + y1, x + x2, y + y2) for name, x, y, x1, y1, x2, y2 in boxes)
+        else:
+            found.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
     return sorted(found)
 
 
@@ -121,19 +116,13 @@ for net in block.getNets():
         continue
     kept[net.getName()] = shape_list(wire)
     special = odb.dbSWire_create(net, "ROUTED")
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    piece = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(piece):
-            shape = piece.shape
-            if shape.isVia():
-                x, y = shape.getViaXY()
-                odb.dbSBox_create(special, shape.getTechVia(), x, y, "NONE")
-            else:
-                odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                                  shape.xMax(), shape.yMax(), "NONE")
+    for shape in pieces(wire):
+        if shape.isVia():
+            x, y = shape.getViaXY()
+            odb.dbSBox_create(special, shape.getTechVia(), x, y, "NONE")
+        else:
+            odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                              shape.xMax(), shape.yMax(), "NONE")
     for layer, x1, y1, x2, y2 in patches.get(net.getName(), []):
         odb.dbSBox_create(special, design.getDb().getTech().findLayer(layer), x1, y1, x2, y2, "NONE")
     odb.dbWire_destroy(wire)
