@@ -40,6 +40,22 @@ Metal1 to Metal3. The picture ``runs/corr_top_eco1_nets.png`` (``make
 eco1-picture``) shows them over the AHB logic, with the four used spares in
 red and the other spares in orange.
 
+Bench on release 1.2's RTL
+--------------------------
+
+``make eco1-bench-on-1.2`` runs the patched bench's new case
+(``+test=bank_commit +seed=19``) on release 1.2's RTL and passes only if it
+fails there at the commit read. It did, with 29 failed checks, among them::
+
+   ERROR  ID reads 52430138, expected version 0x02
+   ERROR  swap at a frame's start, point 0: in the hclk cycle of the commit BANK reads 00000004,
+     PENDING clear with ACTIVE 0 and BUSY 0, expected 0000000d
+   ERROR  swap at a frame's end, frame_sync ignored 1 cycles before the last word: in the hclk
+     cycle of the commit BANK reads 0000000d, PENDING clear with ACTIVE 1 and BUSY 1, expected 00000004
+
+On the patched RTL the same case passes inside the run ``+test=r3,bank_commit
++seed=3`` of sign-off's bench (16 of 16 runs).
+
 Routing
 -------
 
