@@ -154,6 +154,18 @@ The flat figures come from ``make check-flat-timing``, ``check-clock-tree``
 and ``check-clock-slew`` on the change's final files with release 1.2's
 tile. The mask list is ``make check-masks``.
 
+The release's clean build
+-------------------------
+
+A clean ``make signoff`` in a fresh clone rebuilt release 1.2 byte for
+byte (top DEF md5 90034eea, tile db1ac015) and gave the change the same DEF
+as the working build (c32877cd), with the stage's output as above. It gave
+SIGNOFF PASS on corr_tile (28 checks), corr_top (31) and corr_top-eco1 (31,
+record included), with setup +0.254975 ns and hold +0.119227 ns on both
+tops, and ``signoff run --release`` passed on all three. ``make
+checks-eco1`` and ``make check-masks`` passed there as in the working
+build.
+
 What was not checked
 --------------------
 

@@ -14,22 +14,28 @@ valid/ready port, and is set up over AHB-Lite on the 50 MHz fabric clock.
 
 ## Status
 
-Release 1.2 gives both levels a clock tree built to its targets before
-routing, with an ECO after routing that repairs data paths only, and spare
-cells for metal-only changes. A clean `make signoff` of ab66b3d in a fresh
-clone (2 h 2 min) built the layout (top DEF md5 90034eea, tile db1ac015),
-gave SIGNOFF PASS on the tile (28 checks), and passed `make checks`. Its
-top failed only `record`, against release 1.1's figures, and its
-`make model-compare` failed on one pin by 0.9 ps over the bound. Commit
-9888744 fixed the view fit, and 8fe3647 holds this layout's record, written
-by `signoff run --record`. In the same checkout at 8fe3647, where no flow
-file that builds the layout differs from ab66b3d, `signoff run` gave SIGNOFF
-PASS on the top (31 checks, record included) and `make model-compare`
-passed 48 of 48. `signoff run --release` gave SIGNOFF PASS at both levels
-on a second build of the same layout, byte for byte. The clock tree meets
-every release target on the routed top before the ECO and again on the
-final layout, and sign-off's frozen check finds the ECO's clock tree
-unchanged (runs record clock_tree_1).
+Release 1.3 is version 0x02 of the block, a metal-only change on release
+1.2's top: a BANK read returns ACTIVE and BUSY with the status copy of its
+own cycle applied, and ID reads version 0x02. It uses four spare cells of one
+group beside the AHB registers and rewires eleven nets, whose wires alone
+were routed again, on Metal1 to Metal5. Every cell keeps its master and
+place, fill included, and release 1.2's RTL, scripts and build folders are
+unchanged (runs record eco_1, picture runs/corr_top_eco1_nets.png).
+A clean `make signoff` in a fresh clone rebuilt release 1.2 byte for byte
+(top DEF md5 90034eea, tile db1ac015) and built the change (DEF md5
+c32877cd, the same as a second run of the ECO stage). It gave SIGNOFF PASS
+on corr_tile (28 checks), corr_top (31) and corr_top-eco1 (31, record
+included), `make model-compare` passed on both tops and the tile, and
+`make checks`, `make checks-eco1` and `make check-masks` passed. `signoff
+run --release` gave SIGNOFF PASS on all three configurations in the same
+clone. The clone began at 97aeae2, whose files that build and check release 1.2
+equal the release commit's, and took the later commits (the
+change's sign-off record, the stage's shared wire reader and documents)
+before the steps that read them ran. Its frozen check finds every cell in
+its place, fill included, and the wires of Metal1 to TopMetal2 unchanged
+but for the eleven touched nets (cells added, removed, resized and moved 0,
+nets routed again 11). Setup and hold at sign-off are those of release 1.2
+within 1 ps, and the clock figures are equal.
 
 ### Releases
 
@@ -38,33 +44,41 @@ unchanged (runs record clock_tree_1).
 | 1.0 | 2b0e194 | `make signoff`: SIGNOFF PASS on corr_tile (28 checks) and corr_top (30), `make checks` passed; DEFs byte-equal to the clean build of 76cb9d7 (top md5 7e8b2712, tile 8d4713a0) | the signed-off layout: clock balance on the routed top, frozen outline, READY after the reset echo (runs record corr_top_closure_2) |
 | 1.1 | 437ed05 | `make signoff`: SIGNOFF PASS on corr_tile (28) and corr_top (30), `make model-compare` and `make checks` passed; `--release` SIGNOFF PASS at both levels; DEFs byte-equal to 1.0 | hand-off SDCs that read no file, Liberty views bounded by flat timing at both levels, `make model-compare` at the top as well, plain hand-off rules and no repeated flow code (runs record handoff_views_1) |
 | 1.2 | 8fe3647 | `make signoff` of ab66b3d (same layout files): SIGNOFF PASS on corr_tile (28), `make checks` passed; at 8fe3647 SIGNOFF PASS on corr_top (31) and `make model-compare` 48 of 48; `--release` SIGNOFF PASS at both levels; DEFs top 90034eea, tile db1ac015 | the top's clock tree built to the release targets before routing and an ECO without clock edits, spare cells at both levels, the top's view fitted over input transitions as well (runs record clock_tree_1) |
+| 1.3 | RELEASE_COMMIT | `make signoff` in a fresh clone (see Status): SIGNOFF PASS on corr_tile (28), corr_top (31) and corr_top-eco1 (31); `make model-compare`, `make checks`, `make checks-eco1` and `make check-masks` passed; `--release` SIGNOFF PASS on all three; DEFs top 90034eea, tile db1ac015, change c32877cd | version 0x02 as a metal-only change on release 1.2's base layers: four spare cells of one group, eleven nets routed alone, Metal1 to Metal5 and Via1 to Via4 changed (runs record eco_1) |
 
-| target | requirement | measured | run, commit |
-|---|---|---|---|
-| lags per tile | 48 to 72, nearest 18,000 cells | 56 (18,116 cells after synthesis) | tile synthesis, fb96fbd |
-| throughput | 4 x LAGS bins per 256 cycles | 224 bins per 256 cycles | bench `test=workload` |
-| latency, sample pins to accumulator | at most 6 cycles, equal for all receivers | 5 register stages for every receiver | specification, Pipeline |
-| tile setup, slow corner, 5% OCV | 7.52 ns met | +1.295 ns (signoff) | clean build of ab66b3d |
-| tile hold, fast corner | met | +0.109 ns (signoff) | clean build |
-| top setup, slow corner, 5% OCV | 7.52 ns met | +0.255 ns (signoff); +0.295 ns flat across both levels | clean build |
-| top hold, fast corner | met | +0.119 ns (signoff); +0.074 ns flat across both levels | clean build |
-| tile insertion and skew | 1.8 ns budget inside the tile | 1.664 ns, 0.162 ns skew (slow) | `make check-clock-tree`, clean build |
-| insertion across the hierarchy | 4.6 ns; release target 4.3 ns | 4.232 ns before the ECO, 4.251 ns final (slow) | `make check-clock-route`, `check-clock-tree`, clean build |
-| skew over every clk sink | 0.6 ns; release target 0.50 ns | 0.444 ns before the ECO, 0.464 ns final | same |
-| clk to the tile pins | 2.6 ns (plan) | 2.597 ns before the ECO, 2.600 ns final | same |
-| hclk port register skew | 0.6 ns; release target 0.50 ns | 0.282 ns before the ECO, 0.279 ns final (flat); 0.284 ns (signoff, over both clocks) | same, and signoff |
-| clock-path slew, every tree pin | 0.4 ns; release target 0.36 ns at slow | 0.356 ns before the ECO and final (slow), 0.300 ns (typical), 0.254 ns (fast) | `make check-clock-route`, `check-clock-slew` |
-| clock pin slew | 150 ps at typical; release target 135 ps | 116 ps before the ECO, 117 ps final; 117.5 ps (signoff, bar 135 ps) | same, and signoff |
-| clock tree through the ECO | unchanged | frozen check: 6 of 6 items passed against `5_route.odb` | signoff on the top |
-| spare cells | every register within 150 um; under 2% (tile), 5% (top) | tile 28 groups, 392 cells (1.72% of 22,763), farthest register 129.4 um; top 24 groups, 336 cells (3.06% of 10,981), farthest 131.1 um | `make check-spares`, clean build |
-| outline | frozen 2,656.80 x 1,769.04 um (top), 637.44 x 1,256.22 um (tile) | both met (top 2,656.80 x 1,769.04 um) | `make check-outline`, clean build |
-| flops behind clock gates | at least 90% at each level | tile 97.4%, top 94.4%, the 56 and 48 spare flops counted and all gated | `make check-gated-flops`, clean build |
-| idle / two-receiver power | at most 15% / 60% of full load | 2.2% / 56.6% (netlist simulation, typical) | `make check-power`, clean build |
-| static IR drop | tile 1.0%, top 2.0%, both 3% | tile 0.04%, top 0.09%, both 0.12% | `make check-ir-em`, clean build |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 5.000 um closest | `make check-tm2`, clean build |
-| bench, coverage, mutants | every run; 90% lines and branches, 85% and 70% | 16 of 16 runs; 100% lines, 99.5% branches; mutants 96.7% and control 100% | signoff on the top, clean build |
-| hand-off views against flat timing | no pin better than flat by over 5 ps | tile +2.2 ps, top +0.7 ps at worst; top between the fitted drives and loads +4.2 ps | `make model-compare` at 8fe3647 on the clean build |
-| hand-off SDCs | same worst slack as the project's SDCs within 1 ps, no file read | 8 of 8 sessions, 0.000002 ns at most | `make handoff`, clean build |
+| target | requirement | release 1.2 | version 0x02 | run |
+|---|---|---|---|---|
+| lags per tile | 48 to 72, nearest 18,000 cells | 56 (18,116 cells after synthesis) | the same tile | tile synthesis, fb96fbd |
+| throughput | 4 x LAGS bins per 256 cycles | 224 bins per 256 cycles | 224 bins per 256 cycles | bench `test=workload` |
+| latency, sample pins to accumulator | at most 6 cycles, equal for all receivers | 5 register stages for every receiver | unchanged | specification, Pipeline |
+| tile setup, slow corner, 5% OCV | 7.52 ns met | +1.295 ns (signoff) | the same tile | clean build of ab66b3d |
+| tile hold, fast corner | met | +0.109 ns (signoff) | the same tile | clean build |
+| top setup, slow corner, 5% OCV | 7.52 ns met | +0.255 ns (signoff); +0.295 ns flat across both levels | +0.255 ns (signoff); +0.294 ns flat | clean build |
+| top hold, fast corner | met | +0.119 ns (signoff); +0.074 ns flat across both levels | +0.119 ns (signoff); +0.074 ns flat | clean build |
+| tile insertion and skew | 1.8 ns budget inside the tile | 1.664 ns, 0.162 ns skew (slow) | the same tile | `make check-clock-tree`, clean build |
+| insertion across the hierarchy | 4.6 ns; release target 4.3 ns | 4.232 ns before the ECO, 4.251 ns final (slow) | 4.251 ns (slow) | `make check-clock-route`, `check-clock-tree`, clean build |
+| skew over every clk sink | 0.6 ns; release target 0.50 ns | 0.444 ns before the ECO, 0.464 ns final | 0.464 ns | same |
+| clk to the tile pins | 2.6 ns (plan) | 2.597 ns before the ECO, 2.600 ns final | 2.600 ns | same |
+| hclk port register skew | 0.6 ns; release target 0.50 ns | 0.282 ns before the ECO, 0.279 ns final (flat); 0.284 ns (signoff, over both clocks) | 0.279 ns (flat); 0.284 ns (signoff) | same, and signoff |
+| clock-path slew, every tree pin | 0.4 ns; release target 0.36 ns at slow | 0.356 ns before the ECO and final (slow), 0.300 ns (typical), 0.254 ns (fast) | 0.356 ns (slow), 0.300 ns (typical), 0.254 ns (fast) | `make check-clock-route`, `check-clock-slew` |
+| clock pin slew | 150 ps at typical; release target 135 ps | 116 ps before the ECO, 117 ps final; 117.5 ps (signoff, bar 135 ps) | 117 ps; 117.5 ps (signoff) | same, and signoff |
+| clock tree through the ECO | unchanged | frozen check: 6 of 6 items passed against `5_route.odb` | frozen check against release 1.2's final database: `clock_tree` and the rest, 20 of 20 items | signoff on the top |
+| spare cells | every register within 150 um; under 2% (tile), 5% (top) | tile 28 groups, 392 cells (1.72% of 22,763), farthest register 129.4 um; top 24 groups, 336 cells (3.06% of 10,981), farthest 131.1 um | 3 used cells left out: top 24 groups, 333 unused cells (3.03%), farthest register 131.1 um; tile as release 1.2 | `make check-spares`, clean build |
+| outline | frozen 2,656.80 x 1,769.04 um (top), 637.44 x 1,256.22 um (tile) | both met (top 2,656.80 x 1,769.04 um) | unchanged (frozen `outline`, `pins`, `pin_order`) | `make check-outline`, clean build |
+| flops behind clock gates | at least 90% at each level | tile 97.4%, top 94.4%, the 56 and 48 spare flops counted and all gated | tile 97.4%, top 94.4% | `make check-gated-flops`, clean build |
+| idle / two-receiver power | at most 15% / 60% of full load | 2.2% / 56.6% (netlist simulation, typical) | 2.2% / 56.6% | `make check-power`, clean build |
+| static IR drop | tile 1.0%, top 2.0%, both 3% | tile 0.04%, top 0.09%, both 0.12% | tile 0.04%, top 0.09%, both 0.12% | `make check-ir-em`, clean build |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 5.000 um closest | 5.000 um closest | `make check-tm2`, clean build |
+| bench, coverage, mutants | every run; 90% lines and branches, 85% and 70% | 16 of 16 runs; 100% lines, 99.5% branches; mutants 96.7% and control 100% | 16 of 16 runs (`bank_commit` added); coverage and mutants passed | signoff on the top, clean build |
+| hand-off views against flat timing | no pin better than flat by over 5 ps | tile +2.2 ps, top +0.7 ps at worst; top between the fitted drives and loads +4.2 ps | top +0.7 ps at worst; between the fitted drives and loads +4.2 ps | `make model-compare` at 8fe3647 on the clean build |
+| hand-off SDCs | same worst slack as the project's SDCs within 1 ps, no file read | 8 of 8 sessions, 0.000002 ns at most | 4 of 4 sessions, 0.000004 ns at most | `make handoff`, clean build |
+| metal only | same cells in the same places, fill included; new wires of the touched nets alone | | cells added, removed, resized, moved: 0, 0, 0, 0; nets routed again: 11, the touched nets | signoff frozen check |
+| masks | only Metal1 to Metal5 and Via1 to Via4 differ from release 1.2 | | Metal1 to Metal5 and Via1 to Via4 changed (9 layers, 690 shapes); no other layer | `make check-masks` |
+
+Release 1.2's figures come from the clean build of ab66b3d, with the top's
+sign-off and the views at 8fe3647, and version 0x02's from the clean build
+named under Status. "The same tile" means the tile of release 1.2, byte for
+byte.
 
 ## Closed
 
@@ -106,12 +120,32 @@ unchanged (runs record clock_tree_1).
   on the gated clocks and scan chains, listed in the hand-off
   (`make check-spares`).
 
+- Version 0x02: made as a metal-only change on release 1.2's base layers,
+  with its own sign-off configuration (`corr_top-eco1`), checks, mask
+  comparison and hand-off beside release 1.2's (runs record eco_1).
+
 ## Open items
 
-- The release's clean build ran at ab66b3d, before the view fix and the
-  new record, so its own `make signoff` ended with those two failures; the
-  top's sign-off and the view comparison passed when they were run again on
-  its layout at 8fe3647. No clean build of 8fe3647 itself was run.
+- The release's clean build began at 97aeae2 and took the later commits
+  (the change's sign-off record, a refactor of the stage's wire reader that
+  left its DEF unchanged, and documents) before the steps that read them
+  ran. No clone was started at the release commit itself.
+- The routing session holds the other nets as special wires, because the
+  detailed router misreads some stored wires (DRT-1010) and crashes as it
+  writes the access points of a special net's cell pins unless those pins
+  are left unconnected there. The router then reports one end-of-line
+  violation that the session makes up, at the joined end of two fixed
+  rectangles, which the stage lists apart. The stage's own spacing measure
+  and sign-off's routing and DRC checks judge the final layout (runs record
+  eco_1).
+- The bench case `bank_commit` sees the exact cycle of a BUSY fall at a
+  frame's end only where that fall shares a status copy with a commit,
+  which holds on this RTL but is not promised by the specification (test
+  plan, BANK in the cycle of a commit).
+- The spare check counts the tie-high of the used group as unused, because
+  it drives only spare cells, while the hand-off's table marks it as used.
+- A metal-only change can't mend the items below, which stay as in release
+  1.2.
 - The tile pins meet the plan's 2.6 ns from `clk` with no margin (2.600 ns
   on the final layout, 2.597 ns before the ECO). The leaf balance at
   global route lifts the top's registers towards 4.0 ns at slow, and the
@@ -133,8 +167,6 @@ unchanged (runs record clock_tree_1).
   each) have no spare group on their own gated clock. Their registers lie within reach of other groups, whose flops sit
   on another clock, so a metal-only change there uses a flop of a
   neighbouring area's clock or its spare logic.
-- No metal-only change has been made with the spares; their use is
-  described in the integration notes and not yet exercised.
 - The top's view is bounded for loads up to 250 fF and input transitions
   up to 1.5 ns. At 400 fF and 2.0 ns it read 36 ps better than flat
   (`scan_out[2]` setup, fast) and 16 ps at the inputs (`rx0_data[12]`
@@ -161,6 +193,7 @@ unchanged (runs record clock_tree_1).
 | `constraints/` | SDC for each level and mode |
 | `flow/` | the OpenROAD and Yosys stages, floorplan and pin scripts, and the floorplan check |
 | `designs/`, `signoff/` | the sign-off configuration of each level and the locked limits |
+| `eco/` | version 0x02: the patch to a copy of the RTL, model, bench and test plan, the ECO stage and the change's make rules |
 | `runs/` | the run table, run records and layout pictures |
 
 ## Tools and commands
