@@ -348,8 +348,6 @@ ci:
 	python3 -m unittest model/test_model.py
 	signoff run signoff/corr_top.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/top_function
 	signoff run signoff/corr_tile.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_OUT)/tile_function
-	$(MAKE) eco1-source
-	signoff run signoff/corr_top_eco1.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/eco1_function
 	$(MAKE) ci-flow
 	signoff run signoff/corr_tile.toml --early build/corr_tile/4_1_global_place.odb -j $(SIGNOFF_JOBS) \
 	  --out $(CI_OUT)/tile_early
@@ -701,7 +699,7 @@ corner_kind = $(if $(filter slow%,$(1)),SLOW,$(if $(filter fast%,$(1)),FAST,TYP)
 # The typical corner takes the nominal extraction
 corner_spef = $(1)$(foreach name,$(filter $(firstword $(subst _, ,$(2))),slow fast),.$(name)).spef
 
-.PHONY: block-views bounded-views handoff handoff-release-1.2 handoff-level handoff-sdc-test handoff-sdc-selftest model-compare model-compare-selftest
+.PHONY: block-views bounded-views handoff handoff-level handoff-sdc-test handoff-sdc-selftest model-compare model-compare-selftest
 block-views: $(BUILD)/block_views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/block_views/$(TOP)_$(corner).lib)
 
 $(BUILD)/block_views/$(TOP).lef: $(BUILD)/6_final.odb $(COMMON)/write_views.tcl
@@ -767,7 +765,6 @@ model-compare:
 	$(MAKE) handoff
 	$(TILE_COMPARE) compare
 	$(TOP_COMPARE) compare
-	$(MAKE) eco1-model-compare
 
 # The written tile views in place of the bounded ones must fail the
 # comparison. So must the top's views with their missing checks added and
@@ -857,15 +854,11 @@ handoff-level: $(addprefix $(HANDOFF_LEVEL_DIR)/,$(HANDOFF_FILES))
 # The tile goes first, because the top's constraints and views are resolved
 # on its views. The manifest fails on a missing file, and on a file in a
 # level's folder that it does not list.
-handoff-release-1.2:
+handoff:
 	$(MAKE) LEVEL=corr_tile handoff-level
 	$(MAKE) LEVEL=corr_top handoff-level
 	python3 -B $(COMMON)/handoff_manifest.py $(HANDOFF_DIR) corr_tile corr_top
 	$(MAKE) handoff-sdc-test
-
-# Version 0x02 beside release 1.2
-handoff: handoff-release-1.2
-	$(MAKE) eco1-handoff
 
 # Each hand-off SDC against the project's, worst slack of each path group at
 # slow and fast in both modes, in plain sta sessions that may read no file
@@ -889,7 +882,7 @@ handoff-sdc-selftest:
 # Full sign-off: every level from a clean checkout to GDS, the signoff command
 # at each level, the views against flat timing, then the project's own checks. Every step runs, and the
 # failures are listed at the end.
-SIGNOFF_STEPS = signoff-tile signoff-top signoff-eco1 model-compare checks checks-eco1 check-masks
+SIGNOFF_STEPS = signoff-tile signoff-top model-compare checks
 
 .PHONY: signoff signoff-tile signoff-top
 signoff:
@@ -906,11 +899,5 @@ signoff-tile:
 # the top's settings
 signoff-top:
 	$(MAKE) LEVEL=corr_top final gds scan-sim
-	$(MAKE) handoff-release-1.2
+	$(MAKE) handoff
 	signoff run signoff/corr_top.toml -j $(SIGNOFF_JOBS)
-
-# Release 1.3, the metal-only change
-include eco/eco1.mk
-include eco/checks.mk
-include eco/handoff.mk
-include eco/bench.mk

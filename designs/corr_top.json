@@ -60,7 +60,7 @@
    "+test=idle",
    "+test=r1 +seed=1",
    "+test=r2",
-   "+test=r3 +seed=3",
+   "+test=r3,bank_commit +seed=3",
    "+test=r4",
    "+test=r5 +seed=5",
    "+test=gaps +seed=7",

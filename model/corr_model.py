@@ -41,7 +41,8 @@ ADDR_STATUS = 0x014
 ADDR_IRQ_EN = 0x018
 ADDR_BANK_A = 0x400
 ADDR_BANK_B = 0x800
-ID_UPPER = 0x5243_0100
+VERSION = 0x02
+ID_UPPER = 0x5243_0000 | VERSION << 8
 
 # STATUS bits
 GAP_MASK = 0x0F
@@ -418,6 +419,8 @@ class Registers:
             ADDR_RX_EN: self.rx_en,
             ADDR_CODE_SEQ: self.code_seq,
             ADDR_PERIODS: self.periods,
+            # Untimed, so a read shows a commit's ACTIVE and BUSY together
+            # with PENDING clear, as version 0x02 does in the cycle of the commit
             ADDR_BANK: (engine.active * BANK_ACTIVE
                         | self.pending * BANK_PENDING
                         | engine.ready * BANK_READY

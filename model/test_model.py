@@ -257,7 +257,7 @@ class RegisterMap(unittest.TestCase):
 
     def test_reset_values_and_access(self):
         registers, _ = block(lags=56)
-        expected = {cm.ADDR_ID: 0x5243_0138, cm.ADDR_RX_EN: 0, cm.ADDR_CODE_SEQ: 0xE4,
+        expected = {cm.ADDR_ID: 0x5243_0238, cm.ADDR_RX_EN: 0, cm.ADDR_CODE_SEQ: 0xE4,
                     cm.ADDR_PERIODS: 1, cm.ADDR_BANK: cm.BANK_READY, cm.ADDR_STATUS: 0,
                     cm.ADDR_IRQ_EN: 0, 0x01C: 0, 0xC00: 0}
         for address, value in expected.items():
@@ -269,7 +269,37 @@ class RegisterMap(unittest.TestCase):
         self.assertEqual(registers.write(cm.ADDR_RX_EN + 2, 0x3), cm.ERROR)
         self.assertEqual(registers.read(cm.ADDR_RX_EN)[0], 0)
         self.assertEqual(registers.write(cm.ADDR_ID, 0), cm.OKAY)
-        self.assertEqual(registers.read(cm.ADDR_ID)[0], 0x5243_0138)
+        self.assertEqual(registers.read(cm.ADDR_ID)[0], 0x5243_0238)
+
+    def test_bank_levels_with_the_commit(self):
+        registers, engine = block()
+        write_bank(registers, 1, [0x0F0F_0F0F] * 256)
+        settle(registers, rx_en=0x1, periods=1)
+        registers.write(cm.ADDR_BANK, 1)
+        self.assertEqual(registers.read(cm.ADDR_BANK)[0], cm.BANK_PENDING | cm.BANK_READY)
+
+        # a frame that runs: PENDING clears with the new ACTIVE and BUSY set
+        engine.clock(frame_sync=True)
+        self.assertEqual(registers.read(cm.ADDR_BANK)[0], cm.BANK_ACTIVE | cm.BANK_READY | cm.BANK_BUSY)
+        for _ in range(cm.LEAD - 1 + cm.PERIOD_WORDS - 1):
+            engine.clock()
+        self.assertEqual(registers.read(cm.ADDR_BANK)[0] & cm.BANK_BUSY, cm.BANK_BUSY)
+        engine.clock()
+        self.assertEqual(registers.read(cm.ADDR_BANK)[0], cm.BANK_ACTIVE | cm.BANK_READY)
+
+        # an empty frame right after the last word commits the next swap
+        registers.write(cm.ADDR_RX_EN, 0)
+        registers.write(cm.ADDR_BANK, 1)
+        engine.clock(frame_sync=True)
+        self.assertEqual(registers.read(cm.ADDR_BANK)[0], cm.BANK_READY)
+
+        # from READY's fall ACTIVE and BUSY read 0
+        registers.write(cm.ADDR_RX_EN, 0x1)
+        registers.write(cm.ADDR_BANK, 1)
+        engine.clock(frame_sync=True)
+        self.assertEqual(registers.read(cm.ADDR_BANK)[0], cm.BANK_ACTIVE | cm.BANK_READY | cm.BANK_BUSY)
+        engine.assert_reset()
+        self.assertEqual(registers.read(cm.ADDR_BANK)[0], 0)
 
     def test_status_rw1c_and_irq(self):
         registers, engine = block()
@@ -385,6 +415,10 @@ class SharedCases(unittest.TestCase):
 
     def test_cases_are_current(self):
         folder = HERE.parent / "tests" / "cases"
+        # A patched copy of model/ has no tests/ beside it, and is run from
+        # the project root, whose cases it must still reproduce
+        if not folder.exists():
+            folder = pathlib.Path("tests") / "cases"
         for name in make_cases.CASES:
             files, _ = make_cases.build_case(name)
             for file_name, text in files.items():

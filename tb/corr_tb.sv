@@ -748,7 +748,7 @@ module corr_tb;
   task automatic check_id(bit report);
     logic [31:0] v;
     reg_read(A_ID, v);
-    `TB_CHECK(v === {16'h5243, 8'h01, 8'(LAGS)}, ("ID reads %h", v))
+    `TB_CHECK(v === {16'h5243, 8'h02, 8'(LAGS)}, ("ID reads %h, expected version 0x02", v))
     if (report) $display("FIGURE lags %0d", v[7:0]);
   endtask
 
@@ -2836,13 +2836,343 @@ module corr_tb;
     wait_cfg();
   endtask
 
-  task automatic test_model_cases();
-    string names [$];
-    string list;
-    string name;
+  // BANK in the hclk cycle of a commit. From version 0x02 a read returns
+  // ACTIVE and BUSY with the status copy of its own cycle applied, as it does
+  // PENDING, so the first read that shows PENDING clear after a request also
+  // shows the new ACTIVE and the BUSY that came with the commit. BANK is read
+  // in every hclk cycle around each event, and that first read marks the
+  // commit's cycle at the pins.
+  localparam int WATCH_READS = 40;
+  localparam int START_POINTS = 6;
+  localparam int EMPTY_POINTS = 3;
+  localparam int END_POINTS = 8;
+
+  logic [31:0] watch_value [$];
+  real watch_ns [$];
+
+  task automatic bank_watch(int reads, string where);
+    ahb_lock();
+    for (int i = 0; i < reads; i++) xq.push_back(make_xfer(1'b0, A_BANK, '0, 3'd2));
+    ahb_exec();
+    watch_value.delete();
+    watch_ns.delete();
+    foreach (xq[i]) begin
+      `TB_CHECK(!xq[i].aborted && !xq[i].error && xq[i].waits == 0,
+                ("%s: BANK read %0d: error %0d, %0d wait states", where, i, xq[i].error, xq[i].waits))
+      if (i > 0)
+        `TB_CHECK(xq[i].done_ns - xq[i - 1].done_ns < 1.5 * hclk_period,
+                  ("bench: %s: BANK reads %0d and %0d not in consecutive hclk cycles", where, i - 1, i))
+      watch_value.push_back(xq[i].rdata);
+      watch_ns.push_back(xq[i].done_ns);
+    end
+  endtask
+
+  // Index of the first watched read whose bit differs from the first read,
+  // or -1. Every later read must keep the new value.
+  function automatic int watch_change(int bit_index, string name, string where);
+    int at;
+    at = -1;
+    foreach (watch_value[i]) begin
+      if (at < 0 && watch_value[i][bit_index] !== watch_value[0][bit_index]) at = i;
+      if (at >= 0 && watch_value[i][bit_index] !== watch_value[at][bit_index]) begin
+        fail($sformatf("%s: %s changes twice, BANK reads %h then %h, %0.1f ns later", where, name, watch_value[at],
+                       watch_value[i], watch_ns[i] - watch_ns[at]));
+        break;
+      end
+    end
+    return at;
+  endfunction
+
+  // The reads before the commit show the old bank with PENDING set, and
+  // every read from the commit on shows the new bank and busy_after. BUSY
+  // before the commit is the caller's to judge.
+  function automatic int judge_commit(bit old_active, bit busy_after, real cause_ns, string where);
+    int at;
+    logic [31:0] after;
+    after = {28'd0, busy_after, 1'b1, 1'b0, !old_active};
+    at = watch_change(PENDING, "PENDING", where);
+    checks++;
+    if (!watch_value[0][PENDING] || at < 0) begin
+      fail($sformatf("%s: PENDING reads %b in the first and %b in the last of %0d reads, around the commit", where,
+                     watch_value[0][PENDING], watch_value[watch_value.size() - 1][PENDING], watch_value.size()));
+      return -1;
+    end
+    for (int i = 0; i < at; i++) begin
+      checks++;
+      if (watch_value[i][31:4] !== '0 || watch_value[i][2:0] !== {1'b1, 1'b1, old_active}) begin
+        fail($sformatf("%s: BANK reads %h %0.1f ns before the commit", where, watch_value[i],
+                       watch_ns[at] - watch_ns[i]));
+        break;
+      end
+    end
+    checks++;
+    if (watch_value[at] !== after)
+      fail($sformatf("%s: in the hclk cycle of the commit BANK reads %h, PENDING clear with ACTIVE %0d and BUSY %0d, expected %h",
+                     where, watch_value[at], watch_value[at][ACTIVE], watch_value[at][BUSY], after));
+    for (int i = at + 1; i < watch_value.size(); i++) begin
+      checks++;
+      if (watch_value[i] !== after) begin
+        fail($sformatf("%s: BANK reads %h %0.1f ns after the commit, expected %h", where, watch_value[i],
+                       watch_ns[i] - watch_ns[at], after));
+        break;
+      end
+    end
+    `TB_CHECK(watch_ns[at] > cause_ns && watch_ns[at] - cause_ns <= STATUS_BOUND_NS + hclk_period,
+              ("%s: commit read %0.1f ns after the frame_sync", where, watch_ns[at] - cause_ns))
+    return at;
+  endfunction
+
+  // A level that no other BANK bit marks: one change, after its cause and
+  // within the status bound
+  function automatic int judge_level(int bit_index, string name, bit first, real cause_ns, string where);
+    int at;
+    at = watch_change(bit_index, name, where);
+    checks++;
+    if (watch_value[0][bit_index] !== first || at < 0) begin
+      fail($sformatf("%s: %s reads %b in the first and %b in the last of %0d reads, expected a change from %b",
+                     where, name, watch_value[0][bit_index], watch_value[watch_value.size() - 1][bit_index],
+                     watch_value.size(), first));
+      return -1;
+    end
+    `TB_CHECK(watch_ns[at] > cause_ns && watch_ns[at] - cause_ns <= STATUS_BOUND_NS + hclk_period,
+              ("%s: %s changed in a read %0.1f ns after its cause", where, name, watch_ns[at] - cause_ns))
+    return at;
+  endfunction
+
+  task automatic test_bank_commit();
+    int exact;
     bring_up();
-    list = "alt_codes,swap_frames,gaps,tail";
-    void'($value$plusargs("cases=%s", list));
+    check_id(1'b0);
+    gen_echo_i = -1;
+    gen_echo_q = -1;
+    gen_flip = 0;
+    gaps_none();
+    ready_pct = 100;
+    code_load(1'b1, 0, 64);
+
+    // a swap committed by a frame that runs, so BUSY rises with it
+    for (int point = 0; point < START_POINTS; point++) begin
+      bit old_active;
+      int at;
+      string where;
+      old_active = m_active;
+      if (point == 1) code_load(1'b0, 0, 64);
+      set_frame(4'(1 + $urandom_range(14)), 8'h00, 10'd1);
+      request_swap();
+      wait_cfg();
+      where = $sformatf("swap at a frame's start, point %0d", point);
+      fork
+        bank_watch(WATCH_READS, where);
+        begin
+          wait_cycles(2 + $urandom_range(8));
+          run_frame();
+        end
+      join
+      `TB_CHECK(m_active != old_active, ("bench: %s: frame took no swap", where))
+      at = judge_commit(old_active, 1'b1, last_sync_ns, where);
+      for (int i = 0; i < at; i++)
+        `TB_CHECK(!watch_value[i][BUSY], ("%s: BUSY set %0.1f ns before the commit", where, watch_ns[at] - watch_ns[i]))
+      settle();
+      status_check(where);
+      status_clear();
+    end
+
+    // a swap committed by a frame that runs no period, BUSY low throughout
+    for (int point = 0; point < EMPTY_POINTS; point++) begin
+      bit old_active;
+      int at;
+      string where;
+      old_active = m_active;
+      set_frame(4'h0, 8'h00, 10'd1);
+      request_swap();
+      wait_cfg();
+      where = $sformatf("swap by an empty frame, point %0d", point);
+      fork
+        bank_watch(WATCH_READS, where);
+        begin
+          wait_cycles(2 + $urandom_range(8));
+          run_frame();
+        end
+      join
+      at = judge_commit(old_active, 1'b0, last_sync_ns, where);
+      for (int i = 0; i < at; i++)
+        `TB_CHECK(!watch_value[i][BUSY], ("%s: BUSY set before the commit", where))
+      #1000;
+      status_check(where);
+      status_clear();
+    end
+
+    // A frame's end, with a swap committed by an empty frame in the cycle
+    // after the last word. The fall of BUSY has no BANK bit of its own, but
+    // the commit's status copy must carry BUSY low. An ignored frame_sync 1
+    // to 15 cycles before the last word keeps a status exchange on its way,
+    // so that the fall and the commit can share the next copy, and the
+    // commit read then sees the fall in its exact cycle. The run counts
+    // those points.
+    exact = 0;
+    for (int point = 0; point < END_POINTS; point++) begin
+      bit old_active;
+      int at;
+      int fall;
+      int base;
+      longint last_word;
+      real end_ns;
+      string where;
+      old_active = m_active;
+      set_frame(4'(1 + $urandom_range(14)), 8'h00, 10'd1);
+      wait_cfg();
+      where = $sformatf("swap at a frame's end, frame_sync ignored %0d cycles before the last word", 2 * point + 1);
+      base = serial;
+      last_word = -1;
+      end_ns = 0.0;
+      fork
+        begin
+          extra_syncs = '{2 * point + 1};
+          run_frame();
+          run_frame();
+        end
+        begin
+          wait_frames(base + 1);
+          last_word = frame_end;
+          #300;
+          reg_write(A_RX_EN, 32'h0);
+          request_swap();
+          wait_until_cycle(last_word - 24);
+          bank_watch(WATCH_READS, where);
+        end
+        begin
+          wait_frames(base + 1);
+          wait_until_cycle(frame_end);
+          end_ns = $realtime;
+        end
+      join
+      `TB_CHECK(serial == base + 2 && last_sync == last_word + 1 && m_active != old_active,
+                ("bench: %s: empty frame %0d cycles after the last word", where, last_sync - last_word))
+      at = judge_commit(old_active, 1'b0, last_sync_ns, where);
+      fall = judge_level(BUSY, "BUSY", 1'b1, end_ns, where);
+      if (at >= 0 && fall >= 0) begin
+        `TB_CHECK(fall <= at, ("%s: BUSY fell %0.1f ns after the commit", where, watch_ns[fall] - watch_ns[at]))
+        if (fall == at) exact++;
+      end
+      settle();
+      status_check(where);
+      status_clear();
+    end
+    $display("BUSY fell in the hclk cycle of the commit at %0d of %0d frame ends", exact, END_POINTS);
+    `TB_CHECK(exact > 0, ("bench: BUSY never fell in the cycle of a commit, so no frame end was seen in its exact cycle"))
+
+    // Without a swap the rise and fall of BUSY are held to one change within
+    // the bound, which does not fix their cycle
+    begin
+      real end_ns;
+      string where;
+      where = "frame without a swap";
+      set_frame(4'hF, 8'h00, 10'd1);
+      wait_cfg();
+      fork
+        begin
+          wait_cycles(2 + $urandom_range(8));
+          run_frame();
+        end
+        begin
+          bank_watch(WATCH_READS, {where, ", start"});
+          void'(judge_level(BUSY, "BUSY", 1'b0, last_sync_ns, {where, ", start"}));
+          foreach (watch_value[i])
+            `TB_CHECK(watch_value[i][2:0] === {1'b1, 1'b0, m_active}, ("%s: BANK reads %h", where, watch_value[i]))
+          wait_until_cycle(frame_end - 12);
+          fork
+            bank_watch(WATCH_READS, {where, ", end"});
+            begin
+              wait_until_cycle(frame_end);
+              end_ns = $realtime;
+            end
+          join
+          void'(judge_level(BUSY, "BUSY", 1'b1, end_ns, {where, ", end"}));
+          foreach (watch_value[i])
+            `TB_CHECK(watch_value[i][2:0] === {1'b1, 1'b0, m_active}, ("%s: BANK reads %h", where, watch_value[i]))
+        end
+      join
+      settle();
+      status_check(where);
+      status_clear();
+    end
+
+    // From READY's fall under rst_n, ACTIVE and BUSY read 0
+    if (!m_active) begin
+      set_frame(4'h0, 8'h00, 10'd1);
+      request_swap();
+      wait_cfg();
+      run_frame();
+      #1000;
+    end
+    set_frame(4'hF, 8'h00, 10'd1);
+    wait_cfg();
+    begin
+      int base;
+      int at;
+      int back;
+      real fall_ns;
+      string where;
+      where = "rst_n in a frame with bank B active";
+      base = serial;
+      fork
+        run_frame();
+        begin
+          wait_frames(base + 1);
+          #(600.0 + real'($urandom_range(20000)) / 1000.0);
+          fork
+            bank_watch(WATCH_READS / 2, where);
+            begin
+              #(40.0);
+              fall_ns = $realtime;
+              rst_n_fall();
+              #(200.0);
+              rst_n_rise();
+            end
+          join
+        end
+      join
+      // bank B and BUSY, then 0 while READY is low, then READY alone
+      at = -1;
+      back = -1;
+      foreach (watch_value[i]) begin
+        if (at < 0 && !watch_value[i][READY]) at = i;
+        if (at >= 0 && back < 0 && watch_value[i][READY]) back = i;
+      end
+      if (back < 0) back = watch_value.size();
+      checks++;
+      if (watch_value[0] !== 32'hD || at < 0)
+        fail($sformatf("%s: BANK reads %h first and READY never falls in %0d reads, expected %h first", where,
+                       watch_value[0], watch_value.size(), 32'hD));
+      else begin
+        `TB_CHECK(watch_ns[at] > fall_ns && watch_ns[at] - fall_ns <= 60.0 + hclk_period,
+                  ("%s: READY fell in a read %0.1f ns after rst_n", where, watch_ns[at] - fall_ns))
+        foreach (watch_value[i]) begin
+          logic [31:0] want;
+          want = i < at ? 32'hD : i < back ? 32'h0 : 32'h4;
+          checks++;
+          if (watch_value[i] !== want) begin
+            fail($sformatf("%s: read %0d of the watch gives BANK %h, expected %h (READY low from read %0d)", where, i,
+                           watch_value[i], want, at));
+            break;
+          end
+        end
+      end
+    end
+    wait_ready();
+    bank_expect(1'b0, 1'b0, 1'b0, "after rst_n");
+    status_clear();
+    set_frame(4'hF, 8'h00, 10'd1);
+    wait_cfg();
+    run_frame();
+    settle();
+    bank_expect(1'b0, 1'b0, 1'b0, "frame after rst_n");
+    status_check("frame after rst_n");
+    check_id(1'b0);
+  endtask
+
+  function automatic void split_names(string list, ref string names [$]);
+    string name;
     name = "";
     for (int i = 0; i <= list.len(); i++) begin
       if (i == list.len() || list[i] == ",") begin
@@ -2850,15 +3180,36 @@ module corr_tb;
         name = "";
       end else name = {name, string'(list[i])};
     end
+  endfunction
+
+  task automatic test_model_cases();
+    string names [$];
+    string list;
+    bring_up();
+    list = "alt_codes,swap_frames,gaps,tail";
+    void'($value$plusargs("cases=%s", list));
+    split_names(list, names);
     foreach (names[i]) run_case(names[i]);
   endtask
 
+  // +test takes one name or several, comma separated, run one after the
+  // other in one simulation, because sign-off allows twelve runs
   task automatic run_test();
     int bad;
+    string names [$];
     bad = self_test();
     `TB_CHECK(bad == 0, ("reference fails %0d of the interface document's examples", bad))
-    if (test == "model_cases" || test == "resets" || test == "reset_race" || test == "r1") watchdog_ns = 1000000.0;
-    case (test)
+    split_names(test, names);
+    if (names.size() == 0) give_up("no test named");
+    foreach (names[i])
+      if (names[i] == "model_cases" || names[i] == "resets" || names[i] == "reset_race" || names[i] == "r1"
+          || names.size() > 1)
+        watchdog_ns = 1000000.0;
+    foreach (names[i]) run_one(names[i]);
+  endtask
+
+  task automatic run_one(string name);
+    case (name)
       "workload": test_load(4'hF, 1'b1);
       "partial": test_load(4'h3, 1'b0);
       "idle": test_idle();
@@ -2872,7 +3223,8 @@ module corr_tb;
       "reset_sweep": test_reset_sweep();
       "reset_race": test_reset_race();
       "model_cases": test_model_cases();
-      default: give_up($sformatf("unknown test %s", test));
+      "bank_commit": test_bank_commit();
+      default: give_up($sformatf("unknown test %s", name));
     endcase
   endtask
 
