@@ -3,11 +3,16 @@
 // through two-flop synchronizers, so the data cross as one qualified group.
 // The destination can answer with a response, held until the request falls,
 // and can keep a copy of the last data it took.
+//
+// The held data and the response are read by the other clock domain, which
+// may still copy them when a reset of the holding domain asserts, at any time.
+// Neither register has a reset, so a reset never changes them under that
+// copy. Each is loaded before the other side can read it: the data at the
+// start of a transfer, the response when the destination takes it.
 module cdc_handshake #(
   parameter int DATA_BITS = 1,
   parameter int RESP_BITS = 1,
   parameter bit RESPONSE = 1'b0,
-  parameter logic [RESP_BITS-1:0] RESP_RESET = '0,
   parameter bit CAPTURE = 1'b0,
   parameter logic [DATA_BITS-1:0] CAPTURE_RESET = '0
 ) (
@@ -69,12 +74,8 @@ module cdc_handshake #(
     .gated_clk   (src_data_clk)
   );
 
-  always_ff @(posedge src_data_clk or negedge src_rst_n) begin
-    if (!src_rst_n) begin
-      src_data_q <= '0;
-    end else begin
-      src_data_q <= src_data;
-    end
+  always_ff @(posedge src_data_clk) begin
+    src_data_q <= src_data;
   end
 
   // Synchronizers
@@ -105,10 +106,10 @@ module cdc_handshake #(
     end
   end
 
-  // Response, held while the acknowledge is high. A destination reset can
-  // clear the acknowledge after the source's synchronizer has taken it, and
-  // the source then completes with the reset value. RESP_RESET must be an
-  // answer that is safe to receive, such as an error.
+  // Response, held from the take until the next take. The acknowledge rises
+  // only with a take, so a source that sees it reads the answer to its own
+  // request, also when a destination reset clears the acknowledge after the
+  // source's synchronizer has taken it.
   if (RESPONSE) begin : g_response
     logic resp_clk;
     logic [RESP_BITS-1:0] resp_q;
@@ -120,12 +121,8 @@ module cdc_handshake #(
       .gated_clk   (resp_clk)
     );
 
-    always_ff @(posedge resp_clk or negedge dst_rst_n) begin
-      if (!dst_rst_n) begin
-        resp_q <= RESP_RESET;
-      end else begin
-        resp_q <= dst_resp;
-      end
+    always_ff @(posedge resp_clk) begin
+      resp_q <= dst_resp;
     end
 
     assign src_resp = resp_q;

@@ -102,11 +102,17 @@ module code_feeder
       take_bank <= 1'b0;
       take_addr <= '0;
       take_write <= 1'b0;
-      bank_wdata <= '0;
     end else if (access_start) begin
       take_bank <= access_bank;
       take_addr <= access_addr;
       take_write <= access_write;
+    end
+  end
+
+  // The write data drive the memories' data pins, so they have no reset
+  // (see Bank requests)
+  always_ff @(posedge clk) begin
+    if (access_start) begin
       bank_wdata <= access_wdata;
     end
   end
@@ -146,7 +152,10 @@ module code_feeder
     end
   end
 
-  // Bank requests
+  // Bank requests. The reset clears the enables at once, and leaves the
+  // address and data registers as they are, since a memory may still take
+  // an edge at which the reset asserts. That edge then writes the addressed
+  // word or not, and no other word.
   logic [1:0] feed_select;
   logic [1:0] access_select;
   logic [1:0] bank_men;
@@ -163,14 +172,16 @@ module code_feeder
       bank_men <= '0;
       bank_wen <= '0;
       bank_ren <= '0;
-      bank_addr <= '0;
     end else begin
       bank_men <= feed_select | access_select;
       bank_wen <= access_select & {2{take_write}};
       bank_ren <= feed_select | (access_select & {2{~take_write}});
-      bank_addr[0] <= access_select[0] ? take_addr : read_addr;
-      bank_addr[1] <= access_select[1] ? take_addr : read_addr;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_addr[0] <= access_select[0] ? take_addr : read_addr;
+    bank_addr[1] <= access_select[1] ? take_addr : read_addr;
   end
 
   sram_256x32 u_code_bank0 (

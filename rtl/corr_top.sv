@@ -48,7 +48,6 @@ module corr_top
 );
 
   localparam logic [24:0] CTRL_RESET = {3'b000, 10'd1, 8'hE4, 4'h0};
-  localparam logic [32:0] CODE_ERROR = {1'b1, 32'h0};
 
   logic test_enable;
   logic clk_rst_n;
@@ -185,8 +184,7 @@ module corr_top
   cdc_handshake #(
     .DATA_BITS (42),
     .RESP_BITS  (33),
-    .RESPONSE   (1'b1),
-    .RESP_RESET (CODE_ERROR)
+    .RESPONSE   (1'b1)
   ) u_code_cdc (
     .test_enable (test_enable),
     .src_clk     (hclk),

@@ -49,6 +49,7 @@ module result_collector
   logic [3:0] mem_men;
   logic [3:0] mem_wen;
   logic [3:0] mem_ren;
+  logic [3:0] mem_write_select;
   logic [7:0] write_addr;
 
   assign wr_slot = wr_ptr[2:0];
@@ -101,21 +102,27 @@ module result_collector
   end
 
   // Memory requests. A write always wins, and the stream leaves out a read
-  // that meets one.
+  // that meets one. The reset clears the enables at once, and leaves the
+  // registers that drive the memories' address and data pins as they are,
+  // since a memory may still take an edge at which the reset asserts. The
+  // address select is a copy of the write enable without a reset, loaded at
+  // every edge with it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prof_q <= '0;
       mem_men <= '0;
       mem_wen <= '0;
       mem_ren <= '0;
-      write_addr <= '0;
     end else begin
-      prof_q <= prof_data;
       mem_men <= write_next | read_request;
       mem_wen <= write_next;
       mem_ren <= read_request;
-      write_addr <= {wr_slot, write_word};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    prof_q <= prof_data;
+    mem_write_select <= write_next;
+    write_addr <= {wr_slot, write_word};
   end
 
   // Result memories
@@ -125,7 +132,7 @@ module result_collector
     .mem_enable   (mem_men[0]),
     .write_enable (mem_wen[0]),
     .read_enable  (mem_ren[0]),
-    .addr         (mem_wen[0] ? write_addr : read_addr),
+    .addr         (mem_write_select[0] ? write_addr : read_addr),
     .wdata        (prof_q[0]),
     .rdata        (read_data[0])
   );
@@ -136,7 +143,7 @@ module result_collector
     .mem_enable   (mem_men[1]),
     .write_enable (mem_wen[1]),
     .read_enable  (mem_ren[1]),
-    .addr         (mem_wen[1] ? write_addr : read_addr),
+    .addr         (mem_write_select[1] ? write_addr : read_addr),
     .wdata        (prof_q[1]),
     .rdata        (read_data[1])
   );
@@ -147,7 +154,7 @@ module result_collector
     .mem_enable   (mem_men[2]),
     .write_enable (mem_wen[2]),
     .read_enable  (mem_ren[2]),
-    .addr         (mem_wen[2] ? write_addr : read_addr),
+    .addr         (mem_write_select[2] ? write_addr : read_addr),
     .wdata        (prof_q[2]),
     .rdata        (read_data[2])
   );
@@ -158,7 +165,7 @@ module result_collector
     .mem_enable   (mem_men[3]),
     .write_enable (mem_wen[3]),
     .read_enable  (mem_ren[3]),
-    .addr         (mem_wen[3] ? write_addr : read_addr),
+    .addr         (mem_write_select[3] ? write_addr : read_addr),
     .wdata        (prof_q[3]),
     .rdata        (read_data[3])
   );

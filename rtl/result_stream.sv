@@ -93,15 +93,19 @@ module result_stream
   assign issue = slot_ready & credit & ~write_next[rx_current];
   assign read_request = issue ? (4'b0001 << rx_current) : '0;
 
+  // The read address drives the memories' address pins, so it has no reset
+  // (see the collector's memory requests)
+  always_ff @(posedge clk) begin
+    read_addr <= {rd_slot, rd_word};
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_ptr <= '0;
       rd_word <= '0;
       rx_left <= '0;
       slot_open <= 1'b0;
-      read_addr <= '0;
     end else begin
-      read_addr <= {rd_slot, rd_word};
       if (issue) begin
         if (word_last) begin
           rd_word <= '0;
