@@ -197,7 +197,8 @@ Clocks
      - 40 ns
      - 3% of the period, 0.05 ns
 
-The two clocks are asynchronous, and the chip need not relate them in any way.
+The two clocks are asynchronous. Each runs at its nominal frequency, and
+their phase is free.
 Every path between them inside the block passes a handshake or a
 synchronizer. The block's constraints bound each such path to one ``clk``
 period (7.52 ns) with ``set_max_delay`` and check no hold on it, in both

@@ -12,7 +12,10 @@ Conventions
 -----------
 
 Every rising edge of ``clk`` is a cycle. A signal "at the pins in cycle c" is
-sampled by the rising edge that ends cycle c. ``LAGS`` is the number of range
+sampled by the rising edge that ends cycle c. Times at the ``clk`` pins count
+from the rising edge that samples the signal. Where a bound decides which frame
+uses a write, a frame uses the write if the edge that samples its
+``frame_sync`` comes at or after the bound. ``LAGS`` is the number of range
 lags of each tile (56 in this design). A bin is one lag of one receiver. A
 profile is the ``LAGS`` bins of one receiver for one code period.
 
@@ -40,7 +43,9 @@ Ports of corr_top
    * - ``hclk``
      - in
      -
-     - fabric clock, 50 MHz (20 ns), asynchronous to ``clk``
+     - fabric clock, 50 MHz (20 ns), asynchronous to ``clk``. Both clocks
+       run at their nominal frequencies, in any phase, and the times in ns
+       assume them.
    * - ``hresetn``
      - in
      - hclk
@@ -239,8 +244,9 @@ Register map
 
 The registers sit on the AHB-Lite slave in the ``hclk`` domain. Only 32-bit
 transfers (``hsize`` = 2) at word-aligned addresses are supported. Any other
-size or alignment gets an ERROR response and changes nothing. Unmapped
-addresses read as 0 and ignore writes, with an OKAY response.
+size or alignment, at any address, gets an ERROR response, changes nothing and
+reads 0. Every read that gets ERROR returns 0 on ``hrdata``. Unmapped addresses
+read as 0 and ignore writes, with an OKAY response.
 
 .. list-table::
    :header-rows: 1
@@ -291,17 +297,20 @@ addresses read as 0 and ignore writes, with an OKAY response.
      - RW
      - word (haddr - 0x800) / 4
 
-Register reads and writes complete with no wait state. A read returns every
-write that completed before it, including a write in the transfer just ahead
-of it. Writes to ID, and to any bit of BANK other than bit 0, are ignored
-with an OKAY response.
+Register reads and writes complete with no wait state. Outside its own data
+phases, and while ``hresetn`` is low, the slave drives ``hreadyout`` high and
+``hresp`` OKAY. A read returns every write that completed before it, including
+a write in the transfer just ahead of it. Bits outside the listed fields read
+as 0 and ignore writes. Writes to ID, and to any bit of BANK other than bit 0,
+are ignored with an OKAY response.
 
 FRAME_DONE is set when a frame has written all its results into the slots
 (or when its last period is dropped), or at once for a frame that runs no
 period. STATUS events reach the register within the bound given in Crossing
-times. ``irq`` is registered and follows STATUS and IRQ_EN one ``hclk`` cycle
-later. An event that reaches STATUS in the same ``hclk`` cycle as a write
-that clears its bit leaves the bit set, so a clear never loses an event.
+times. A register write takes effect at the end of its data phase. ``irq`` is
+registered and follows STATUS and IRQ_EN one ``hclk`` cycle later. An event
+that reaches STATUS in the same ``hclk`` cycle as a write that clears its bit
+leaves the bit set, so a clear never loses an event.
 Because events take time to cross, one that happened shortly before the
 clearing write (within that bound) can set the bit again after it. Repeated
 events of one kind before a clear show as one set bit.
@@ -318,11 +327,11 @@ therefore also shows the new ACTIVE, and the BUSY of the same status copy,
 so software reads BANK once after a swap. From the cycle in which READY
 falls because the correlator domain is in reset, ACTIVE and BUSY read 0.
 
-Version 0x02 of the block (release 1.3) behaves as above. Version 0x01
-(release 1.2 and earlier) reads 0x01 in ID bits 15:8 and returns ACTIVE and
-BUSY as they stood at the start of the read's cycle, so a read in the very
-cycle of a commit can show PENDING clear with the old ACTIVE, and software
-for version 0x01 reads BANK once more before it relies on ACTIVE.
+Version 0x02 of the block (releases 1.3 and 1.4) behaves as above. Version
+0x01 (release 1.2 and earlier) reads 0x01 in ID bits 15:8 and returns ACTIVE
+and BUSY as they stood at the start of the read's cycle, so a read in the very
+cycle of a commit can show PENDING clear with the old ACTIVE, and software for
+version 0x01 reads BANK once more before it relies on ACTIVE.
 
 When a write takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -459,9 +468,9 @@ Crossing times. The outcome of each access is fixed as follows.
      - no response (the master is reset too). A cut write may or may not have
        been done.
 
-A read that gets ERROR returns 0 on ``hrdata``. Software writes again any
-word whose write was cut by a reset. After ``hresetn`` the next code access
-gets its own answer, never the answer of the access that was cut.
+Software writes again any word whose write was cut by a reset. After
+``hresetn`` the next code access gets its own answer, never the answer of the
+access that was cut.
 
 The check against the active bank is made in the correlator domain in the
 cycle in which the access would use the memory, so the feeder, which reads
@@ -495,7 +504,8 @@ Resets
 ``rst_n`` resets the correlator domain alone. It stops a running frame without
 results, empties every slot and the stream (``res_valid`` falls), clears the
 frame counter, returns the code feeder to bank A with no swap pending, and
-puts the correlator side of every crossing in its idle state. Code memory
+puts the correlator side of every crossing in its idle state. Status events
+that have not reached STATUS when ``rst_n`` falls may be lost. Code memory
 contents are kept. The AHB side sees READY fall, answers every code access
 with ERROR until READY is set again, and forgets a pending swap
 (BANK.PENDING clears). A swap request is forgotten whatever it had reached
@@ -512,11 +522,14 @@ cycles, 14 ``clk`` cycles), which lets the ``hclk`` side see READY fall and
 drop a waiting access, and both clocks must run during that time. The
 correlator domain leaves reset on the second rising edge of ``clk`` after
 ``rst_n`` rises. A ``frame_sync`` and sample words are taken from the third
-rising edge on, and are ignored before.
+rising edge on, and are ignored before, without setting SYNC_IGNORED.
 
 ``hresetn`` resets the ``hclk`` domain alone: the AHB slave, every register to
 its reset value, STATUS and ``irq``, and the ``hclk`` side of every crossing. A
-running frame and the result stream go on. The register reset values are sent
+running frame and the result stream go on. A write whose control snapshot is
+still crossing when ``hresetn`` falls may or may not reach the correlator
+domain, and a frame accepted during the reset runs with the settings from
+before that write or with it. The register reset values are sent
 to the correlator domain after the reset and apply to the next frame, and a
 swap that was requested but not committed is dropped. The drop reaches the
 correlator domain with the reset values, so a ``frame_sync`` accepted while
@@ -526,17 +539,16 @@ reported back through the status crossing. The first control snapshot after
 the reset asks the correlator domain for an echo, and READY reads 0, code
 accesses get ERROR and swap requests are ignored until a status snapshot has
 brought that echo back. By then every report of a swap requested before the
-reset has arrived, and BANK.ACTIVE and BUSY are valid again, so a request
-made as soon as READY reads 1 is committed by the next accepted
-``frame_sync`` that comes at least 500 ns after it. A status event that
-happens within 1 us before ``hresetn`` rises may show in STATUS after the
-reset.
+reset has arrived, and BANK.ACTIVE and BUSY are valid again. Until then they
+carry no meaning. A request made as soon as READY reads 1 is committed by the
+next accepted ``frame_sync`` that comes at least 500 ns after it. A status
+event that happens within 1 us before ``hresetn`` rises may show in STATUS
+after the reset.
 
 ``hresetn`` is asserted asynchronously and released synchronously to
 ``hclk``, as AHB requires, and must be low for at least three ``hclk`` cycles
 (60 ns). The slave takes a transfer whose address phase is in the first
-``hclk`` cycle after the release. While ``hresetn`` is low, ``hreadyout`` is
-high and ``hresp`` is OKAY.
+``hclk`` cycle after the release.
 
 Both resets may be asserted together, in either order, each for its own
 minimum length.
