@@ -463,7 +463,7 @@ Crossing times. The outcome of each access is fixed as follows.
      - ERROR, the write may or may not have been done. An access whose
        answer arrives before READY falls in the ``hclk`` domain (at most
        three ``hclk`` cycles after ``rst_n`` falls) may still end OKAY, with
-       the right data.
+       the right data, at most five ``hclk`` cycles after ``rst_n`` falls.
    * - ``hresetn`` cuts the access
      - no response (the master is reset too). A cut write may or may not have
        been done.

@@ -2550,11 +2550,15 @@ module corr_tb;
           rst_n_rise();
         end
       join
+      // An answer that is out of its synchronizer before READY falls may
+      // still end OKAY. READY falls within 3 hclk cycles of rst_n, so such an
+      // answer is out within 2, and the take, the reply from the copy and the
+      // end of the data phase add 3 more (5 cycles, 100 ns after rst_n).
       checks++;
       if (x.aborted) fail("code access aborted without hresetn");
       else if (x.done_ns <= fall_ns) begin
         if (x.error) fail($sformatf("code access done before rst_n got ERROR (offset %0.1f ns)", offset));
-      end else if (x.done_ns > fall_ns + 3.0 * hclk_period && !x.error)
+      end else if (x.done_ns > fall_ns + 5.0 * hclk_period && !x.error)
         fail($sformatf("code access waiting at rst_n got OKAY %0.1f ns after it (offset %0.1f ns)",
                        x.done_ns - fall_ns, offset));
       if (write) note_code_write(1'b1, index, data, !x.error);
