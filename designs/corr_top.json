@@ -64,7 +64,7 @@
    "+test=r4",
    "+test=r5 +seed=5",
    "+test=gaps +seed=7",
-   "+test=resets +seed=11",
+   "+test=resets,hreset_snapshot +seed=11",
    "+test=reset_sweep +seed=13",
    "+test=reset_race +seed=17",
    "+test=model_cases"

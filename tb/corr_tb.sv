@@ -173,6 +173,10 @@ module corr_tb;
   real swap_bound_ns = 0.0;
   bit settings_either = 1'b0;
 
+  // A frame whose settings the stream decides: every receiver is driven and
+  // nothing is queued for it
+  bit settings_open = 1'b0;
+
   // code memory as written; an unsure word holds either value
   logic [31:0] m_code [2][256];
   bit m_known [2][256];
@@ -287,6 +291,28 @@ module corr_tb;
   longint words_total = 0;
   int profiles_total = 0;
   longint profiles_rx [4] = '{0, 0, 0, 0};
+
+  // Words taken aside instead of checked, for a frame that may run with
+  // more than one set of settings
+  typedef struct {
+    logic [63:0] data;
+    logic last;
+    logic [1:0] rx;
+    logic [9:0] period;
+    logic [3:0] frame;
+  } stream_word_t;
+
+  bit capture_on = 1'b0;
+  stream_word_t captured [$];
+
+  function automatic void capture_word();
+    captured.push_back('{res_data, res_last, res_rx, res_period, res_frame});
+    words_total++;
+    if (res_last) begin
+      profiles_total++;
+      profiles_rx[res_rx]++;
+    end
+  endfunction
 
   function automatic int period_key(period_expect e);
     return 1024 * int'(e.serial) + int'(e.period);
@@ -408,8 +434,10 @@ module corr_tb;
         fail("stream word or sideband changed before it was taken");
       hold = 1'b0;
       if (res_valid === 1'b1) begin
-        if (res_ready) stream_word();
-        else begin
+        if (res_ready) begin
+          if (capture_on) capture_word();
+          else stream_word();
+        end else begin
           hold = 1'b1;
           hold_data = res_data;
           hold_side = {res_last, res_rx, res_period, res_frame};
@@ -1093,7 +1121,9 @@ module corr_tb;
       f.number = m_frames % 16;
       m_frames++;
       serial++;
-      if (clk_defaults) begin
+      if (settings_open) begin
+        if (pre == null) fail("bench: a frame with open settings needs its record");
+      end else if (clk_defaults) begin
         if (sync > take_from + 8) fail("bench: frame_sync while the correlator settings are in flight");
         f.rx_en = '0;
         f.code_seq = 8'hE4;
@@ -1118,7 +1148,11 @@ module corr_tb;
       words = PERIOD_WORDS * int'(f.periods);
       open_frame = f;
       open_periods.delete();
-      if (runs) begin
+      if (runs && settings_open) begin
+        take_code(f, m_active);
+        frame_end = sync + 16 + words - 1;
+        frame_last = frame_end;
+      end else if (runs) begin
         if (!unresolved) take_code(f, m_active);
         if (pre == null) f.make_samples(gen_echo_i, gen_echo_q, gen_flip, gen_gap);
         for (int p = 0; p < int'(f.periods); p++) begin
@@ -2840,6 +2874,256 @@ module corr_tb;
     wait_cfg();
   endtask
 
+  // hresetn while a control snapshot crosses. A frame accepted during the
+  // reset runs with the settings from before the crossing write or with it,
+  // and after a burst with those of some prefix of the burst. The reset
+  // values cross after the release and apply to the frame after it.
+  localparam int SNAPSHOT_SINGLE_POINTS = 30;
+  localparam real SNAPSHOT_SINGLE_FROM_NS = 20.5;
+  localparam real SNAPSHOT_SINGLE_STEP_NS = 1.0;
+  localparam int SNAPSHOT_BURST_POINTS = 75;
+  localparam real SNAPSHOT_BURST_FROM_NS = 0.5;
+  localparam real SNAPSHOT_BURST_STEP_NS = 4.0;
+
+  // the frame_sync is in the tenth clk cycle after the fall, and the release
+  // is at the first hclk edge from 136 ns after it
+  localparam int SNAPSHOT_SYNC_CYCLES = 10;
+  localparam real SNAPSHOT_HOLD_NS = 136.0;
+
+  typedef struct {
+    logic [3:0] rx_en;
+    logic [7:0] code_seq;
+    logic [9:0] periods;
+  } settings_t;
+
+  int snapshot_taken [2][3];
+  real snapshot_low_min_ns = 1.0e9;
+  real snapshot_low_max_ns = 0.0;
+
+  function automatic string settings_text(settings_t s);
+    return $sformatf("RX_EN 0x%h, CODE_SEQ 0x%h, PERIODS %0d", s.rx_en, s.code_seq, s.periods);
+  endfunction
+
+  // Index of the allowed settings whose profiles the stream carried, or -1.
+  // Every profile taken aside must belong to frame f, since the frame after
+  // it runs with the reset values (RX_EN 0).
+  function automatic int judge_open_frame(frame_record f, settings_t allowed [$], string where);
+    int profiles;
+    string seen;
+    string near;
+    string names;
+    profiles = captured.size() / WORDS;
+    seen = "";
+    for (int i = 0; i < profiles; i++)
+      seen = {seen, pick(i == 0, "", ", "), $sformatf("frame %0d period %0d rx %0d", captured[WORDS * i].frame,
+                                                      captured[WORDS * i].period, captured[WORDS * i].rx)};
+    near = "";
+    names = "";
+    checks++;
+    if (captured.size() == 0) begin
+      fail($sformatf("%s: frame %0d ran no period, the stream carried no profile", where, f.number));
+      return -1;
+    end
+    foreach (captured[i])
+      if (captured[i].frame != 4'(f.number)) begin
+        fail($sformatf("%s: the stream carried %0d profiles (%s), but the frame after frame %0d runs with the reset values",
+                       where, profiles, seen, f.number));
+        return -1;
+      end
+    foreach (allowed[a]) begin
+      int due;
+      int n;
+      bit same;
+      logic [3:0] driven_rx_en;
+      logic [7:0] driven_code_seq;
+      names = {names, pick(a == 0, "", " or "), settings_text(allowed[a])};
+      if (int'(allowed[a].periods) > int'(f.periods)) fail("bench: allowed settings with more periods than driven");
+      due = WORDS * int'(allowed[a].periods) * $countones(allowed[a].rx_en);
+      if (captured.size() != due) continue;
+
+      // sideband first, then the data of every profile
+      same = 1'b1;
+      n = 0;
+      for (int p = 0; p < int'(allowed[a].periods); p++)
+        for (int rx = 0; rx < 4; rx++)
+          if (allowed[a].rx_en[rx])
+            for (int w = 0; w < WORDS; w++) begin
+              if (captured[n].frame != 4'(f.number) || captured[n].period != 10'(p) || captured[n].rx != 2'(rx)
+                  || captured[n].last != (w == WORDS - 1))
+                same = 1'b0;
+              n++;
+            end
+      if (!same) continue;
+      driven_rx_en = f.rx_en;
+      driven_code_seq = f.code_seq;
+      f.rx_en = allowed[a].rx_en;
+      f.code_seq = allowed[a].code_seq;
+      n = 0;
+      for (int p = 0; p < int'(allowed[a].periods); p++) begin
+        period_expect e;
+        e = f.expect_period(p);
+        for (int rx = 0; rx < 4; rx++)
+          if (allowed[a].rx_en[rx])
+            for (int w = 0; w < WORDS; w++) begin
+              if (same && captured[n].data !== e.words[rx][w]) begin
+                same = 1'b0;
+                near = $sformatf("; with %s, period %0d rx %0d word %0d is %h, expected %h", settings_text(allowed[a]),
+                                 p, rx, w, captured[n].data, e.words[rx][w]);
+              end
+              n++;
+            end
+      end
+      f.rx_en = driven_rx_en;
+      f.code_seq = driven_code_seq;
+      if (same) return a;
+    end
+    fail($sformatf("%s: the stream carried %0d profiles (%s), which fit none of %s%s", where, profiles, seen, names,
+                   near));
+    return -1;
+  endfunction
+
+  // One point: registers back to the starting settings and a quiet bus, the
+  // writes, hresetn offset_ns after the last data phase, a frame accepted
+  // while it is low, and the frame after it with the reset values
+  task automatic snapshot_point(bit burst, int point, real offset_ns);
+    settings_t start;
+    settings_t allowed [$];
+    frame_record f;
+    xfer_t sent [$];
+    real edge_ns;
+    real written_ns;
+    real fall_ns;
+    real release_ns;
+    longint fall_cycle;
+    int base;
+    int taken;
+    string where;
+
+    start = '{4'h3, 8'h4A, 10'd1};
+    set_frame(start.rx_en, start.code_seq, start.periods);
+    #1500;
+    allowed.push_back(start);
+    where = $sformatf("%s, point %0d, hresetn %0.1f ns after the last data phase", pick(burst, "burst", "single write"),
+                      point, offset_ns);
+
+    // every receiver carries valid words, whichever RX_EN the frame takes
+    f = new;
+    f.rx_en = 4'hF;
+    f.code_seq = start.code_seq;
+    f.periods = 1;
+    f.make_samples(-1, -1, 0, '{0, 0, 0, 0});
+
+    // the writes start at the next hclk edge, so their last data phase ends
+    // (writes + 1) cycles after it
+    @(posedge hclk);
+    edge_ns = $realtime;
+    #(SKEW);
+    ahb_lock();
+    if (burst) begin
+      xq.push_back(make_xfer(1'b1, A_RX_EN, 32'hC, 3'd2));
+      xq.push_back(make_xfer(1'b1, A_CODE_SEQ, 32'hB5, 3'd2));
+      xq.push_back(make_xfer(1'b1, A_PERIODS, 32'h1, 3'd2));
+      allowed.push_back('{4'hC, 8'h4A, 10'd1});
+      allowed.push_back('{4'hC, 8'hB5, 10'd1});
+    end else begin
+      xq.push_back(make_xfer(1'b1, A_RX_EN, 32'hC, 3'd2));
+      allowed.push_back('{4'hC, 8'h4A, 10'd1});
+    end
+    written_ns = edge_ns + hclk_period * real'(xq.size() + 2);
+    base = serial;
+    captured.delete();
+    capture_on = 1'b1;
+    settings_open = 1'b1;
+    fork
+      begin
+        ahb_exec();
+        foreach (xq[i]) sent.push_back(xq[i]);
+      end
+      begin
+        #(written_ns + offset_ns - $realtime);
+        fall_ns = $realtime;
+        fall_cycle = cycle;
+        hresetn_fall();
+        fork
+          begin
+            wait_cycles(SNAPSHOT_SYNC_CYCLES);
+            run_frame(f);
+          end
+          begin
+            #(SNAPSHOT_HOLD_NS);
+            hresetn_rise();
+            release_ns = $realtime;
+          end
+        join
+      end
+    join
+    settings_open = 1'b0;
+
+    // the writes ended OKAY, the last one where the offset counts from, and
+    // the frame_sync came while hresetn was low
+    foreach (sent[i])
+      `TB_CHECK(sent[i].done && !sent[i].aborted && !sent[i].error && sent[i].waits == 0,
+                ("%s: write %0d to %h: done %0d, error %0d, %0d wait states", where, i, sent[i].addr, sent[i].done,
+                 sent[i].error, sent[i].waits))
+    `TB_CHECK(sent[sent.size() - 1].done_ns == written_ns, ("bench: %s: last data phase ends at %0.3f ns, not %0.3f ns",
+                                                          where, sent[sent.size() - 1].done_ns, written_ns))
+    `TB_CHECK(serial == base + 1 && last_sync == fall_cycle + SNAPSHOT_SYNC_CYCLES + 1 && last_sync_ns < release_ns,
+              ("bench: %s: frame_sync at clk edge %0d, hresetn fell before edge %0d and rose %0.1f ns after the sampling edge",
+               where, last_sync, fall_cycle + 1, release_ns - last_sync_ns))
+    if (release_ns - fall_ns < snapshot_low_min_ns) snapshot_low_min_ns = release_ns - fall_ns;
+    if (release_ns - fall_ns > snapshot_low_max_ns) snapshot_low_max_ns = release_ns - fall_ns;
+
+    // READY back with every register at its reset value, and the reset
+    // values in the next frame, which therefore runs no period
+    wait_ready();
+    check_settings({where, ", after the release"});
+    wait_cfg();
+    run_frame();
+    wait_until_cycle(frame_end + 1);
+    #1500;
+    capture_on = 1'b0;
+    taken = judge_open_frame(f, allowed, where);
+    if (taken >= 0) snapshot_taken[burst][taken]++;
+    captured.delete();
+    status_check(where);
+    status_clear();
+    bank_expect(1'b1, 1'b0, 1'b0, where);
+  endtask
+
+  task automatic test_hreset_snapshot();
+    bring_up();
+    ready_pct = 100;
+    gaps_none();
+    code_load(1'b1, 0, 256);
+    request_swap();
+    set_frame(4'h3, 8'h4A, 10'd1);
+    wait_cfg();
+    run_frame();
+    settle();
+    bank_expect(1'b1, 1'b0, 1'b0, "bank B made active");
+    status_check("bank B made active");
+    status_clear();
+
+    // The enable checks need a frame's receivers when it starts, and here
+    // only the stream tells them, so they are off for the sweeps
+    corr_power_pkg::armed = 1'b0;
+    snapshot_taken = '{'{0, 0, 0}, '{0, 0, 0}};
+    for (int point = 0; point < SNAPSHOT_SINGLE_POINTS; point++)
+      snapshot_point(1'b0, point, SNAPSHOT_SINGLE_FROM_NS + SNAPSHOT_SINGLE_STEP_NS * real'(point));
+    for (int point = 0; point < SNAPSHOT_BURST_POINTS; point++)
+      snapshot_point(1'b1, point, SNAPSHOT_BURST_FROM_NS + SNAPSHOT_BURST_STEP_NS * real'(point));
+    corr_power_pkg::armed = 1'b1;
+    memory_mark();
+
+    $display("hresetn after one RX_EN write, %0.1f to %0.1f ns: the frame ran without it at %0d and with it at %0d of %0d points",
+             SNAPSHOT_SINGLE_FROM_NS, SNAPSHOT_SINGLE_FROM_NS + SNAPSHOT_SINGLE_STEP_NS * (SNAPSHOT_SINGLE_POINTS - 1),
+             snapshot_taken[0][0], snapshot_taken[0][1], SNAPSHOT_SINGLE_POINTS);
+    $display("hresetn after a burst, %0.1f to %0.1f ns: the frame took none of it at %0d, RX_EN alone at %0d and RX_EN with CODE_SEQ at %0d of %0d points",
+             SNAPSHOT_BURST_FROM_NS, SNAPSHOT_BURST_FROM_NS + SNAPSHOT_BURST_STEP_NS * (SNAPSHOT_BURST_POINTS - 1),
+             snapshot_taken[1][0], snapshot_taken[1][1], snapshot_taken[1][2], SNAPSHOT_BURST_POINTS);
+    $display("hresetn low for %0.1f to %0.1f ns", snapshot_low_min_ns, snapshot_low_max_ns);
+  endtask
+
   // BANK in the hclk cycle of a commit. From version 0x02 a read returns
   // ACTIVE and BUSY with the status copy of its own cycle applied, as it does
   // PENDING, so the first read that shows PENDING clear after a request also
@@ -3209,6 +3493,7 @@ module corr_tb;
       if (names[i] == "model_cases" || names[i] == "resets" || names[i] == "reset_race" || names[i] == "r1"
           || names.size() > 1)
         watchdog_ns = 1000000.0;
+    foreach (names[i]) if (names[i] == "hreset_snapshot") watchdog_ns += 1500000.0;
     foreach (names[i]) run_one(names[i]);
   endtask
 
@@ -3228,6 +3513,7 @@ module corr_tb;
       "reset_race": test_reset_race();
       "model_cases": test_model_cases();
       "bank_commit": test_bank_commit();
+      "hreset_snapshot": test_hreset_snapshot();
       default: give_up($sformatf("unknown test %s", name));
     endcase
   endtask
