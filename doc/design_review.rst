@@ -409,3 +409,90 @@ Release 1.3: version 0x02 as a metal-only change
        what it now does, and the integration notes name the group used.
      - ``make handoff``'s table for version 0x02 and ``make
        eco1-handoff-selftest``
+
+Release 1.4: resets under a crossing or a memory
+-------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An RX_EN write, then ``hresetn`` 24 ns after its data phase and a
+       ``frame_sync`` while ``hresetn`` is low. ``hresetn`` cleared the
+       control crossing's held data while the request was still showing on
+       the ``clk`` side, so ``ctrl_held`` took RX_EN 0, CODE_SEQ 0x00 and
+       PERIODS 0, and the frame ran no period. Every frame accepted during
+       the reset did the same.
+     - high
+     - The held data of every crossing have no reset. They are loaded when
+       a transfer starts, before the other side can see the request.
+     - the bench case ``hreset_snapshot``, which fails on the RTL before
+       the change and passes after it
+   * - R2
+     - ``hresetn`` cutting a code access cleared its bank, address, write
+       bit and data while the feeder could still copy them, which gives a
+       read of bank A word 0, or, torn at the copying edge, a write of a
+       word that software never addressed.
+     - high
+     - As R1. The copy then holds the access as it was sent, so a cut
+       write may be done or not, as the interface specification allows.
+     - reasoning only: the tear needs ``hresetn`` inside the copying
+       flops' setup and hold window, which no zero-delay simulation shows,
+       and a copied read has no effect the bench can see
+   * - R3
+     - ``rst_n`` cleared the code response to ERROR while ``u_ahb``
+       could copy it at the synchronized acknowledge, so a copy torn at
+       that edge ended the access OKAY with part of its data cleared.
+     - high
+     - The response has no reset. It is loaded when the access is taken,
+       with the acknowledge, so the source always copies its own answer.
+       An access whose answer arrives before READY falls now ends OKAY
+       with the right data, which the interface specification allows,
+       where the old reset value made it ERROR.
+     - reasoning for the tear; the bench case ``reset_sweep`` for the
+       OKAY answers after ``rst_n``
+   * - R4
+     - ``rst_n`` cleared the status crossing's held data while
+       ``status_held`` could copy them, giving zeros or a torn mix of
+       events, ACTIVE and BUSY.
+     - medium
+     - As R1. Zeros were within what the interface specification allows
+       after ``rst_n``, a torn mix was not.
+     - reasoning only (a tear at the copying edge)
+   * - R5
+     - ``rst_n`` reaching the feeder's ``bank_men``, ``bank_wen``,
+       ``bank_addr`` and ``bank_wdata`` inside the setup and hold window
+       of the code SRAM's edge could leave the write enable high with part
+       of the address cleared, so another word of the inactive bank was
+       written.
+     - high
+     - The address and write data registers have no reset, and only the
+       enables are cleared at once. At that edge the macro sees a stable
+       address and data, so it writes the addressed word or leaves it.
+       The result memories get the same treatment, with an address select
+       without a reset, although ``rst_n`` empties every slot and a slot's
+       words are written before they are read.
+     - reasoning only (a reset at the memory's edge)
+   * - R6
+     - A reset that reaches a request or acknowledge flop just after the
+       edge that raises it can leave a runt pulse there, which the other
+       side's synchronizer may take. The data loaded at that edge are then
+       read by the other side even though the reset cleared the request.
+       They are whole unless the same reset also reached their sources
+       inside their hold window. For the control and status crossings the
+       sources are registers that the reset must clear, and for the code
+       response they are the feeder's registers and the SRAM's captured
+       read data.
+     - low
+     - None in this release. The two windows overlap only where the reset
+       tree's skew between the request flop and the data's sources exceeds
+       the sources' reset-to-output delay. Loading the data one source
+       cycle before the request rises would close it, at one more cycle
+       per exchange and new bounds in Crossing times.
+     - not covered; listed as open

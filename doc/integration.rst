@@ -572,15 +572,7 @@ RESET_B tied high, so a change rewires only D, RESET_B and the loads of Q,
 and the clock tree and the chains stay as they are. A spare flop's Q also
 feeds the next flop's scan input, which a change leaves in place.
 
-Version 0x02 uses four cells of the top's group ``x2017_y163``, beside the
-AHB registers: ``nand0`` forms the ID select, ``mux0`` drives ID bit 9 of
-the read data, ``tielo1`` also ties off the ID term of bit 8, and
-``tiehi0`` also gives ``mux0`` its 1. Its table,
-``build/handoff/corr_top_eco1/corr_top.spares.tsv``, has a sixth column
-with each cell's use, or ``-`` for a free cell. The group's other ten cells
-and the other 23 groups of the top, and every group of the tile, are free,
-and every register still lies within 150 um of a group when the used cells
-are not counted.
+Every spare cell of release 1.4 is free.
 
 Releases
 --------
@@ -596,7 +588,10 @@ cells above, and the top's model is fitted over input transitions as well.
 Its ports, pins, outline and constraints are those of release 1.1.
 Release 1.3 is version 0x02, a metal-only change of release 1.2's top: it
 differs on Metal1 to Metal5 and Via1 to Via4 alone, in the wires of eleven
-nets, and its LEF, pins and constraints are release 1.2's. Its hand-off lies
-in ``build/handoff/corr_top_eco1`` beside release 1.2's. What was not checked
+nets, and its LEF, pins and constraints are release 1.2's. Release 1.4 is a
+new layout of the top of version 0x02, in which the crossings' held data,
+the code response and the memories' address and data registers have no
+reset. Its tile is release 1.2's, and its ports, pins, outline and
+constraints are those of release 1.2. What was not checked
 and what stays open are listed under Open items in the repository's
 overview, with the runs behind each figure.

@@ -213,6 +213,13 @@ Memories
 Every SRAM sits behind its wrapper (``sram_256x32``, ``sram_256x64``), which
 ties the BIST ports off and A_DLY to 1, as the macro's datasheet asks.
 
+``rst_n`` can assert at an edge that the root gate has already let through
+to a memory. The registers that drive the memories' address and data pins
+therefore have no reset, and only the enables are cleared at once. Such an
+edge writes the addressed word or leaves it, and no other word. The result
+memories take their address select from a copy of the write enable without a
+reset.
+
 Software writes the inactive code bank over AHB and requests a swap, which is
 committed at the next accepted ``frame_sync``. The feeder reads only the
 active bank and AHB is allowed only on the inactive one, so the two never
@@ -289,9 +296,13 @@ leaves reset, with margin for the asynchronous phase. The 60 ns minimum of
 ``hresetn`` covers the ``clk`` side seeing a request fall, finishing a code
 access that it has already started (up to five ``clk`` cycles, 37.6 ns) and
 dropping its acknowledge, so that no stale acknowledge meets a new request.
-The response of a code access resets to ERROR, so an acknowledge that was
-already crossing when ``rst_n`` fell ends the access with ERROR and never with
-OKAY and reset data.
+A reset of the domain that holds a crossing's data, or the response of a
+code access, can assert while the other domain copies them. Neither register
+has a reset, so the copy gets the values that were sent. Each is loaded
+before the other side may read it, the data when a transfer starts and the
+response when the access is taken. An acknowledge that was already crossing
+when ``rst_n`` fell thus ends the access with its own answer if it arrives
+before READY falls, and with ERROR otherwise.
 
 After ``hresetn`` a swap that the correlator domain committed before the
 first snapshot of the reset reached it is reported back after the release,
