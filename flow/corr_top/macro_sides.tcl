@@ -69,6 +69,21 @@ proc move_off_macros {} {
       }
     }
     if {![llength $loads] || [llength [[$output getNet] getBTerms]]} continue
+
+    # An SRAM's capture flops stay at its pins, because its output comes
+    # late and has a small load limit
+    set captures 0
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+      foreach other [[$term getNet] getITerms] {
+        set master [[$other getInst] getMaster]
+        if {[$other isOutputSignal] && [$master isBlock] && [$master getName] ni $::env(HARDENED_MACROS)} {
+          set captures 1
+        }
+      }
+    }
+    if {$captures} continue
+
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
