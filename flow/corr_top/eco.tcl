@@ -167,6 +167,7 @@ proc load_limits {} {
 set limits [load_limits]
 set scene [sta::find_scene slow]
 set driver_buffers 0
+set driver_buffer_insts {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set driver ""
@@ -194,6 +195,7 @@ foreach net [$block getNets] {
     -buffer_name driver_eco_ -net_name driver_eco_net_]]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  lappend driver_buffer_insts $buffer
   incr driver_buffers
   puts [format "%s: %s/%s drove %.3f pF (limit %.3f)" [$buffer getName] [[$driver getInst] getName] $pin_name $load $limit]
 }
@@ -241,7 +243,15 @@ proc legalize_new {} {
       lappend held $inst
     }
   }
+  # A driver buffer stays beside its driver, since moving it to the loads
+  # would only move the long wire to its input
+  foreach inst $::driver_buffer_insts {
+    $inst setPlacementStatus LOCKED
+  }
   move_off_macros
+  foreach inst $::driver_buffer_insts {
+    $inst setPlacementStatus PLACED
+  }
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
