@@ -1,0 +1,89 @@
+Resets under a crossing or a memory, run 1
+==========================================
+
+Release 1.4 lays out version 0x02 afresh with the reset changes of the
+design review's Release 1.4 table (R1 to R5). The working build started from
+an empty build folder on this machine. The tile was rebuilt from the same
+files as release 1.2 and came out byte for byte the same (DEF md5 db1ac015).
+
+The bench before and after
+--------------------------
+
+The new case ``hreset_snapshot`` rides in the ``resets`` run. On the RTL of
+956183d, which still cleared the crossings' held data, sign-off's bench
+check failed it at 21 of 105 points, each a frame that ran no period::
+
+   ERROR  single write, point 3, hresetn 23.5 ns after the last data phase: frame 7 ran no period, the stream carried no profile
+   ERROR  burst, point 27, hresetn 108.5 ns after the last data phase: frame 3 ran no period, the stream carried no profile
+
+With the change, every point passed. With the code response no longer
+reset, ``reset_sweep`` (seed 13) saw six code accesses end OKAY 61.1 to
+77.6 ns after ``rst_n`` fell, with their own data, where the old reset value
+had given ERROR. The bench had held such an access to three ``hclk`` cycles,
+which is the bound on READY's fall. It now allows five, as the interface
+specification counts the answer's way out. A planted RTL fault that serves a
+waiting access again after the reset still fails that check (31 accesses,
+250 to 274 ns after ``rst_n``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (``signoff run --only``), working tree
+     - RTL of 956183d
+     - release 1.4
+   * - bench
+     - ``resets,hreset_snapshot``: 21 of 5,957 checks failed
+     - 16 of 16 runs passed
+   * - coverage
+     - not run
+     - lines 100%, branches 99.5%
+   * - mutants
+     - not run
+     - 29 of 30 caught, control 20 of 20; own bench alone 93.3% and 90.0%;
+       survivor ``ctl_active`` never reset, as before
+
+The four-state simulation passed on the new RTL (0 of 3,236 samples unknown
+from 62.6 ns after reset).
+
+First layout
+------------
+
+Synthesis gave 5,924 cells. The first layout routed clean after three
+antenna rounds (82, 14 and 6 gates), with setup -0.213 ns and hold
+-0.133 ns on the routed database. The first ECO round mended those, and
+every later round then met one pin it could not mend::
+
+   u_collector.u_result_mem2.u_macro/A_DOUT[11]    0.06    0.12   -0.05 (VIOLATED)
+
+``read_data[139]``, the capture flop of that pin, sat 50 um from it after
+placement and 400 um north after the global route stage. That stage moves a
+driver that lies across a macro from all its loads to them, and the flop's
+loads are the read logic above the memory. Repair then buffered the pin's
+net 170 um away, and 0.12 pF stayed on an output whose limit is 0.06 pF.
+Five rounds each routed some 1,200 nets again and left it. The run was
+stopped in round six, and the move now leaves any flop that an SRAM output
+drives at its pins.
+
+Second layout
+-------------
+
+With the capture flops held at their pins, the global route stage ended at
+setup +0.340 ns and hold +0.039 ns (flow's view), against +0.116 and +0.035
+ns in the first layout. The clock stood at 4.057 ns of insertion and
+0.462 ns of skew (slow), and the top routed clean after three antenna
+rounds (105, 9 and 3 gates). A fresh clone of 9334c50 routed the same
+database byte for byte (``5_route.odb`` md5 adbe9cd2).
+
+The first ECO round took setup from -0.080 ns on the routed database to
+-0.412 ns, with 217 hold buffers on scan paths, and the second to +0.151 ns
+with hold at +0.150 ns. The third then met one load over its limit::
+
+   read_data[138]$_DFF_PN0_/Q              0.30    0.31   -0.01 (VIOLATED)
+   driver_eco_8316: read_data\[138\]$_DFF_PN0_/Q drove 0.308 pF (limit 0.300)
+
+The flop now sits at result memory 2's pins, and its loads lie north of the
+stack. The round's driver buffer was put beside the flop and then taken to
+the loads by the same move of drivers across a macro, so the long wire only
+moved to the buffer's input. The first layout's SRAM pin had met this too.
+The round now holds its driver buffers while that move runs. The rounds were
+started again from the routed database.

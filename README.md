@@ -14,28 +14,30 @@ valid/ready port, and is set up over AHB-Lite on the 50 MHz fabric clock.
 
 ## Status
 
-Release 1.3 is version 0x02 of the block, a metal-only change on release
-1.2's top: a BANK read returns ACTIVE and BUSY with the status copy of its
-own cycle applied, and ID reads version 0x02. It uses four spare cells of one
-group beside the AHB registers and rewires eleven nets, whose wires alone
-were routed again, on Metal1 to Metal5. Every cell keeps its master and
-place, fill included, and release 1.2's RTL, scripts and build folders are
-unchanged (runs record eco_1, picture runs/corr_top_eco1_nets.png).
-A clean `make signoff` in a fresh clone rebuilt release 1.2 byte for byte
-(top DEF md5 90034eea, tile db1ac015) and built the change (DEF md5
-c32877cd, the same as a second run of the ECO stage). It gave SIGNOFF PASS
-on corr_tile (28 checks), corr_top (31) and corr_top-eco1 (31, record
-included), `make model-compare` passed on both tops and the tile, and
-`make checks`, `make checks-eco1` and `make check-masks` passed. `signoff
-run --release` gave SIGNOFF PASS on all three configurations in the same
-clone. The clone began at 97aeae2, whose files that build and check release 1.2
-equal the release commit's, and took the later commits (the
-change's sign-off record, the stage's shared wire reader and documents)
-before the steps that read them ran. Its frozen check finds every cell in
-its place, fill included, and the wires of Metal1 to TopMetal2 unchanged
-but for the eleven touched nets (cells added, removed, resized and moved 0,
-nets routed again 11). Setup and hold at sign-off are those of release 1.2
-within 1 ps, and the clock figures are equal.
+Release 1.4 is a new layout of the top of version 0x02 in which no reset
+changes data that the other clock domain or a memory may still be sampling.
+The held data of the three crossings and the code response have no reset, so
+a frame accepted while `hresetn` is low after a settings write runs with the
+settings from before that write or with it, and no copy at a reset's edge can
+tear. The registers that drive the memories' address and data pins have no
+reset either, and only the enables are cleared at once, so `rst_n` at a
+memory's edge writes the addressed word or nothing (design review, Release
+1.4, R1 to R5; runs record resets_1). The tile is release 1.2's, byte for
+byte (DEF md5 db1ac015), and the top keeps release 1.2's ports, pins,
+outline and constraints.
+
+The release is not signed off yet. The working build of this session began
+with an empty build folder. It gave SIGNOFF PASS on corr_tile (29 checks, at
+3ec341a), and the tile's DEF is release 1.2's. A fresh clone of 99aa4db gave
+the same tile sign-off and, with the SRAM capture-flop fix pulled in, the same
+routed top database byte for byte (md5 adbe9cd2) before it was stopped to
+free the machine. On the RTL, signoff's lock, design, bench (16 of 16 runs),
+coverage (100% lines, 99.5% branches) and mutants (29 of 30, control 20 of
+20) passed, and so did the four-state simulation. The top's first layout
+missed an SRAM output's load limit in every ECO round, and the second a
+flop's, both because the move of drivers to their loads across a macro took
+the cell or its ECO buffer away from the pin (runs record resets_1). Both
+moves are mended, and the top is being built again from its ECO rounds.
 
 ### Releases
 
@@ -44,9 +46,10 @@ within 1 ps, and the clock figures are equal.
 | 1.0 | 2b0e194 | `make signoff`: SIGNOFF PASS on corr_tile (28 checks) and corr_top (30), `make checks` passed; DEFs byte-equal to the clean build of 76cb9d7 (top md5 7e8b2712, tile 8d4713a0) | the signed-off layout: clock balance on the routed top, frozen outline, READY after the reset echo (runs record corr_top_closure_2) |
 | 1.1 | 437ed05 | `make signoff`: SIGNOFF PASS on corr_tile (28) and corr_top (30), `make model-compare` and `make checks` passed; `--release` SIGNOFF PASS at both levels; DEFs byte-equal to 1.0 | hand-off SDCs that read no file, Liberty views bounded by flat timing at both levels, `make model-compare` at the top as well, plain hand-off rules and no repeated flow code (runs record handoff_views_1) |
 | 1.2 | 8fe3647 | `make signoff` of ab66b3d (same layout files): SIGNOFF PASS on corr_tile (28), `make checks` passed; at 8fe3647 SIGNOFF PASS on corr_top (31) and `make model-compare` 48 of 48; `--release` SIGNOFF PASS at both levels; DEFs top 90034eea, tile db1ac015 | the top's clock tree built to the release targets before routing and an ECO without clock edits, spare cells at both levels, the top's view fitted over input transitions as well (runs record clock_tree_1) |
-| 1.3 | 901c1cc | `make signoff` in a fresh clone (see Status): SIGNOFF PASS on corr_tile (28), corr_top (31) and corr_top-eco1 (31); `make model-compare`, `make checks`, `make checks-eco1` and `make check-masks` passed; `--release` SIGNOFF PASS on all three; DEFs top 90034eea, tile db1ac015, change c32877cd | version 0x02 as a metal-only change on release 1.2's base layers: four spare cells of one group, eleven nets routed alone, Metal1 to Metal5 and Via1 to Via4 changed (runs record eco_1) |
+| 1.3 | 901c1cc | `make signoff` in a fresh clone (README of 901c1cc): SIGNOFF PASS on corr_tile (28), corr_top (31) and corr_top-eco1 (31); `make model-compare`, `make checks`, `make checks-eco1` and `make check-masks` passed; `--release` SIGNOFF PASS on all three; DEFs top 90034eea, tile db1ac015, change c32877cd | version 0x02 as a metal-only change on release 1.2's base layers: four spare cells of one group, eleven nets routed alone, Metal1 to Metal5 and Via1 to Via4 changed (runs record eco_1) |
+| 1.4 | not yet | not yet signed off (see Status) | version 0x02 laid out afresh with the crossings' held data, the code response and the memories' address and data registers unreset; the SRAM capture flops and ECO driver buffers kept at their drivers (runs record resets_1) |
 
-| target | requirement | release 1.2 | version 0x02 | run |
+| target | requirement | release 1.2 | release 1.3 (version 0x02) | run |
 |---|---|---|---|---|
 | lags per tile | 48 to 72, nearest 18,000 cells | 56 (18,116 cells after synthesis) | the same tile | tile synthesis, fb96fbd |
 | throughput | 4 x LAGS bins per 256 cycles | 224 bins per 256 cycles | 224 bins per 256 cycles | bench `test=workload` |
@@ -76,8 +79,8 @@ within 1 ps, and the clock figures are equal.
 | masks | only Metal1 to Metal5 and Via1 to Via4 differ from release 1.2 | | Metal1 to Metal5 and Via1 to Via4 changed (9 layers, 690 shapes); no other layer | `make check-masks` |
 
 Release 1.2's figures come from the clean build of ab66b3d, with the top's
-sign-off and the views at 8fe3647, and version 0x02's from the clean build
-named under Status. "The same tile" means the tile of release 1.2, byte for
+sign-off and the views at 8fe3647, and release 1.3's from its clean build
+(README of 901c1cc). "The same tile" means the tile of release 1.2, byte for
 byte.
 
 ## Closed
@@ -120,65 +123,47 @@ byte.
   on the gated clocks and scan chains, listed in the hand-off
   (`make check-spares`).
 
-- Version 0x02: made as a metal-only change on release 1.2's base layers,
-  with its own sign-off configuration (`corr_top-eco1`), checks, mask
-  comparison and hand-off beside release 1.2's (runs record eco_1).
+- Version 0x02: release 1.3 made it as a metal-only change on release
+  1.2's base layers (runs record eco_1). Release 1.4 carries it in the
+  tree. The ECO stage, its make rules, checks and configurations stay in
+  `eco/` and run at commit 422bed2, not in this build or CI.
+- Resets: the crossings' held data, the code response and the memories'
+  address and data registers have no reset. The bench case
+  `hreset_snapshot` fails on the RTL before the change and passes after
+  it, and `reset_sweep` holds an OKAY code access across `rst_n` to the
+  specification's five `hclk` cycles (runs record resets_1).
+- An SRAM's capture flops stay at its pins through the top's moves of
+  drivers to their loads, which had left 0.12 pF on an SRAM output
+  against its 0.06 pF limit (runs record resets_1).
 
 ## Open items
 
-- The release's clean build began at 97aeae2 and took the later commits
-  (the change's sign-off record, a refactor of the stage's wire reader that
-  left its DEF unchanged, and documents) before the steps that read them
-  ran. No clone was started at the release commit itself.
-- The routing session holds the other nets as special wires, because the
-  detailed router misreads some stored wires (DRT-1010) and crashes as it
-  writes the access points of a special net's cell pins unless those pins
-  are left unconnected there. The router then reports one end-of-line
-  violation that the session makes up, at the joined end of two fixed
-  rectangles, which the stage lists apart. The stage's own spacing measure
-  and sign-off's routing and DRC checks judge the final layout (runs record
-  eco_1).
+- Release 1.4's top has no sign-off yet: its ECO rounds, final files,
+  `signoff` run, hand-off, view comparison and the project's checks were
+  still running when this was written, so the targets table gives the figures
+  of releases 1.2 and 1.3. No clean clone was built through the top's sign-off.
+- A reset that reaches a request or acknowledge flop just after the edge
+  that raises it can leave a runt pulse that the other side's synchronizer
+  takes, with data loaded at that same edge. Those data are whole unless
+  the reset tree's skew lets the same reset reach their sources inside
+  their hold window. Not mended in this release (design review R6).
 - The bench case `bank_commit` sees the exact cycle of a BUSY fall at a
   frame's end only where that fall shares a status copy with a commit,
   which holds on this RTL but is not promised by the specification (test
   plan, BANK in the cycle of a commit).
-- The spare check counts the tie-high of the used group as unused, because
-  it drives only spare cells, while the hand-off's table marks it as used.
-- A metal-only change can't mend the items below, which stay as in release
-  1.2.
-- The tile pins meet the plan's 2.6 ns from `clk` with no margin (2.600 ns
-  on the final layout, 2.597 ns before the ECO). The leaf balance at
-  global route lifts the top's registers towards 4.0 ns at slow, and the
-  tiles' flops must meet them through their own 1.30 to 1.49 ns. The tree
-  stage holds the tile pins to 2.55 ns of derated arrival on its
-  estimates, and the limit of 2.6 ns is met only just. The insertion target has 0.05 ns left and
-  the clock-path slew target 4 ps (0.356 ns at the input of
-  `u_ctrl_cdc.u_src_gate`, a clock gate's clock pin).
-- Setup at the top lost 0.087 ns against release 1.1 (+0.255 ns,
-  `res_ready` to `res_data[56]`) and hold 0.020 ns (+0.119 ns, `rst_n` to
-  the reset pin of `read_data[14]`). Both are port paths, whose budgets
-  count from the mean clock arrival, and the `clk` sinks now spread over
-  0.464 ns, where release 1.1's spread over 0.390 ns after its ECO.
-  Flat hold rose from +0.061 to +0.074 ns.
-- The tile's skew is 0.162 ns against 0.161 ns in release 1.1, with its
-  insertion down from 1.675 to 1.664 ns, spares included.
-- Seven small gated areas of the top (the held-data gates of the control
-  and status crossings, and five AHB register gates, 4 to 25 registers
-  each) have no spare group on their own gated clock. Their registers lie within reach of other groups, whose flops sit
-  on another clock, so a metal-only change there uses a flop of a
-  neighbouring area's clock or its spare logic.
-- The top's view is bounded for loads up to 250 fF and input transitions
-  up to 1.5 ns. At 400 fF and 2.0 ns it read 36 ps better than flat
-  (`scan_out[2]` setup, fast) and 16 ps at the inputs (`rx0_data[12]`
-  hold, slow), and the integration notes ask for flat timing or margin
-  there.
-- Fitting the top's inputs over the transition left pessimism at the SDC's
-  own drive: up to 0.195 ns at `rst_n` (setup, slow, one view for both
-  modes) and 91 ps at `scan_in[5]` in the shift mode. The tile's views
-  keep up to 79 ps (`rst_n`). The views are fitted to this layout, the
-  tile's inside this top, on the flow's corner SPEFs.
+- `hreset_snapshot` drives one period, so only CODE_SEQ bits 1:0 show in
+  its profiles, and it writes PERIODS with the value it already holds. Its
+  offsets are swept against `hclk` alone, and no burst point ran without
+  any of its writes. No zero-delay simulation shows a reset inside a flop's
+  setup and hold window, so R2 to R5 rest on reasoning (test plan).
 - `ctl_active` never reset survives the mutant run and is argued
-  equivalent in tb/README.rst.
+  equivalent in tb/README.rst. Two mutants are caught only by the extra
+  bench with the enable checks, so the design's own bench alone catches
+  93.3% of all mutants and 90.0% of the control draw.
+- The release 1.2 items that a new layout of the top could move (tile pins at
+  2.6 ns with no margin, insertion and slew close to their targets, port
+  setup and hold margins, gated areas without own-clock spares, view
+  pessimism) are not yet measured on release 1.4's top.
 
 ## Layout of the repository
 
@@ -193,7 +178,7 @@ byte.
 | `constraints/` | SDC for each level and mode |
 | `flow/` | the OpenROAD and Yosys stages, floorplan and pin scripts, and the floorplan check |
 | `designs/`, `signoff/` | the sign-off configuration of each level and the locked limits |
-| `eco/` | version 0x02: the patch to a copy of the RTL, model, bench and test plan, the ECO stage and the change's make rules |
+| `eco/` | release 1.3's metal-only change of version 0x02: the RTL patch, the ECO stage, its make rules and configurations, which run at commit 422bed2 |
 | `runs/` | the run table, run records and layout pictures |
 
 ## Tools and commands
@@ -208,8 +193,7 @@ The test command of every landing is
     make ci
 
 which `.ci/run` calls. It runs the model's unit tests, signoff's lock,
-design, bench, coverage and mutants checks (all but coverage on version 0x02
-as well), both levels through placement
+design, bench, coverage and mutants checks, both levels through placement
 with the floorplan check, and signoff's early run on both placed levels.
 `make LEVEL=corr_tile all` and `make LEVEL=corr_top all` build a level
 through placement. `make signoff` rebuilds both levels to GDS, runs
@@ -220,15 +204,8 @@ density, TopMetal2 spacing, the four-state simulation, the outline, the
 slew at every clock-tree pin, the clock figures of the routed top before
 the ECO against the release targets (`check-clock-route`) and the spare
 cells' reach (`check-spares`)), which `make checks-selftest` shows failing
-on planted faults. It also builds version 0x02 (`make eco1`), runs its
-scan test and `signoff`, the same checks on its layout into build/checks_eco1
-(`make checks-eco1`, without the routed-database clock check and the
-outline, which the change shares with release 1.2), and compares its GDS
-with release 1.2's layer by layer (`make check-masks`, shown failing by
-`make masks-selftest`). It runs outside CI, and release 1.2's steps alone
-take between two hours and ten minutes and three and a quarter hours on a
-15-core machine with four threads a stage, depending on the sign-off jobs
-running beside it.
+on planted faults. It runs outside CI, and takes about three hours (release 1.3's clean build) on a 15-core
+machine with four threads a stage.
 Every stage runs on four threads, because placement and routing repeat
 exactly only at one thread count. `make handoff` writes the hand-off files
 of both levels (GDS, LEF, bounded Liberty and SPEF per corner, netlist,
