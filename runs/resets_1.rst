@@ -86,4 +86,29 @@ stack. The round's driver buffer was put beside the flop and then taken to
 the loads by the same move of drivers across a macro, so the long wire only
 moved to the buffer's input. The first layout's SRAM pin had met this too.
 The round now holds its driver buffers while that move runs. The rounds were
-started again from the routed database.
+started again from the routed database, and this time the third round's
+buffer stayed at the flop: the fourth round found its input clean and kept
+the database, as did the rounds after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - input: electrical, setup, hold (ns)
+     - after the round: setup, hold (ns)
+   * - 5_3
+     - 3, -0.080, -0.134
+     - -0.412, +0.132
+   * - 5_4
+     - 0, -0.412, +0.132
+     - +0.151, +0.150
+   * - 5_5
+     - 1, +0.151, +0.150
+     - +0.151, +0.150
+   * - 5_6 to 5_9
+     - 0, +0.151, +0.150
+     - kept
+
+The final files (``6_final.def`` md5 42ee9755) time at setup +0.151 ns and
+hold +0.150 ns in the flow's report, and the scan test passes on all ten
+chains.

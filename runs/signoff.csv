@@ -21,20 +21,20 @@ corr_top,bench_cycles,11303
 corr_top,bench_lags,56
 corr_top,bench_power_from_ns,58210
 corr_top,bench_power_to_ns,81552
-corr_top,cell_area_um2,265369
+corr_top,cell_area_um2,271456
 corr_top,core_area_um2,4.43597e+06
 corr_top,die_area_um2,4.69999e+06
 corr_top,excepted_endpoints,478
 corr_top,exceptions,16
-corr_top,hold_slack_ns,0.119227
+corr_top,hold_slack_ns,0.148954
 corr_top,max_delays_ns,7.52
 corr_top,period_ns,7.52
-corr_top,power_mw,86.8989
-corr_top,setup_slack_ns,0.254975
-corr_top,synth_cells,5453
+corr_top,power_mw,87.0549
+corr_top,setup_slack_ns,0.14288
+corr_top,synth_cells,5914
 corr_top,throughput_ratio,1
-corr_top,timed_endpoints,14799
-corr_top,wire_length_um,1.48918e+06
+corr_top,timed_endpoints,13941
+corr_top,wire_length_um,1.47854e+06
 corr_top-eco1,bench_bins_per_256_cycles,224
 corr_top-eco1,bench_cycles,11303
 corr_top-eco1,bench_lags,56
