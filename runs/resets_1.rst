@@ -112,3 +112,51 @@ the database, as did the rounds after it.
 The final files (``6_final.def`` md5 42ee9755) time at setup +0.151 ns and
 hold +0.150 ns in the flow's report, and the scan test passes on all ten
 chains.
+
+Sign-off and checks
+-------------------
+
+On that layout ``signoff run signoff/corr_top.toml --record`` gave SIGNOFF
+PASS with 31 checks (setup +0.143 ns, hold +0.149 ns, 5,914 cells after
+synthesis, 1,478,540 um of wire), and the tile's run gave SIGNOFF PASS with
+29. ``make checks`` passed, and ``signoff run --release`` gave SIGNOFF PASS on
+the top (32 checks, record included) and the tile (29):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.4
+   * - flat setup / hold (slow / fast)
+     - +0.295 / +0.074 ns
+     - +0.201 / +0.109 ns
+   * - insertion, skew (slow)
+     - 4.251, 0.464 ns
+     - 3.924, 0.327 ns
+   * - clk to the tile pins
+     - 2.600 ns
+     - 2.380 ns
+   * - hclk port register skew
+     - 0.279 ns
+     - 0.236 ns
+   * - clock-path slew (slow), clock pin (typical)
+     - 0.356 ns, 117 ps
+     - 0.346 ns, 77 ps
+   * - top spare groups, farthest register
+     - 24, 131.1 um
+     - 21, 128.2 um
+   * - idle / two receivers / full load
+     - 2.2% / 56.6%
+     - 2.0% / 56.7% / 192.0 mW
+
+``make model-compare`` failed on the tile's bounded view. Fitting printed
+two misses at each corner::
+
+   bound_views: prof_valid rise: +0.0219 ns better than flat in setup or hold
+   bound_views: prof_valid fall: +0.0217 ns better than flat in setup or hold
+
+and the comparison read up to +0.0250 ns over flat at ``u_tile3/prof_valid``
+(hold, slow). One delay line over the load must bound that output for both
+checks at the loads of all four instances, and in this top it can't. Flat
+timing across both levels, which does not use the view, passed.

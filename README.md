@@ -26,18 +26,21 @@ memory's edge writes the addressed word or nothing (design review, Release
 byte (DEF md5 db1ac015), and the top keeps release 1.2's ports, pins,
 outline and constraints.
 
-The release is not signed off yet. The working build of this session began
-with an empty build folder. It gave SIGNOFF PASS on corr_tile (29 checks, at
-3ec341a), and the tile's DEF is release 1.2's. A fresh clone of 99aa4db gave
-the same tile sign-off and, with the SRAM capture-flop fix pulled in, the same
-routed top database byte for byte (md5 adbe9cd2) before it was stopped to
-free the machine. On the RTL, signoff's lock, design, bench (16 of 16 runs),
-coverage (100% lines, 99.5% branches) and mutants (29 of 30, control 20 of
-20) passed, and so did the four-state simulation. The top's first layout
-missed an SRAM output's load limit in every ECO round, and the second a
-flop's, both because the move of drivers to their loads across a macro took
-the cell or its ECO buffer away from the pin (runs record resets_1). Both
-moves are mended, and the top is being built again from its ECO rounds.
+The working build of this session began with an empty build folder, at
+3ec341a for the layouts and c6ea8dc for the top's sign-off record. It gave
+SIGNOFF PASS on corr_tile (29 checks) and corr_top (31, with `--record`),
+and `make checks` passed. `signoff run --release` then gave SIGNOFF PASS on
+corr_top (32 checks, record included) and corr_tile (29). The top's final DEF has md5 42ee9755; the tile's
+is release 1.2's. A fresh clone of 99aa4db gave the same tile sign-off and,
+with the SRAM capture-flop fix pulled in, the same routed top database byte
+for byte (md5 adbe9cd2) before it was stopped to free the machine, so no
+clean clone went through the top's ECO rounds and sign-off. `make
+model-compare` fails on the tile's bounded view, which reads up to 25 ps
+better than flat timing at `u_tile3/prof_valid` (Open items). The top's
+first layout missed an SRAM output's load limit in every ECO round, and the
+second a flop's, both because the move of drivers to their loads across a
+macro took the cell or its ECO buffer away from the pin. Both moves are
+mended (runs record resets_1).
 
 ### Releases
 
@@ -47,40 +50,38 @@ moves are mended, and the top is being built again from its ECO rounds.
 | 1.1 | 437ed05 | `make signoff`: SIGNOFF PASS on corr_tile (28) and corr_top (30), `make model-compare` and `make checks` passed; `--release` SIGNOFF PASS at both levels; DEFs byte-equal to 1.0 | hand-off SDCs that read no file, Liberty views bounded by flat timing at both levels, `make model-compare` at the top as well, plain hand-off rules and no repeated flow code (runs record handoff_views_1) |
 | 1.2 | 8fe3647 | `make signoff` of ab66b3d (same layout files): SIGNOFF PASS on corr_tile (28), `make checks` passed; at 8fe3647 SIGNOFF PASS on corr_top (31) and `make model-compare` 48 of 48; `--release` SIGNOFF PASS at both levels; DEFs top 90034eea, tile db1ac015 | the top's clock tree built to the release targets before routing and an ECO without clock edits, spare cells at both levels, the top's view fitted over input transitions as well (runs record clock_tree_1) |
 | 1.3 | 901c1cc | `make signoff` in a fresh clone (README of 901c1cc): SIGNOFF PASS on corr_tile (28), corr_top (31) and corr_top-eco1 (31); `make model-compare`, `make checks`, `make checks-eco1` and `make check-masks` passed; `--release` SIGNOFF PASS on all three; DEFs top 90034eea, tile db1ac015, change c32877cd | version 0x02 as a metal-only change on release 1.2's base layers: four spare cells of one group, eleven nets routed alone, Metal1 to Metal5 and Via1 to Via4 changed (runs record eco_1) |
-| 1.4 | not yet | not yet signed off (see Status) | version 0x02 laid out afresh with the crossings' held data, the code response and the memories' address and data registers unreset; the SRAM capture flops and ECO driver buffers kept at their drivers (runs record resets_1) |
+| 1.4 | (the commit of this row) | working build from an empty folder, not a fresh clone (see Status): SIGNOFF PASS on corr_tile (29) and corr_top (31), `--release` SIGNOFF PASS on both (32 and 29), `make checks` passed, `make model-compare` failed on the tile view; DEFs top 42ee9755, tile db1ac015 | version 0x02 laid out afresh with the crossings' held data, the code response and the memories' address and data registers unreset; the SRAM capture flops and ECO driver buffers kept at their drivers (runs record resets_1) |
 
-| target | requirement | release 1.2 | release 1.3 (version 0x02) | run |
+| target | requirement | release 1.2 | release 1.4 | run |
 |---|---|---|---|---|
 | lags per tile | 48 to 72, nearest 18,000 cells | 56 (18,116 cells after synthesis) | the same tile | tile synthesis, fb96fbd |
 | throughput | 4 x LAGS bins per 256 cycles | 224 bins per 256 cycles | 224 bins per 256 cycles | bench `test=workload` |
 | latency, sample pins to accumulator | at most 6 cycles, equal for all receivers | 5 register stages for every receiver | unchanged | specification, Pipeline |
-| tile setup, slow corner, 5% OCV | 7.52 ns met | +1.295 ns (signoff) | the same tile | clean build of ab66b3d |
-| tile hold, fast corner | met | +0.109 ns (signoff) | the same tile | clean build |
-| top setup, slow corner, 5% OCV | 7.52 ns met | +0.255 ns (signoff); +0.295 ns flat across both levels | +0.255 ns (signoff); +0.294 ns flat | clean build |
-| top hold, fast corner | met | +0.119 ns (signoff); +0.074 ns flat across both levels | +0.119 ns (signoff); +0.074 ns flat | clean build |
-| tile insertion and skew | 1.8 ns budget inside the tile | 1.664 ns, 0.162 ns skew (slow) | the same tile | `make check-clock-tree`, clean build |
-| insertion across the hierarchy | 4.6 ns; release target 4.3 ns | 4.232 ns before the ECO, 4.251 ns final (slow) | 4.251 ns (slow) | `make check-clock-route`, `check-clock-tree`, clean build |
-| skew over every clk sink | 0.6 ns; release target 0.50 ns | 0.444 ns before the ECO, 0.464 ns final | 0.464 ns | same |
-| clk to the tile pins | 2.6 ns (plan) | 2.597 ns before the ECO, 2.600 ns final | 2.600 ns | same |
-| hclk port register skew | 0.6 ns; release target 0.50 ns | 0.282 ns before the ECO, 0.279 ns final (flat); 0.284 ns (signoff, over both clocks) | 0.279 ns (flat); 0.284 ns (signoff) | same, and signoff |
-| clock-path slew, every tree pin | 0.4 ns; release target 0.36 ns at slow | 0.356 ns before the ECO and final (slow), 0.300 ns (typical), 0.254 ns (fast) | 0.356 ns (slow), 0.300 ns (typical), 0.254 ns (fast) | `make check-clock-route`, `check-clock-slew` |
-| clock pin slew | 150 ps at typical; release target 135 ps | 116 ps before the ECO, 117 ps final; 117.5 ps (signoff, bar 135 ps) | 117 ps; 117.5 ps (signoff) | same, and signoff |
-| clock tree through the ECO | unchanged | frozen check: 6 of 6 items passed against `5_route.odb` | frozen check against release 1.2's final database: `clock_tree` and the rest, 20 of 20 items | signoff on the top |
-| spare cells | every register within 150 um; under 2% (tile), 5% (top) | tile 28 groups, 392 cells (1.72% of 22,763), farthest register 129.4 um; top 24 groups, 336 cells (3.06% of 10,981), farthest 131.1 um | 3 used cells left out: top 24 groups, 333 unused cells (3.03%), farthest register 131.1 um; tile as release 1.2 | `make check-spares`, clean build |
-| outline | frozen 2,656.80 x 1,769.04 um (top), 637.44 x 1,256.22 um (tile) | both met (top 2,656.80 x 1,769.04 um) | unchanged (frozen `outline`, `pins`, `pin_order`) | `make check-outline`, clean build |
-| flops behind clock gates | at least 90% at each level | tile 97.4%, top 94.4%, the 56 and 48 spare flops counted and all gated | tile 97.4%, top 94.4% | `make check-gated-flops`, clean build |
-| idle / two-receiver power | at most 15% / 60% of full load | 2.2% / 56.6% (netlist simulation, typical) | 2.2% / 56.6% | `make check-power`, clean build |
-| static IR drop | tile 1.0%, top 2.0%, both 3% | tile 0.04%, top 0.09%, both 0.12% | tile 0.04%, top 0.09%, both 0.12% | `make check-ir-em`, clean build |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 5.000 um closest | 5.000 um closest | `make check-tm2`, clean build |
-| bench, coverage, mutants | every run; 90% lines and branches, 85% and 70% | 16 of 16 runs; 100% lines, 99.5% branches; mutants 96.7% and control 100% | 16 of 16 runs (`bank_commit` added); coverage and mutants passed | signoff on the top, clean build |
-| hand-off views against flat timing | no pin better than flat by over 5 ps | tile +2.2 ps, top +0.7 ps at worst; top between the fitted drives and loads +4.2 ps | top +0.7 ps at worst; between the fitted drives and loads +4.2 ps | `make model-compare` at 8fe3647 on the clean build |
-| hand-off SDCs | same worst slack as the project's SDCs within 1 ps, no file read | 8 of 8 sessions, 0.000002 ns at most | 4 of 4 sessions, 0.000004 ns at most | `make handoff`, clean build |
-| metal only | same cells in the same places, fill included; new wires of the touched nets alone | | cells added, removed, resized, moved: 0, 0, 0, 0; nets routed again: 11, the touched nets | signoff frozen check |
-| masks | only Metal1 to Metal5 and Via1 to Via4 differ from release 1.2 | | Metal1 to Metal5 and Via1 to Via4 changed (9 layers, 690 shapes); no other layer | `make check-masks` |
+| tile setup, slow corner, 5% OCV | 7.52 ns met | +1.295 ns (signoff) | +1.295 ns (signoff) | signoff on the tile |
+| tile hold, fast corner | met | +0.109 ns (signoff) | +0.109 ns (signoff) | signoff on the tile |
+| top setup, slow corner, 5% OCV | 7.52 ns met | +0.255 ns (signoff); +0.295 ns flat across both levels | +0.143 ns (signoff); +0.201 ns flat | signoff on the top, `make check-flat-timing` |
+| top hold, fast corner | met | +0.119 ns (signoff); +0.074 ns flat across both levels | +0.149 ns (signoff); +0.109 ns flat | same |
+| tile insertion and skew | 1.8 ns budget inside the tile | 1.664 ns, 0.162 ns skew (slow) | the same tile: 1.664 ns, 0.162 ns | `make check-clock-tree` |
+| insertion across the hierarchy | 4.6 ns; release target 4.3 ns | 4.232 ns before the ECO, 4.251 ns final (slow) | 3.923 ns before the ECO, 3.924 ns final (slow) | `make check-clock-route`, `check-clock-tree` |
+| skew over every clk sink | 0.6 ns; release target 0.50 ns | 0.444 ns before the ECO, 0.464 ns final | 0.318 ns before the ECO, 0.327 ns final | same |
+| clk to the tile pins | 2.6 ns (plan) | 2.597 ns before the ECO, 2.600 ns final | 2.377 ns before the ECO, 2.380 ns final | same |
+| hclk port register skew | 0.6 ns; release target 0.50 ns | 0.282 ns before the ECO, 0.279 ns final (flat) | 0.239 ns before the ECO, 0.236 ns final (flat) | same |
+| clock-path slew, every tree pin | 0.4 ns; release target 0.36 ns at slow | 0.356 ns (slow), 0.300 ns (typical), 0.254 ns (fast) | 0.346 ns before the ECO and final (slow), 0.224 ns (typical), 0.153 ns (fast) | `make check-clock-route`, `check-clock-slew` |
+| clock pin slew | 150 ps at typical; release target 135 ps | 116 ps before the ECO, 117 ps final | 77 ps final | `make check-clock-slew` |
+| clock tree through the ECO | unchanged | frozen check: 6 of 6 items passed against `5_route.odb` | frozen check: 6 of 6 items passed against `5_route.odb` | signoff on the top |
+| spare cells | every register within 150 um; under 2% (tile), 5% (top) | tile 28 groups, 392 cells (1.72%), farthest 129.4 um; top 24 groups, 336 cells (3.06%), farthest 131.1 um | tile as release 1.2; top 21 groups, 294 cells (2.53% of 11,605), farthest register 128.2 um | `make check-spares` |
+| outline | frozen 2,656.80 x 1,769.04 um (top), 637.44 x 1,256.22 um (tile) | both met | both met | `make check-outline` |
+| flops behind clock gates | at least 90% at each level | tile 97.4%, top 94.4% | tile 97.4%, top 94.4% (2,086 of 2,210) | `make check-gated-flops` |
+| idle / two-receiver power | at most 15% / 60% of full load | 2.2% / 56.6% (netlist simulation, typical) | 2.0% / 56.7% (192.0 mW full load, typical) | `make check-power` |
+| static IR drop | tile 1.0%, top 2.0%, both 3% | tile 0.04%, top 0.09%, both 0.12% | tile 0.04%, top 0.10%, both 0.14% | `make check-ir-em` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 5.000 um closest | 5.000 um closest | `make check-tm2` |
+| bench, coverage, mutants | every run; 90% lines and branches, 85% and 70% | 16 of 16 runs; 100% lines, 99.5% branches; mutants 96.7% and control 100% | 16 of 16 runs (`hreset_snapshot` and `bank_commit` added); 100% lines, 99.5% branches; mutants 96.7% and control 100% (93.3% and 90.0% by the own bench alone) | signoff on the top |
+| hand-off views against flat timing | no pin better than flat by over 5 ps | tile +2.2 ps, top +0.7 ps at worst | tile +25.0 ps (`prof_valid` hold, missed); top +0.7 ps at the fitted drive, +4.0 ps between the fitted drives and loads (34 of 34 runs) | `make model-compare` |
+| hand-off SDCs | same worst slack as the project's SDCs within 1 ps, no file read | 8 of 8 sessions, 0.000002 ns at most | 8 of 8 sessions, 0.000002 ns at most | `make handoff` |
 
 Release 1.2's figures come from the clean build of ab66b3d, with the top's
-sign-off and the views at 8fe3647, and release 1.3's from its clean build
-(README of 901c1cc). "The same tile" means the tile of release 1.2, byte for
+sign-off and the views at 8fe3647, and release 1.4's from this session's
+working build named under Status. Release 1.3's are in the README of 901c1cc. "The same tile" means the tile of release 1.2, byte for
 byte.
 
 ## Closed
@@ -138,10 +139,18 @@ byte.
 
 ## Open items
 
-- Release 1.4's top has no sign-off yet: its ECO rounds, final files,
-  `signoff` run, hand-off, view comparison and the project's checks were
-  still running when this was written, so the targets table gives the figures
-  of releases 1.2 and 1.3. No clean clone was built through the top's sign-off.
+- `make model-compare` fails on the tile's bounded view. Fitted inside
+  release 1.4's top, one delay line over the load can't bound
+  `prof_valid` for both checks at the four instances' loads, so the view
+  reads up to 25.0 ps better than flat timing (hold, `u_tile3/prof_valid`,
+  slow; 14.2 ps at fast) against the 5 ps allowed. The top's sign-off ran on
+  that view. Flat timing across both levels, which does not use it, passes
+  with hold at +0.109 ns.
+  The top's comparison, run alone after the tile's failure stopped make,
+  passed all 34 runs; at 400 fF it read 38 ps better than flat
+  (`scan_out[3]` setup, fast), which is reported only, and its views keep
+  up to 0.260 ns of pessimism at `rst_n` (shift, fast).
+- No clean clone was built through the top's sign-off (see Status).
 - A reset that reaches a request or acknowledge flop just after the edge
   that raises it can leave a runt pulse that the other side's synchronizer
   takes, with data loaded at that same edge. Those data are whole unless
@@ -160,10 +169,17 @@ byte.
   equivalent in tb/README.rst. Two mutants are caught only by the extra
   bench with the enable checks, so the design's own bench alone catches
   93.3% of all mutants and 90.0% of the control draw.
-- The release 1.2 items that a new layout of the top could move (tile pins at
-  2.6 ns with no margin, insertion and slew close to their targets, port
-  setup and hold margins, gated areas without own-clock spares, view
-  pessimism) are not yet measured on release 1.4's top.
+- Nine small gated areas of the top (the held data of the code and status
+  crossings, the status crossing's copy and six AHB register gates, 4 to
+  42 registers each) have no spare group on their own gated clock. Their
+  registers lie within 150 um of other groups, so a metal-only change there
+  uses a flop of a neighbouring area's clock or its spare logic. The top
+  has 21 groups, where release 1.2's had 24.
+- The top's setup margin at sign-off is +0.143 ns, against +0.255 ns in
+  release 1.2; hold is +0.149 ns, against +0.119 ns.
+- The tile's skew is 0.162 ns, as in release 1.2.
+- The views' pessimism and their bounds over load and transition were not
+  read again on release 1.4 beyond `make model-compare`'s own lines.
 
 ## Layout of the repository
 
