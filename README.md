@@ -50,7 +50,7 @@ mended (runs record resets_1).
 | 1.1 | 437ed05 | `make signoff`: SIGNOFF PASS on corr_tile (28) and corr_top (30), `make model-compare` and `make checks` passed; `--release` SIGNOFF PASS at both levels; DEFs byte-equal to 1.0 | hand-off SDCs that read no file, Liberty views bounded by flat timing at both levels, `make model-compare` at the top as well, plain hand-off rules and no repeated flow code (runs record handoff_views_1) |
 | 1.2 | 8fe3647 | `make signoff` of ab66b3d (same layout files): SIGNOFF PASS on corr_tile (28), `make checks` passed; at 8fe3647 SIGNOFF PASS on corr_top (31) and `make model-compare` 48 of 48; `--release` SIGNOFF PASS at both levels; DEFs top 90034eea, tile db1ac015 | the top's clock tree built to the release targets before routing and an ECO without clock edits, spare cells at both levels, the top's view fitted over input transitions as well (runs record clock_tree_1) |
 | 1.3 | 901c1cc | `make signoff` in a fresh clone (README of 901c1cc): SIGNOFF PASS on corr_tile (28), corr_top (31) and corr_top-eco1 (31); `make model-compare`, `make checks`, `make checks-eco1` and `make check-masks` passed; `--release` SIGNOFF PASS on all three; DEFs top 90034eea, tile db1ac015, change c32877cd | version 0x02 as a metal-only change on release 1.2's base layers: four spare cells of one group, eleven nets routed alone, Metal1 to Metal5 and Via1 to Via4 changed (runs record eco_1) |
-| 1.4 | (the commit of this row) | working build from an empty folder, not a fresh clone (see Status): SIGNOFF PASS on corr_tile (29) and corr_top (31), `--release` SIGNOFF PASS on both (32 and 29), `make checks` passed, `make model-compare` failed on the tile view; DEFs top 42ee9755, tile db1ac015 | version 0x02 laid out afresh with the crossings' held data, the code response and the memories' address and data registers unreset; the SRAM capture flops and ECO driver buffers kept at their drivers (runs record resets_1) |
+| 1.4 | 362802d | working build from an empty folder, not a fresh clone (see Status): SIGNOFF PASS on corr_tile (29) and corr_top (31), `--release` SIGNOFF PASS on both (32 and 29), `make checks` passed, `make model-compare` failed on the tile view; DEFs top 42ee9755, tile db1ac015 | version 0x02 laid out afresh with the crossings' held data, the code response and the memories' address and data registers unreset; the SRAM capture flops and ECO driver buffers kept at their drivers (runs record resets_1) |
 
 | target | requirement | release 1.2 | release 1.4 | run |
 |---|---|---|---|---|
