@@ -118,9 +118,8 @@ foreach check {setup hold} {
   worst all $check *
 }
 
-# Slack at each tile pin but the clock. An input is read at its own check
-# with views and at its loads inside the tile flat, and an output at its
-# loads in the top either way.
+# Slack at each tile pin but the clock: the worst path through it, or with
+# views the worst path to an input's own check
 foreach tile $tile_names {
   foreach pin [concat $tile_inputs $tile_outputs] {
     set name [get_full_name $pin]
@@ -128,13 +127,7 @@ foreach tile $tile_names {
       continue
     }
     set direction [get_property $pin direction]
-    if {$direction eq "output"} {
-      set loads [pin_loads [get_nets -of_objects $pin]]
-    } elseif {$view eq "models"} {
-      set loads [list $pin]
-    } else {
-      set loads [pin_loads [get_nets $name]]
-    }
-    pin_line $name $direction $loads $pin
+    set kind [expr {$view eq "models" && $direction eq "input" ? "to" : "through"}]
+    pin_line $name $direction $kind $pin $pin
   }
 }

@@ -103,20 +103,14 @@ if {$loaded} {
     [tcl::mathfunc::min {*}$slews] [tcl::mathfunc::max {*}$slews] [llength [all_inputs -no_clocks]]]
 }
 
-# An input is read at the view's own check, or flat at its loads inside the
-# top, and an output at its port
+# An input is read at the paths from its port, which with the view end at
+# the view's own check, and an output at the paths to its port
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {$name in {clk hclk}} {
     continue
   }
   set direction [get_property $port direction]
-  if {$direction eq "output"} {
-    set loads [list $port]
-  } elseif {$view eq "models"} {
-    set loads [get_pins u_top/$name]
-  } else {
-    set loads [pin_loads [get_nets $name]]
-  }
-  pin_line $name $direction $loads [get_pins -quiet $top$name]
+  set kind [expr {$direction eq "output" ? "to" : "from"}]
+  pin_line $name $direction $kind $port [get_pins -quiet $top$name]
 }

@@ -12,31 +12,32 @@ foreach sram {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
   read_liberty $sram_dir/${sram}_$sram_corner.lib
 }
 
-proc pin_loads {net} {
-  set loads {}
-  foreach pin [get_pins -of_objects $net] {
-    if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
-      lappend loads $pin
-    }
-  }
-  return $loads
-}
-
-# One line a pin: its worst slack over the loads by check and data edge, then
-# for a view's input its transition, which the view's checks take as theirs,
-# or for a view's output the load on its net
-proc pin_line {name direction loads view_pin} {
+# Worst slack of the paths that start at, pass through or end at an object,
+# by check and by the data edge there, as path reports give it. A pin's own
+# slack property is no such reading: OpenSTA's required time at a pin carries
+# the clock reconvergence credit of its endpoints' own worst paths, so that
+# at a tile output's loads in the top it reads above the worst path from the
+# tile, and by a different amount with views and flat.
+proc path_slacks {kind object} {
   set slacks {}
-  foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+  foreach {delay edge} {max rise max fall min rise min fall} {
     set found none
-    foreach pin $loads {
-      set slack [get_property $pin $property]
+    foreach path [find_timing_paths -path_delay $delay -${edge}_$kind $object -group_path_count 1 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
       if {[string is double -strict $slack] && abs($slack) < 1e6 && ($found eq "none" || $slack < $found)} {
         set found $slack
       }
     }
     lappend slacks $found
   }
+  return $slacks
+}
+
+# One line a pin: the worst slack of its paths (path_slacks) by check and
+# data edge, then for a view's input its transition, which the view's checks
+# take as theirs, or for a view's output the load on its net
+proc pin_line {name direction kind object view_pin} {
+  set slacks [path_slacks $kind $object]
   set slews {none none none none}
   if {$::view eq "models" && $direction eq "input"} {
     set slews [lmap property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {get_property $view_pin $property}]
