@@ -24,3 +24,4 @@ clock_tree_1,corr_tile,final,1.295,0.000,0.109,0.0000,0,454714,"release layout o
 clock_tree_1,corr_top,final,0.255,0.000,0.119,0.0000,0,265369,"release layout of ab66b3d; ECO two editing rounds, then clean; signoff PASS (30) with the record rewritten; frozen clock tree 6 of 6; flat setup +0.295 hold +0.074; before the ECO skew 0.444 insertion 4.232 tile pins 2.597; final skew 0.464 insertion 4.251 tile pins 2.600 ns; area is standard cells without SRAMs"
 eco_1,corr_top,final,0.255,0.000,0.119,0.0000,0,265369,"version 0x02 on release 1.2's base layers: 11 nets rewired to 4 spare cells of group x2017_y163 and routed alone; frozen base_layers and Metal1 to TopMetal2 20 of 20, cells added/removed/resized/moved 0, nets rerouted 11; signoff PASS (31); flat setup +0.294 hold +0.074; clock figures as release 1.2; area is standard cells without SRAMs"
 resets_1,corr_top,final,0.143,0.000,0.149,0.0000,0,271456,"release 1.4 working build at 3ec341a: version 0x02 with unreset crossing data, code response and memory address and data; SRAM capture flops and ECO driver buffers kept at their drivers; signoff PASS (31) with --record; flat setup +0.201 hold +0.109; insertion 3.924 skew 0.327 tile pins 2.380 ns; model-compare failed on the tile view (prof_valid +25.0 ps); area is standard cells without SRAMs"
+handoff_views_2,corr_top,final,0.143,0.000,0.149,0.0000,0,271456,"release 1.5 on the layout of resets_1: views fitted and compared by the worst path at each pin; model-compare 48 of 48 (tile view +3.0 ps at worst, was +25.0 ps); signoff PASS (31) with --record, record unchanged; area is standard cells without SRAMs"
