@@ -501,14 +501,21 @@ netlist instantiates ``corr_tile`` four times.
 The Liberty models describe the block at its boundary only, and the
 chip's own drivers and loads set the transitions and loads at its pins.
 OpenSTA's model writer leaves out the derates and takes every input as
-ideal, so its models read up to 0.32 ns of setup and 0.31 ns of hold better
-than flat timing at the top's ports, and had no check on the assertion of
-``rst_n``. Each model is therefore bounded: its checks become tables over
-the data transition and its clock-to-output tables are shifted at each
-load, both fitted to flat timing of the final layout with the netlists and
-SPEFs of both levels (runs record handoff_views_1). ``make model-compare``
-times the bounded models against flat at every corner and fails on any pin
-that reads more than 5 ps better.
+ideal, so at the top's ports its models read up to 0.31 ns of setup and
+0.31 ns of hold better than flat timing, 3.6 ns better at the release of
+``rst_n``, and had no check on its assertion. Each model is therefore
+bounded: its checks become tables over the data transition and its
+clock-to-output tables are shifted at each load, both fitted to flat timing
+of the final layout with the netlists and SPEFs of both levels. A pin's
+slack is that of the worst path through it, or to or from it at a port, as
+a timing report gives it. ``make model-compare`` times the bounded models
+against flat at every corner and fails on any pin that reads more than
+5 ps better.
+
+This table gives the comparison of release 1.5's hand-off (``make
+model-compare`` at commit d6c734b, 48 of 48 runs passed). The tile's bounded
+models read at most 3.0 ps better than flat inside this top
+(``u_tile3/prof_data[20]``, hold).
 
 .. list-table:: What the bounded ``corr_top`` model is accurate to
    :header-rows: 1
@@ -521,32 +528,31 @@ that reads more than 5 ps better.
        and with 0.15 to 1.5 ns at the inputs and 20, 40, 70, 100, 170 and
        250 fF at the outputs
      - 1 ps
-     - 1 ps at the outputs; at the inputs 0.195 ns at ``rst_n`` (setup,
-       slow) and 91 ps at ``scan_in[5]`` (shift, slow) under the SDC's
-       drive
+     - 1 ps at the outputs; at the inputs 0.260 ns at ``rst_n`` (setup,
+       shift, fast) and 96 ps at ``scan_in[5]`` (setup, slow) under the
+       SDC's drive
    * - inputs and outputs between those, as sessions at 0.22 ns and 30 fF,
        0.42 ns and 55 fF, 0.7 ns and 85 fF, 0.95 ns and 135 fF, and 1.3 ns
        and 210 fF read them
-     - 5 ps (4.2 ps in this build)
+     - 4.0 ps (``hrdata[24]``, hold, 210 fF, slow)
      -
    * - 2.0 ns at the inputs and 400 fF at the outputs
-     - 36 ps of setup at ``scan_out[2]`` (fast), 16 ps of hold at
-       ``rx0_data[12]`` (slow)
+     - 38 ps of setup at ``scan_out[3]`` (fast), 16 ps of hold at
+       ``rx0_data[13]`` (slow)
      -
 
 ``make model-compare`` runs every row of this table on every build and
 fails when a fitted or in-between run reads more than 5 ps better than
 flat. Within 250 fF and 1.5 ns the model needs no margin beyond those 5 ps.
-Above them its tables continue their last slopes and shifts, and at 400 fF
-and 2.0 ns it read up to 36 ps better than flat, so a chip that drives an
-input more slowly or loads an output more heavily should time that port
-flat or add margin that grows with the transition and the load. Each input
-check is one table over the data transition that serves both the SDC's
-driving cell and a set transition, which leaves up to 91 ps of pessimism
-at the SDC's own drive. ``rst_n`` keeps one model for both modes, and its
-setup check holds the shift mode's longer path, which makes it up to
-0.195 ns pessimistic in the functional mode. The tile's models are fitted
-inside this top only, for its flat timing and its sign-off.
+Above them its tables continue their last slopes and shifts, so a chip
+that drives an input more slowly or loads an output more heavily should
+time that port flat or add margin that grows with the transition and the
+load. Each input check is one table over the data transition that serves
+both the SDC's driving cell and a set transition, which leaves pessimism
+at the SDC's own drive. ``rst_n`` keeps one model for both modes, and the
+functional mode sets its setup check, which leaves the shift mode
+pessimistic. The tile's models are fitted inside this top only, for its
+flat timing and its sign-off.
 
 Spare cells
 -----------
@@ -572,7 +578,7 @@ RESET_B tied high, so a change rewires only D, RESET_B and the loads of Q,
 and the clock tree and the chains stay as they are. A spare flop's Q also
 feeds the next flop's scan input, which a change leaves in place.
 
-Every spare cell of release 1.4 is free.
+Every spare cell of releases 1.4 and 1.5 is free.
 
 Releases
 --------
@@ -592,6 +598,8 @@ nets, and its LEF, pins and constraints are release 1.2's. Release 1.4 is a
 new layout of the top of version 0x02, in which the crossings' held data,
 the code response and the memories' address and data registers have no
 reset. Its tile is release 1.2's, and its ports, pins, outline and
-constraints are those of release 1.2. What was not checked
+constraints are those of release 1.2. Release 1.5 has release 1.4's
+layout, byte for byte, with new bounded models of both levels, fitted and
+compared by the worst path at each pin. What was not checked
 and what stays open are listed under Open items in the repository's
 overview, with the runs behind each figure.

@@ -602,14 +602,16 @@ count from its mean clock arrival:
 Metal-only change (version 0x02)
 --------------------------------
 
-Version 0x02 (release 1.3) is release 1.2's top with new wiring on Metal1 to
+Version 0x02 of release 1.3 is release 1.2's top with new wiring on Metal1 to
 Metal5 and Via1 to Via4. Every cell keeps its master and place, fill
 included, and so do the tile, the clock tree, the scan chains, the pins and
 the outline. A BANK read returns ACTIVE and BUSY with the status copy of its
 own ``hclk`` cycle applied, and ID reads version 0x02 (interface document,
-Register map). Release 1.2's RTL, scripts and settings are unchanged, and
-the change is a patch (``eco/version2.patch``) that the flow applies to a
-copy of the RTL, the model and the bench in the change's own build folder.
+Register map). Since release 1.4 the RTL in the tree is version 0x02, laid
+out afresh. Release 1.3's change was a patch (``eco/version2.patch``) to
+release 1.2's RTL, model and bench, and the patch and the ECO stage that
+applied it run at commit 422bed2. The spare cells, nets and layers named in
+the rest of this section are those of release 1.3's layout.
 
 The change needs one new logic term and moves four pins:
 
@@ -699,7 +701,7 @@ global route of the placed top had no overflow.
 Margins of the signed-off build
 -------------------------------
 
-The release 1.2 layout (runs record clock_tree_1) leaves these margins
+The release 1.4 layout (runs record resets_1) leaves these margins
 against the budgets above and the release targets of the clock tree.
 
 .. list-table::
@@ -708,18 +710,18 @@ against the budgets above and the release targets of the clock tree.
    * - budget
      - limit
      - release target
-     - release 1.2
+     - release 1.4
      - margin to the limit
    * - insertion across the hierarchy, slow
      - 4.6 ns
      - 4.3 ns
-     - 4.251 ns
-     - 0.35 ns
+     - 3.924 ns
+     - 0.68 ns
    * - ``clk`` to the tile pins, slow
      - 2.6 ns
      -
-     - 2.600 ns
-     - none
+     - 2.380 ns
+     - 0.22 ns
    * - insertion inside the tile, slow
      - 1.8 ns
      -
@@ -728,51 +730,49 @@ against the budgets above and the release targets of the clock tree.
    * - skew over every ``clk`` sink, slow
      - 0.6 ns
      - 0.50 ns
-     - 0.464 ns
-     - 0.14 ns
+     - 0.327 ns
+     - 0.27 ns
    * - ``hclk`` port skew, slow (sign-off)
      - 0.6 ns
      - 0.50 ns
-     - 0.284 ns
-     - 0.32 ns
+     - 0.236 ns
+     - 0.36 ns
    * - clock-path slew, slow
      - 0.4 ns
      - 0.36 ns
-     - 0.356 ns
-     - 0.044 ns
-   * - clock pin slew, typical (sign-off)
+     - 0.346 ns
+     - 0.054 ns
+   * - clock pin slew, typical (flat)
      - 150 ps
      - 135 ps
-     - 117 ps
-     - 33 ps
+     - 77 ps
+     - 73 ps
    * - static drop, tile / top / both
      - 1% / 2% / 3%
      -
-     - 0.04% / 0.09% / 0.12%
+     - 0.04% / 0.10% / 0.14%
      - large
    * - setup, tile / top (sign-off, slow)
      - 0
      -
-     - +1.295 / +0.255 ns
+     - +1.295 / +0.143 ns
      -
    * - hold, tile / top / flat (fast)
      - 0
      -
-     - +0.109 / +0.119 / +0.074 ns
+     - +0.109 / +0.149 / +0.109 ns
      - above the 0.05 ns aimed at
 
-The drop shares (1% to the tile and 2% to the top) leave the grid large
-margins. The tile pins have no margin left to the plan's 2.6 ns: the top's
-registers end near 4.0 ns at slow after the leaf balance, and the tiles'
-flops reach them only through pins at about 2.6 ns. A later layout that
-needs more insertion at the top must first take delay out of the top's
-own tree.
+The clock-path slew keeps the least margin of the clock budgets, 0.054 ns
+to its limit and 14 ps to the release target. The drop shares (1% to the
+tile and 2% to the top) leave the grid large margins.
 
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 6a07ff4, the last commit that changed rtl/.
-At that point all twelve testbench runs pass, coverage is 100% of lines and
-99.5% of branches, and the mutant check passes (43 of 52 caught, 2 proved
-equivalent). From here on an RTL change needs a reason from a report, a review
-or a failing test, and the run record that follows names it.
+The RTL was frozen at commit 6a07ff4. At that point all twelve testbench
+runs passed, coverage was 100% of lines and 99.5% of branches, and the mutant
+check passed (43 of 52 caught, 2 proved equivalent). From then on an RTL
+change needs a reason from a report, a review or a failing test, and the run
+record that follows names it. The last change is release 1.4's reset mend
+(commit 8901eee, runs record resets_1).
