@@ -14,6 +14,17 @@ valid/ready port, and is set up over AHB-Lite on the 50 MHz fabric clock.
 
 ## Status
 
+Release 1.5 hands off release 1.4's layout with new bounded Liberty views.
+The fit and the comparison of the views now read each pin by its worst
+timing path, as a timing report gives it. They had read OpenSTA's slack
+property at the pin's loads, which carries the reconvergence credit of
+other paths. At one tile output that made release 1.4's tile view miss its
+5 ps bound, and the fit could not follow it (runs record handoff_views_2).
+The tile's views now fit with no miss, and `make model-compare` passes at
+every corner, with the tile's view at most 3.0 ps better than flat timing.
+The integration notes (Hand-off views) give the accuracy of the top's
+view.
+
 Release 1.4 is a new layout of the top of version 0x02 in which no reset
 changes data that the other clock domain or a memory may still be sampling.
 The held data of the three crossings and the code response have no reset, so
@@ -26,21 +37,19 @@ memory's edge writes the addressed word or nothing (design review, Release
 byte (DEF md5 db1ac015), and the top keeps release 1.2's ports, pins,
 outline and constraints.
 
-The working build of this session began with an empty build folder, at
-3ec341a for the layouts and c6ea8dc for the top's sign-off record. It gave
-SIGNOFF PASS on corr_tile (29 checks) and corr_top (31, with `--record`),
-and `make checks` passed. `signoff run --release` then gave SIGNOFF PASS on
-corr_top (32 checks, record included) and corr_tile (29). The top's final DEF has md5 42ee9755; the tile's
-is release 1.2's. A fresh clone of 99aa4db gave the same tile sign-off and,
-with the SRAM capture-flop fix pulled in, the same routed top database byte
-for byte (md5 adbe9cd2) before it was stopped to free the machine, so no
-clean clone went through the top's ECO rounds and sign-off. `make
-model-compare` fails on the tile's bounded view, which reads up to 25 ps
-better than flat timing at `u_tile3/prof_valid` (Open items). The top's
-first layout missed an SRAM output's load limit in every ECO round, and the
-second a flop's, both because the move of drivers to their loads across a
-macro took the cell or its ECO buffer away from the pin. Both moves are
-mended (runs record resets_1).
+The layouts come from a working build that began with an empty build folder,
+at 3ec341a. Release 1.4's sign-off there gave SIGNOFF PASS on corr_tile (29
+checks) and corr_top (31), and `signoff run --release` SIGNOFF PASS on both.
+The top's final DEF has md5 42ee9755; the tile's is release 1.2's. For
+release 1.5 the same build, with only the steps whose inputs changed run
+again at d6c734b, gave `make model-compare` 48 of 48 runs passed and `make
+model-compare-selftest` passed. On the new tile views `signoff run
+signoff/corr_top.toml --record` gave SIGNOFF PASS (31 checks) with the same
+setup (+0.143 ns) and hold (+0.149 ns) as before and an unchanged record,
+`signoff run --release` on the top SIGNOFF PASS (32 checks, record included),
+and `make checks` passed. The tile's sign-off, which no view enters, was
+not run again for release 1.5, and no fresh clone has gone through the
+top's sign-off (Open items).
 
 ### Releases
 
@@ -51,8 +60,9 @@ mended (runs record resets_1).
 | 1.2 | 8fe3647 | `make signoff` of ab66b3d (same layout files): SIGNOFF PASS on corr_tile (28), `make checks` passed; at 8fe3647 SIGNOFF PASS on corr_top (31) and `make model-compare` 48 of 48; `--release` SIGNOFF PASS at both levels; DEFs top 90034eea, tile db1ac015 | the top's clock tree built to the release targets before routing and an ECO without clock edits, spare cells at both levels, the top's view fitted over input transitions as well (runs record clock_tree_1) |
 | 1.3 | 901c1cc | `make signoff` in a fresh clone (README of 901c1cc): SIGNOFF PASS on corr_tile (28), corr_top (31) and corr_top-eco1 (31); `make model-compare`, `make checks`, `make checks-eco1` and `make check-masks` passed; `--release` SIGNOFF PASS on all three; DEFs top 90034eea, tile db1ac015, change c32877cd | version 0x02 as a metal-only change on release 1.2's base layers: four spare cells of one group, eleven nets routed alone, Metal1 to Metal5 and Via1 to Via4 changed (runs record eco_1) |
 | 1.4 | 362802d | working build from an empty folder, not a fresh clone (see Status): SIGNOFF PASS on corr_tile (29) and corr_top (31), `--release` SIGNOFF PASS on both (32 and 29), `make checks` passed, `make model-compare` failed on the tile view; DEFs top 42ee9755, tile db1ac015 | version 0x02 laid out afresh with the crossings' held data, the code response and the memories' address and data registers unreset; the SRAM capture flops and ECO driver buffers kept at their drivers (runs record resets_1) |
+| 1.5 | d6c734b | the working build of 1.4 with the views fitted again at d6c734b: `make model-compare` 48 of 48, `make model-compare-selftest` passed, SIGNOFF PASS on corr_top (31) and `--release` (32), `make checks` passed; DEFs as 1.4 | release 1.4's layout with bounded views of both levels fitted and compared by the worst path at each pin (runs record handoff_views_2) |
 
-| target | requirement | release 1.2 | release 1.4 | run |
+| target | requirement | release 1.2 | releases 1.4 and 1.5 | run |
 |---|---|---|---|---|
 | lags per tile | 48 to 72, nearest 18,000 cells | 56 (18,116 cells after synthesis) | the same tile | tile synthesis, fb96fbd |
 | throughput | 4 x LAGS bins per 256 cycles | 224 bins per 256 cycles | 224 bins per 256 cycles | bench `test=workload` |
@@ -76,12 +86,12 @@ mended (runs record resets_1).
 | static IR drop | tile 1.0%, top 2.0%, both 3% | tile 0.04%, top 0.09%, both 0.12% | tile 0.04%, top 0.10%, both 0.14% | `make check-ir-em` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | 5.000 um closest | 5.000 um closest | `make check-tm2` |
 | bench, coverage, mutants | every run; 90% lines and branches, 85% and 70% | 16 of 16 runs; 100% lines, 99.5% branches; mutants 96.7% and control 100% | 16 of 16 runs (`hreset_snapshot` and `bank_commit` added); 100% lines, 99.5% branches; mutants 96.7% and control 100% (93.3% and 90.0% by the own bench alone) | signoff on the top |
-| hand-off views against flat timing | no pin better than flat by over 5 ps | tile +2.2 ps, top +0.7 ps at worst | tile +25.0 ps (`prof_valid` hold, missed); top +0.7 ps at the fitted drive, +4.0 ps between the fitted drives and loads (34 of 34 runs) | `make model-compare` |
+| hand-off views against flat timing | no pin better than flat by over 5 ps | tile +2.2 ps, top +0.7 ps at worst | release 1.5: tile +3.0 ps, top +0.7 ps at the fitted drives and +4.0 ps between them, 48 of 48 runs (integration notes, Hand-off views) | `make model-compare` |
 | hand-off SDCs | same worst slack as the project's SDCs within 1 ps, no file read | 8 of 8 sessions, 0.000002 ns at most | 8 of 8 sessions, 0.000002 ns at most | `make handoff` |
 
 Release 1.2's figures come from the clean build of ab66b3d, with the top's
-sign-off and the views at 8fe3647, and release 1.4's from this session's
-working build named under Status. Release 1.3's are in the README of 901c1cc. "The same tile" means the tile of release 1.2, byte for
+sign-off and the views at 8fe3647, and those of releases 1.4 and 1.5 from
+the working build named under Status. Release 1.3's are in the README of 901c1cc. "The same tile" means the tile of release 1.2, byte for
 byte.
 
 ## Closed
@@ -136,20 +146,12 @@ byte.
 - An SRAM's capture flops stay at its pins through the top's moves of
   drivers to their loads, which had left 0.12 pF on an SRAM output
   against its 0.06 pF limit (runs record resets_1).
+- View comparison: the fit and `make model-compare` read each pin by its
+  worst path, and the tile's view of release 1.5 meets the 5 ps bound
+  inside release 1.4's top (runs record handoff_views_2).
 
 ## Open items
 
-- `make model-compare` fails on the tile's bounded view. Fitted inside
-  release 1.4's top, one delay line over the load can't bound
-  `prof_valid` for both checks at the four instances' loads, so the view
-  reads up to 25.0 ps better than flat timing (hold, `u_tile3/prof_valid`,
-  slow; 14.2 ps at fast) against the 5 ps allowed. The top's sign-off ran on
-  that view. Flat timing across both levels, which does not use it, passes
-  with hold at +0.109 ns.
-  The top's comparison, run alone after the tile's failure stopped make,
-  passed all 34 runs; at 400 fF it read 38 ps better than flat
-  (`scan_out[3]` setup, fast), which is reported only, and its views keep
-  up to 0.260 ns of pessimism at `rst_n` (shift, fast).
 - No clean clone was built through the top's sign-off (see Status).
 - A reset that reaches a request or acknowledge flop just after the edge
   that raises it can leave a runt pulse that the other side's synchronizer
@@ -179,7 +181,9 @@ byte.
   release 1.2; hold is +0.149 ns, against +0.119 ns.
 - The tile's skew is 0.162 ns, as in release 1.2.
 - The views' pessimism and their bounds over load and transition were not
-  read again on release 1.4 beyond `make model-compare`'s own lines.
+  read on release 1.5 beyond `make model-compare`'s own lines. The top's
+  view keeps up to 0.260 ns of pessimism at `rst_n` (setup, shift, fast)
+  and 96 ps at `scan_in[5]` under the hand-off SDC's drive.
 
 ## Layout of the repository
 
