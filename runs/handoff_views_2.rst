@@ -112,9 +112,18 @@ The path readings cost time. A flat session of the tile now takes about
 took 11 minutes. ``make model-compare`` took 16 min 44 s with the top's
 views fitted again. The tile's comparison alone took 44 s.
 
+Fresh clone
+-----------
+
+A fresh clone of d6c734b then ran ``make signoff`` from an empty build
+folder in 3 h 49 min. Every level and check passed (SIGNOFF PASS on
+corr_tile with 28 checks, the lock check not applicable outside this
+machine's folders, and on corr_top with 31), with the DEFs, the final
+databases and both levels' bounded views byte for byte those above. Only
+the GDS files differ in their bytes.
+
 Not run
 -------
 
-This record did not rebuild the layouts from an empty folder or a fresh
-clone. The comparison reads only paths across a tile's or the top's
+The comparison reads only paths across a tile's or the top's
 boundary, and paths inside a tile are timed by the tile's own sign-off.

@@ -47,9 +47,13 @@ model-compare-selftest` passed. On the new tile views `signoff run
 signoff/corr_top.toml --record` gave SIGNOFF PASS (31 checks) with the same
 setup (+0.143 ns) and hold (+0.149 ns) as before and an unchanged record,
 `signoff run --release` on the top SIGNOFF PASS (32 checks, record included),
-and `make checks` passed. The tile's sign-off, which no view enters, was
-not run again for release 1.5, and no fresh clone has gone through the
-top's sign-off (Open items).
+and `make checks` passed. A fresh clone of d6c734b then ran `make signoff`
+from an empty build folder in 3 h 49 min on four threads a stage. Every
+level and check passed: SIGNOFF PASS on corr_tile (28 checks, the lock
+check not applicable outside this machine's layout of folders) and
+corr_top (31), `make model-compare` and `make checks`. Its DEFs, final
+databases and both levels' bounded views are byte for byte those of the
+working build.
 
 ### Releases
 
@@ -60,7 +64,7 @@ top's sign-off (Open items).
 | 1.2 | 8fe3647 | `make signoff` of ab66b3d (same layout files): SIGNOFF PASS on corr_tile (28), `make checks` passed; at 8fe3647 SIGNOFF PASS on corr_top (31) and `make model-compare` 48 of 48; `--release` SIGNOFF PASS at both levels; DEFs top 90034eea, tile db1ac015 | the top's clock tree built to the release targets before routing and an ECO without clock edits, spare cells at both levels, the top's view fitted over input transitions as well (runs record clock_tree_1) |
 | 1.3 | 901c1cc | `make signoff` in a fresh clone (README of 901c1cc): SIGNOFF PASS on corr_tile (28), corr_top (31) and corr_top-eco1 (31); `make model-compare`, `make checks`, `make checks-eco1` and `make check-masks` passed; `--release` SIGNOFF PASS on all three; DEFs top 90034eea, tile db1ac015, change c32877cd | version 0x02 as a metal-only change on release 1.2's base layers: four spare cells of one group, eleven nets routed alone, Metal1 to Metal5 and Via1 to Via4 changed (runs record eco_1) |
 | 1.4 | 362802d | working build from an empty folder, not a fresh clone (see Status): SIGNOFF PASS on corr_tile (29) and corr_top (31), `--release` SIGNOFF PASS on both (32 and 29), `make checks` passed, `make model-compare` failed on the tile view; DEFs top 42ee9755, tile db1ac015 | version 0x02 laid out afresh with the crossings' held data, the code response and the memories' address and data registers unreset; the SRAM capture flops and ECO driver buffers kept at their drivers (runs record resets_1) |
-| 1.5 | 4b55115 | the working build of 1.4 with the views fitted again at d6c734b: `make model-compare` 48 of 48, `make model-compare-selftest` passed, SIGNOFF PASS on corr_top (31) and `--release` (32), `make checks` passed; DEFs as 1.4 | release 1.4's layout with bounded views of both levels fitted and compared by the worst path at each pin (runs record handoff_views_2) |
+| 1.5 | 4b55115 | `make signoff` in a fresh clone of d6c734b: SIGNOFF PASS on corr_tile (28) and corr_top (31), `make model-compare` 48 of 48 and `make checks` passed; in the working build of 1.4 with the views fitted again: `make model-compare` 48 of 48, `make model-compare-selftest` passed, SIGNOFF PASS on corr_top (31) and `--release` (32), `make checks` passed; DEFs as 1.4 | release 1.4's layout with bounded views of both levels fitted and compared by the worst path at each pin (runs record handoff_views_2) |
 
 | target | requirement | release 1.2 | releases 1.4 and 1.5 | run |
 |---|---|---|---|---|
@@ -152,7 +156,6 @@ byte.
 
 ## Open items
 
-- No clean clone was built through the top's sign-off (see Status).
 - A reset that reaches a request or acknowledge flop just after the edge
   that raises it can leave a runt pulse that the other side's synchronizer
   takes, with data loaded at that same edge. Those data are whole unless
@@ -224,7 +227,7 @@ density, TopMetal2 spacing, the four-state simulation, the outline, the
 slew at every clock-tree pin, the clock figures of the routed top before
 the ECO against the release targets (`check-clock-route`) and the spare
 cells' reach (`check-spares`)), which `make checks-selftest` shows failing
-on planted faults. It runs outside CI, and takes about three hours (release 1.3's clean build) on a 15-core
+on planted faults. It runs outside CI, and takes about four hours (3 h 49 min in release 1.5's fresh clone) on a 15-core
 machine with four threads a stage.
 Every stage runs on four threads, because placement and routing repeat
 exactly only at one thread count. `make handoff` writes the hand-off files
