@@ -117,8 +117,8 @@ Fresh clone
 
 A fresh clone of d6c734b then ran ``make signoff`` from an empty build
 folder in 3 h 49 min. Every level and check passed (SIGNOFF PASS on
-corr_tile with 28 checks, the lock check not applicable outside this
-machine's folders, and on corr_top with 31), with the DEFs, the final
+corr_tile with 28 checks, with the lock check not applicable in that
+clone, and on corr_top with 31), with the DEFs, the final
 databases and both levels' bounded views byte for byte those above. The
 GDS files differ in their bytes, and no other file was compared.
 

@@ -49,9 +49,9 @@ setup (+0.143 ns) and hold (+0.149 ns) as before and an unchanged record,
 `signoff run --release` on the top SIGNOFF PASS (32 checks, record included),
 and `make checks` passed. A fresh clone of d6c734b then ran `make signoff`
 from an empty build folder in 3 h 49 min on four threads a stage. Every
-level and check passed: SIGNOFF PASS on corr_tile (28 checks, the lock
-check not applicable outside this machine's layout of folders) and
-corr_top (31), `make model-compare` and `make checks`. Its DEFs, final
+level and check passed: SIGNOFF PASS on corr_tile (28 checks, with the
+lock check not applicable in that clone) and corr_top (31), `make
+model-compare` and `make checks`. Its DEFs, final
 databases and both levels' bounded views are byte for byte those of the
 working build.
 
